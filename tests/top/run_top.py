@@ -155,8 +155,6 @@ def write_config(outdir, scenario, chips):
         if "start_count" in timing:
             lines.append(f"start_count {timing['link']} {int(timing['start_count'])}")
     for fault in chips["faults"]:
-        if fault["kind"] not in ("crc_burst", "clock_stop"):
-            fail(f"fault kind {fault['kind']} is not driven by the testbench")
         start = int(round(fault["start_us"] * 1e6))
         length = int(round(fault["length_us"] * 1e6))
         lines.append(f"fault {fault['link']} {fault['kind']} {start} {length}")

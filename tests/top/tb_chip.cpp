@@ -40,6 +40,41 @@ uint8_t crc8(const uint8_t bits[160]) {
 
 }  // namespace
 
+ChipLine parse_chip_line(const std::string &key, std::istringstream &fields, ChipSettings &settings) {
+    bool ok = true;
+    if (key == "chip") {
+        int link;
+        ChipTiming timing;
+        ok = static_cast<bool>(fields >> link >> timing.phase_ps >> timing.wander_ps >> timing.wander_period_ps);
+        for (int pair = 0; ok && pair < 6; pair++)
+            ok = static_cast<bool>(fields >> timing.skew_ps[pair]);
+        ok = ok && link >= 0 && link < 4;
+        if (ok)
+            settings.timing[link] = timing;
+    } else if (key == "start_count") {
+        int link;
+        int64_t count;
+        ok = static_cast<bool>(fields >> link >> count) && link >= 0 && link < 4 && count >= 0;
+        if (ok)
+            settings.timing[link].start_count = count;
+    } else if (key == "fault") {
+        int link;
+        std::string kind;
+        ChipFault fault{ChipFault::CRC_BURST, 0, 0};
+        ok = static_cast<bool>(fields >> link >> kind >> fault.start_ps >> fault.length_ps) && link >= 0 && link < 4 &&
+             fault.start_ps >= 0 && fault.length_ps > 0;
+        if (kind == "clock_stop")
+            fault.kind = ChipFault::CLOCK_STOP;
+        else if (kind != "crc_burst")
+            ok = false;
+        if (ok)
+            settings.faults.push_back({link, fault});
+    } else {
+        return ChipLine::NOT_CHIP;
+    }
+    return ok ? ChipLine::OK : ChipLine::BAD;
+}
+
 Chip::Chip(int index, const ChipTiming &timing) : index_(index), timing_(timing) {
     // Start free-running at a count and phase of its own, so the links differ before the clear
     count_ = timing.start_count >= 0 ? timing.start_count : 100000 * (index + 1) + 17 * index;

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <deque>
 #include <queue>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -57,6 +58,17 @@ struct PinEvent {
         return time != other.time ? time > other.time : order > other.order;
     }
 };
+
+// Chip lines of harness.cfg
+struct ChipSettings {
+    ChipTiming timing[4];
+    std::vector<std::pair<int, ChipFault>> faults;
+};
+
+enum class ChipLine { NOT_CHIP, OK, BAD };
+
+// Read one settings line whose key is already taken from the stream
+ChipLine parse_chip_line(const std::string &key, std::istringstream &fields, ChipSettings &settings);
 
 class Chip {
 public:

@@ -30,8 +30,7 @@ struct Config {
     uint64_t progress_ps = 20000000;
     uint64_t clear_deadline_ps = 100000000;
     uint64_t silence_limit_ps = 150000000;
-    ChipTiming timing[LINKS];
-    std::vector<std::pair<int, ChipFault>> faults;
+    ChipSettings chips;
 };
 
 bool read_config(const std::string &path, Config &config, std::string &error) {
@@ -64,35 +63,8 @@ bool read_config(const std::string &path, Config &config, std::string &error) {
             ok = static_cast<bool>(fields >> config.silence_limit_ps);
         } else if (key == "progress_ps") {
             ok = static_cast<bool>(fields >> config.progress_ps);
-        } else if (key == "chip") {
-            int link;
-            ChipTiming timing;
-            ok = static_cast<bool>(fields >> link >> timing.phase_ps >> timing.wander_ps >> timing.wander_period_ps);
-            for (int pair = 0; ok && pair < 6; pair++)
-                ok = static_cast<bool>(fields >> timing.skew_ps[pair]);
-            ok = ok && link >= 0 && link < LINKS;
-            if (ok)
-                config.timing[link] = timing;
-        } else if (key == "start_count") {
-            int link;
-            int64_t count;
-            ok = static_cast<bool>(fields >> link >> count) && link >= 0 && link < LINKS && count >= 0;
-            if (ok)
-                config.timing[link].start_count = count;
-        } else if (key == "fault") {
-            int link;
-            std::string kind;
-            ChipFault fault{ChipFault::CRC_BURST, 0, 0};
-            ok = static_cast<bool>(fields >> link >> kind >> fault.start_ps >> fault.length_ps) && link >= 0 &&
-                 link < LINKS && fault.start_ps >= 0 && fault.length_ps > 0;
-            if (kind == "clock_stop")
-                fault.kind = ChipFault::CLOCK_STOP;
-            else if (kind != "crc_burst")
-                ok = false;
-            if (ok)
-                config.faults.push_back({link, fault});
         } else {
-            ok = false;
+            ok = parse_chip_line(key, fields, config.chips) == ChipLine::OK;
         }
         if (!ok || (fields >> rest)) {
             error = path + ":" + std::to_string(number) + ": unreadable line";
@@ -204,14 +176,14 @@ int main(int argc, char **argv) {
     }
     std::vector<std::unique_ptr<Chip>> chips;
     for (int k = 0; k < LINKS; k++) {
-        chips.emplace_back(new Chip(k, config.timing[k]));
+        chips.emplace_back(new Chip(k, config.chips.timing[k]));
         if (!chips[k]->load(folder, error)) {
             fprintf(stderr, "[top] error: %s\n", error.c_str());
             return 2;
         }
         chips[k]->open_log(folder + "/link" + std::to_string(k) + ".sent");
     }
-    for (const auto &entry : config.faults)
+    for (const auto &entry : config.chips.faults)
         chips[entry.first]->add_fault(entry.second);
     RgmiiReceiver rx;
     const char *planted = context_plusarg(argc, argv, "+tb_corrupt_fcs=");
