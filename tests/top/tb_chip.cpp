@@ -241,7 +241,14 @@ void Chip::fire_edge(uint64_t now) {
     // Count, or clear at the sampler edge of the sync edge after the request
     if (clear_pending_ && next_edge_sync_ != 0 && next_edge_sync_ >= clear_sync_) {
         clear_pending_ = false;
-        if (clears_ == 0) {
+        if (held_ && release_at_clear_)
+            held_ = false;
+        if (held_) {
+            // A clear while held restarts the count and sends an unlogged restart frame
+            count_ = 0;
+            restart_pending_ = true;
+            clear_edge_ps_ = now;
+        } else if (clears_ == 0) {
             first_clear_ps_ = now;
             arm_faults(now);
         } else {
@@ -255,12 +262,14 @@ void Chip::fire_edge(uint64_t now) {
             for (size_t i = next_hit_; i < hits_.size(); i++)
                 hits_[i].coarse -= count_;
         }
-        clears_++;
-        if (first_hit_sent_ps_ != UINT64_MAX)
-            clears_after_hits++;
-        count_ = 0;
-        restart_pending_ = true;
-        clear_edge_ps_ = now;
+        if (!held_) {
+            clears_++;
+            if (first_hit_sent_ps_ != UINT64_MAX)
+                clears_after_hits++;
+            count_ = 0;
+            restart_pending_ = true;
+            clear_edge_ps_ = now;
+        }
     } else {
         count_++;
     }
@@ -325,6 +334,8 @@ void Chip::compose(uint64_t unit_start) {
         restart_frames++;
     } else if (!clears_) {
         coarse = count_ - ELIGIBLE_DELAY;
+        if (clear_edge_ps_ && coarse < 0)
+            coarse = 0;
     } else {
         bool hit_ready = next_hit_ < hits_.size() && hits_[next_hit_].coarse + ELIGIBLE_DELAY <= count_;
         bool ref_ready = !refs_queued_.empty() && refs_queued_.front().coarse + ELIGIBLE_DELAY <= count_;

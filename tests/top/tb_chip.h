@@ -84,6 +84,11 @@ public:
     void sync_edge(uint64_t now, int value);
     void trigger_edge(uint64_t now, int value);
 
+    // Send no hit until the first clear after release(), which then counts as the chip's first clear
+    void hold() { held_ = true; }
+    void release() { release_at_clear_ = true; }
+    bool held() const { return held_; }
+
     bool finished() const { return next_hit_ >= hits_.size() && queue_empty(); }
     bool cleared() const { return clears_ > 0; }
     uint64_t first_clear_ps() const { return first_clear_ps_; }
@@ -137,6 +142,8 @@ private:
     uint64_t trigger_rise_ = 0;
     int trigger_level_ = 0;
     uint64_t first_clear_ps_ = 0;
+    bool held_ = false;
+    bool release_at_clear_ = false;
 
     // Faults armed in absolute time
     std::vector<std::pair<uint64_t, uint64_t>> clock_stops_;

@@ -30,6 +30,7 @@ struct Config {
     uint64_t progress_ps = 20000000;
     uint64_t clear_deadline_ps = 100000000;
     uint64_t silence_limit_ps = 150000000;
+    bool hold_hits = false;
     ChipSettings chips;
 };
 
@@ -61,6 +62,8 @@ bool read_config(const std::string &path, Config &config, std::string &error) {
             ok = static_cast<bool>(fields >> config.clear_deadline_ps);
         } else if (key == "silence_limit_ps") {
             ok = static_cast<bool>(fields >> config.silence_limit_ps);
+        } else if (key == "hold_hits") {
+            ok = static_cast<bool>(fields >> config.hold_hits);
         } else if (key == "progress_ps") {
             ok = static_cast<bool>(fields >> config.progress_ps);
         } else {
@@ -183,6 +186,9 @@ int main(int argc, char **argv) {
         }
         chips[k]->open_log(folder + "/link" + std::to_string(k) + ".sent");
     }
+    if (config.hold_hits)
+        for (auto &chip : chips)
+            chip->hold();
     for (const auto &entry : config.chips.faults)
         chips[entry.first]->add_fault(entry.second);
     RgmiiReceiver rx;
