@@ -245,6 +245,11 @@ marked free and must check every other one.
        host sees the gap.
    * - write of a value outside a field's range
      - The field takes the nearest legal value, and the clamp is counted.
+   * - write of one half of LOCAL_MAC or DEST_MAC while frames are sent or
+       received
+     - The high half is held until the low half is written, and both
+       halves take effect together. No frame carries or matches a mix of
+       the old and new address (``regs/packer.rst``).
 
 Registers
 ---------

@@ -53,11 +53,24 @@ The reset column gives the value after a core reset. The counters wrap at
 the stream reaches a host on a point-to-point link before you set its
 address. Set DEST_MAC to the host's MAC on a shared network.
 
-The addresses reach eth_tx and eth_rx through a handshake crossing within
-a few cycles of a write. A frame takes its addresses when it starts, so a
-frame never mixes old and new values. Write the two halves of a MAC
-address while no frame that depends on it is expected, or accept that one
-frame may use the new high half with the old low half.
+A MAC address changes as a whole. A write of LOCAL_MAC_HIGH or
+DEST_MAC_HIGH is held and does not change the address in use. The next
+write of the matching low register (LOCAL_MAC_LOW or DEST_MAC_LOW) puts
+the held high half and the new low half in use in the same cycle. To
+change an address, write the high half and then the low half. A write of
+the low half alone keeps the high half in use, and a write of the high half
+alone changes nothing that is sent or received. Each register reads back
+the value last written to it, so a read of a high register can show a half
+that is not yet in use. A core reset sets both the held and the in-use
+halves to the reset values.
+
+The addresses, IP addresses and ports reach eth_tx and eth_rx through a
+handshake crossing. Every frame that starts 1 us or more after the write
+of the low half uses the new address. A transmitted frame takes all its
+addresses and ports when it starts, and the receiver checks each frame
+against one whole set of values, so no frame is sent with or accepted by a
+mix of old and new halves. Frames that start within 1 us of the write can
+use either the whole old or the whole new address.
 
 A new FLUSH_TIME applies from the next packet that opens. A packet that
 is dropped after it closed, while queued or in flight, is counted in both
