@@ -51,6 +51,10 @@ module tt_packer_regs (
     localparam [10:0] FLUSH_MIN = 11'd16;
     localparam [10:0] FLUSH_MAX = 11'd1200;
 
+    // high halves held until their low half is written
+    reg  [15:0] local_mac_high;
+    reg  [15:0] data_mac_high;
+
     localparam COUNTERS = 13;
     localparam [7:0] FIRST_COUNTER = 8'd9;
 
@@ -135,11 +139,11 @@ module tt_packer_regs (
             reg_rdata <= 32'd0;
             if (reg_write) begin
                 case (reg_addr)
-                    8'd0: local_mac[47:32] <= reg_wdata[15:0];
-                    8'd1: local_mac[31:0] <= reg_wdata;
+                    8'd0: local_mac_high <= reg_wdata[15:0];
+                    8'd1: local_mac <= {local_mac_high, reg_wdata};
                     8'd2: local_ip <= reg_wdata;
-                    8'd3: data_mac[47:32] <= reg_wdata[15:0];
-                    8'd4: data_mac[31:0] <= reg_wdata;
+                    8'd3: data_mac_high <= reg_wdata[15:0];
+                    8'd4: data_mac <= {data_mac_high, reg_wdata};
                     8'd5: data_ip <= reg_wdata;
                     8'd6: {data_source_port, data_dest_port} <= reg_wdata;
                     8'd7: control_port <= reg_wdata[15:0];
@@ -157,10 +161,10 @@ module tt_packer_regs (
                 endcase
             end else begin
                 case (reg_addr)
-                    8'd0: reg_rdata <= {16'd0, local_mac[47:32]};
+                    8'd0: reg_rdata <= {16'd0, local_mac_high};
                     8'd1: reg_rdata <= local_mac[31:0];
                     8'd2: reg_rdata <= local_ip;
-                    8'd3: reg_rdata <= {16'd0, data_mac[47:32]};
+                    8'd3: reg_rdata <= {16'd0, data_mac_high};
                     8'd4: reg_rdata <= data_mac[31:0];
                     8'd5: reg_rdata <= data_ip;
                     8'd6: reg_rdata <= {data_source_port, data_dest_port};
@@ -177,8 +181,10 @@ module tt_packer_regs (
             reg_ack <= 1'b0;
             clamp_event <= 1'b0;
             local_mac <= LOCAL_MAC_RESET;
+            local_mac_high <= LOCAL_MAC_RESET[47:32];
             local_ip <= LOCAL_IP_RESET;
             data_mac <= DATA_MAC_RESET;
+            data_mac_high <= DATA_MAC_RESET[47:32];
             data_ip <= DATA_IP_RESET;
             data_source_port <= DATA_PORT_RESET;
             data_dest_port <= DATA_PORT_RESET;
