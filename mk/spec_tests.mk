@@ -2,10 +2,14 @@
 
 SPEC_BUILD := $(BUILD)/spec
 
-.PHONY: packer-clear
+.PHONY: packer-clear drift-smoke
 
-TESTS += packer-clear
+TESTS += packer-clear drift-smoke
 
 # Tags queued in the packer at a counter clear, clears at every distance from a stream's first tag
 packer-clear:
 	@scripts/run_test.sh $@ 180 tests/unit/packer_clear/run.sh $(SPEC_BUILD)/packer_clear
+
+# Interval floor and clamp, chip order and stagger, busy links, pulse shape, request held by a clear
+drift-smoke:
+	@scripts/run_test.sh $@ 180 tests/unit/drift_smoke/run.sh $(SPEC_BUILD)/drift_smoke
