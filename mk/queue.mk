@@ -4,9 +4,9 @@ QUEUE_RTL   := rtl/queue/tt_queue.v rtl/queue/tt_queue_bank.v
 QUEUE_BUILD := $(BUILD)/queue
 QUEUE_SEEDS ?= 1 2 3 4
 
-TESTS += queue-lint queue-smoke
+TESTS += queue-lint queue-smoke queue-window
 
-.PHONY: queue-lint queue-smoke queue-overload ooc-queue
+.PHONY: queue-lint queue-smoke queue-overload queue-window ooc-queue
 
 queue-lint:
 	@scripts/run_test.sh $@ 300 sh -c '\
@@ -24,6 +24,18 @@ queue-overload:
 	@mkdir -p $(QUEUE_BUILD)/overload
 	iverilog -g2005 -Wall -Wno-timescale -o $(QUEUE_BUILD)/overload/tb tests/unit/queue_smoke/tb_queue.v $(QUEUE_RTL)
 	vvp -n $(QUEUE_BUILD)/overload/tb +seed=1 +cycles=40000 +write_percent=60
+
+# The same overload with a quiet end of 12,000 cycles, long enough for the
+# youngest entry to go stale (7,500 cycles) and leave a full bank (4,096 pops)
+queue-window:
+	@mkdir -p $(QUEUE_BUILD)/window
+	@scripts/run_test.sh $@ 300 sh -c '\
+	    echo "[queue-window] compiling"; \
+	    iverilog -g2005 -Wall -Wno-timescale -o $(QUEUE_BUILD)/window/tb tests/unit/queue_smoke/tb_queue.v $(QUEUE_RTL) || exit 1; \
+	    for seed in 1 2; do \
+	        echo "[queue-window] seed $$seed"; \
+	        vvp -n $(QUEUE_BUILD)/window/tb +seed=$$seed +cycles=40000 +write_percent=60 +quiet=12000 || exit 1; \
+	    done'
 
 # Time the queue alone at 100 MHz, one seed per core
 ooc-queue:

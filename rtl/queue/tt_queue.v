@@ -226,10 +226,16 @@ module tt_queue (
     reg       stage_valid;
     reg [2:0] fifo_count;
 
-    wire [3:0] stale_ready = ready & stale;
-    wire       stale_any   = |stale_ready;
-    wire [3:0] stale_pick  = stale_ready & ~{stale_ready[2:0], 1'b0} & ~{stale_ready[1:0], 2'b0} &
-                             ~{stale_ready[0], 3'b0};
+    // Drop the stale head of every bank in the same cycle, so that an entry
+    // never waits behind the stale heads of other banks until it leaves the
+    // extension window. Several banks can pop at once, which the compare
+    // bits below do not cover, so the drain waits one cycle after a drop.
+    wire [3:0] stale_pick = ready & stale;
+    wire       stale_any  = |stale_pick;
+    reg        stale_seen;
+
+    always @(posedge clk)
+        stale_seen <= stale_any;
 
     wire [3:0] candidate = ready & eligible;
     wire [3:0] win;
@@ -239,7 +245,7 @@ module tt_queue (
     assign win[3] = candidate[3] & (~candidate[0] | ~lower03) & (~candidate[1] | ~lower13) & (~candidate[2] | ~lower23);
 
     wire       can_take = fifo_count + {2'd0, stage_valid} < 3'd4;
-    wire       drain    = !stale_any && |win && can_take && !(|block) && !rst;
+    wire       drain    = !stale_any && !stale_seen && |win && can_take && !(|block) && !rst;
 
     assign pop = rst ? 4'd0 : stale_any ? stale_pick : win & {4{drain}};
 
@@ -356,7 +362,7 @@ module tt_queue (
                 late_count[i]  <= late_count[i]  + {31'd0, drop_late[i]};
                 full_count[i]  <= full_count[i]  + {31'd0, drop_full[i]};
                 range_count[i] <= range_count[i] + {31'd0, drop_range[i]};
-                stale_count[i] <= stale_count[i] + {31'd0, stale_any && stale_pick[i]};
+                stale_count[i] <= stale_count[i] + {31'd0, stale_pick[i]};
                 if (max_clear[i])
                     occupancy_max[i] <= occupancy[13*i +: 13];
                 else if (occupancy[13*i +: 13] > occupancy_max[i])

@@ -113,6 +113,89 @@ module tb_queue;
         end
     end
 
+    // Follow every stored entry with its 48-bit slot, and check that each
+    // ready head and each entry that leaves a bank is still inside the
+    // extension window S - 55,535 to S + 10,000
+    localparam WINDOW_LOW  = 55535;
+    localparam WINDOW_HIGH = 10000;
+    reg [47:0] stored [0:4*4096-1];
+    integer    stored_head [0:3];
+    integer    stored_tail [0:3];
+    reg [47:0] checked_slot [0:3];
+    reg [47:0] true_slot;
+    reg [47:0] age;
+    reg [47:0] oldest_pop = 48'd0;
+    reg [47:0] oldest_drain = 48'd0;
+    reg [35:0] bank_head;
+    integer    window_errors = 0;
+
+    initial begin
+        for (k = 0; k < 4; k = k + 1) begin
+            stored_head[k] = 0;
+            stored_tail[k] = 0;
+        end
+    end
+
+    task window_error;
+        input integer bank;
+        input [47:0] slot;
+        input [47:0] head_age;
+        begin
+            if (window_errors < 10)
+                $display("ERROR: bank %0d head of slot %0d is %0d slots behind S=%0d, outside the extension window",
+                         bank, slot, $signed(head_age), slot_count);
+            window_errors = window_errors + 1;
+            errors = errors + 1;
+        end
+    endtask
+
+    integer m;
+    always @(posedge clk) begin
+        for (m = 0; m < 4; m = m + 1) begin
+            case (m)
+                0: bank_head = dut.bank[0].lane_bank.head0;
+                1: bank_head = dut.bank[1].lane_bank.head0;
+                2: bank_head = dut.bank[2].lane_bank.head0;
+                default: bank_head = dut.bank[3].lane_bank.head0;
+            endcase
+            if (rst || flush) begin
+                stored_head[m] = 0;
+                stored_tail[m] = 0;
+            end else begin
+                if (stored_tail[m] > stored_head[m] && dut.ready[m]) begin
+                    true_slot = stored[m*4096 + (stored_head[m] % 4096)];
+                    age = slot_count - true_slot;
+                    if ($signed(age) > WINDOW_LOW || $signed(age) < -WINDOW_HIGH)
+                        window_error(m, true_slot, age);
+                    if (bank_head[35:20] !== true_slot[15:0]) begin
+                        $display("ERROR: bank %0d head holds slot %0d, expected the low bits of %0d",
+                                 m, bank_head[35:20], true_slot);
+                        errors = errors + 1;
+                    end
+                end
+                if (dut.pop[m]) begin
+                    true_slot = stored[m*4096 + (stored_head[m] % 4096)];
+                    age = slot_count - true_slot;
+                    if ($signed(age) > $signed(oldest_pop))
+                        oldest_pop = age;
+                    if (!dut.stale_any && $signed(age) > $signed(oldest_drain))
+                        oldest_drain = age;
+                    stored_head[m] = stored_head[m] + 1;
+                end
+                case (m)
+                    0: if (dut.bank[0].lane_bank.write2) begin stored[0*4096 + (stored_tail[0] % 4096)] = checked_slot[0]; stored_tail[0] = stored_tail[0] + 1; end
+                    1: if (dut.bank[1].lane_bank.write2) begin stored[1*4096 + (stored_tail[1] % 4096)] = checked_slot[1]; stored_tail[1] = stored_tail[1] + 1; end
+                    2: if (dut.bank[2].lane_bank.write2) begin stored[2*4096 + (stored_tail[2] % 4096)] = checked_slot[2]; stored_tail[2] = stored_tail[2] + 1; end
+                    default: if (dut.bank[3].lane_bank.write2) begin stored[3*4096 + (stored_tail[3] % 4096)] = checked_slot[3]; stored_tail[3] = stored_tail[3] + 1; end
+                endcase
+            end
+        end
+        checked_slot[0] = dut.bank[0].lane_bank.slot1;
+        checked_slot[1] = dut.bank[1].lane_bank.slot1;
+        checked_slot[2] = dut.bank[2].lane_bank.slot1;
+        checked_slot[3] = dut.bank[3].lane_bank.slot1;
+    end
+
     // Register access
     task read_reg;
         input  [7:0]  address;
@@ -212,6 +295,7 @@ module tb_queue;
     integer    ready_percent;
     integer    stall;
     integer    write_percent;
+    integer    quiet;
 
     task random_cycle;
         input integer write_percent;
@@ -366,6 +450,7 @@ module tb_queue;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("cycles=%d", cycles)) cycles = 40000;
         if (!$value$plusargs("write_percent=%d", write_percent)) write_percent = 20;
+        if (!$value$plusargs("quiet=%d", quiet)) quiet = 6000;
         ready_percent = 70;
         stall = 0;
         if (!$test$plusargs("case=")) begin
@@ -402,7 +487,7 @@ module tb_queue;
             // Let every lane go quiet and drain what is left
             stall = 0;
             ready_percent = 100;
-            for (cycle = 0; cycle < 6000; cycle = cycle + 1)
+            for (cycle = 0; cycle < quiet; cycle = cycle + 1)
                 random_cycle(0);
             check_accounts(flush_base);
             for (k = 0; k < 4; k = k + 1)
@@ -416,6 +501,8 @@ module tb_queue;
             end
         end
 
+        $display("[queue-smoke] oldest entry to leave a bank %0d slots behind S, oldest drained %0d, window limit %0d, %0d window errors",
+                 oldest_pop, oldest_drain, WINDOW_LOW, window_errors);
         if (errors == 0) begin
             $display("[queue-smoke] PASS, %0d outputs", out_total);
             $finish;
