@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+"""Rates, backlog and latency of a top-level run"""
+
+import argparse
+import bisect
+import json
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import files, lane as lane_model  # noqa: E402
+
+SLOT_PS = 4000
+FRAME_PS = 160_000 / 3
+BYTE_PS = 8000
+HOLD_SLOTS = 5750
+HEADER_WORDS = 3
+
+# Preamble, Ethernet, IPv4 and UDP headers, FCS and the inter-frame gap
+FRAME_OVERHEAD_BYTES = 8 + 14 + 20 + 8 + 4 + 12
+ETHERNET_MIN_PAYLOAD = 46
+RECORD_OFFSET_BYTES = 8 + 14 + 20 + 8
+
+# A gap of more than two inter-frame gaps ends a busy period of the wire
+WIRE_IDLE_PS = 2 * 12 * BYTE_PS
+
+
+class RunError(Exception):
+    pass
+
+
+def say(text):
+    print(f"[rates] {text}", flush=True)
+
+
+def read_packets(path):
+    packets = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise RunError(f"{path}:{number}: expected 5 fields")
+        start, sequence, stream, words, live = map(int, fields)
+        packets.append({"start": start, "sequence": sequence, "stream": stream, "words": words, "live": live})
+    return packets
+
+
+def packet_end(words):
+    """Time from the first preamble byte to the end of the FCS."""
+    payload = max(ETHERNET_MIN_PAYLOAD, 20 + 8 + 4 * words)
+    return (8 + 14 + payload + 4) * BYTE_PS
+
+
+def split_packets(packets, tags):
+    """Give every packet its tags by replaying the marker rule, and return the
+    time at which each tag's record leaves. A marker opens each packet and
+    precedes every tag whose slot[47:9] differs from the tag before it."""
+    index = 0
+    leaves = []
+    for packet in packets:
+        used = HEADER_WORDS
+        first = index
+        block = None
+        markers = 0
+        while index < len(tags):
+            need = 1 if tags[index][0] >> 9 == block else 2
+            if used + need > packet["words"]:
+                break
+            if need == 2:
+                markers += 1
+                block = tags[index][0] >> 9
+            used += need
+            leaves.append(packet["start"] + (RECORD_OFFSET_BYTES + 4 * used) * BYTE_PS)
+            index += 1
+        if used != packet["words"]:
+            raise RunError(f"packet {packet['sequence']} at {packet['start']} ps: {packet['words']} words do not "
+                           f"split into markers and tags (stopped at {used})")
+        packet["first_tag"] = first
+        packet["tags"] = index - first
+        packet["markers"] = markers
+        packet["end"] = packet["start"] + packet_end(packet["words"])
+    if index != len(tags):
+        raise RunError(f"{len(tags) - index} tags of rx.tags are in no packet of rx.packets")
+    return leaves
+
+
+def read_link(folder, link):
+    """Hit and reference frames of a link with their extended counts, as the checker extends them."""
+    frames = files.read_sent(folder / f"link{link}.sent")
+    clear_ps = next((time - count * SLOT_PS for time, count, _, _, _, flag in frames if flag == "R"), None)
+    if clear_ps is None:
+        raise RunError(f"link{link}.sent holds no restart frame")
+    offset = 0
+    hits = {channel: [] for channel in range(8)}
+    refs = [0] * 8
+    for time_ps, c20, channel, ref, _word, flag in frames:
+        if flag == "R":
+            offset = 10 * round((time_ps - clear_ps) / SLOT_PS / 10)
+            continue
+        if flag == "X":
+            continue
+        if ref:
+            refs[channel] += 1
+            continue
+        coarse = lane_model.extend(c20, int((time_ps - clear_ps) // SLOT_PS), offset)
+        hits[channel].append((coarse, time_ps))
+    for channel in hits:
+        hits[channel].sort()
+    return hits, refs
+
+
+def arrival_times(tags, links):
+    """Arrival of each tag's frame at the pins (end of its last unit interval)."""
+    arrivals = []
+    unmatched = 0
+    for slot, channel, _fine in tags:
+        frames = links[channel >> 3][channel & 7]
+        position = bisect.bisect_left(frames, (slot, -1.0))
+
+        # the tag's slot lies between coarse - 2 and coarse
+        if position < len(frames) and frames[position][0] <= slot + 2:
+            arrivals.append(frames[position][1] + FRAME_PS)
+        else:
+            arrivals.append(None)
+            unmatched += 1
+    if unmatched:
+        raise RunError(f"{unmatched} tags match no hit frame of link{{k}}.sent")
+    return arrivals
+
+
+def largest(values):
+    best = max(range(len(values)), key=lambda n: values[n])
+    return best, values[best]
+
+
+def backlog_over_time(events):
+    """Largest running sum of (time, +1 or -1) events, and its time."""
+    events.sort()
+    level = best = 0
+    when = 0
+    for time, change in events:
+        level += change
+        if level > best:
+            best, when = level, time
+    return best, when
+
+
+def wire_rates(packets, start_ps, end_ps):
+    """Records, tags and line bits per second over the packets that start inside the window."""
+    chosen = [packet for packet in packets if start_ps <= packet["start"] <= end_ps]
+    if len(chosen) < 3:
+        raise RunError(f"only {len(chosen)} packets between {start_ps / 1e6:.1f} and {end_ps / 1e6:.1f} us")
+    span = chosen[-1]["start"] - chosen[0]["start"]
+    counted = chosen[:-1]
+    records = sum(packet["words"] - HEADER_WORDS for packet in counted)
+    tags = sum(packet["tags"] for packet in counted)
+    bits = sum((4 * packet["words"] + FRAME_OVERHEAD_BYTES) * 8 for packet in counted)
+    seconds = span / 1e12
+    return {"packets": len(counted), "span_us": span / 1e6, "records_per_s": records / seconds,
+            "tags_per_s": tags / seconds, "wire_bits_per_s": bits / seconds,
+            "words_per_packet": sum(packet["words"] for packet in counted) / len(counted)}
+
+
+def queue_occupancy(path):
+    """Largest occupancy of each bank from the end-of-run register read."""
+    data = json.loads(path.read_text())
+    found = {}
+
+    # walk the file for OCCUPANCY_k entries, whatever their nesting
+    def visit(node, name=""):
+        if isinstance(node, dict):
+            for key, value in node.items():
+                visit(value, str(key))
+        elif isinstance(node, list):
+            for value in node:
+                visit(value, name)
+        match = re.search(r"OCCUPANCY_?(\d)", name.upper())
+        if match and isinstance(node, (int, str)):
+            value = int(node, 0) if isinstance(node, str) else node
+            found[int(match.group(1))] = (value >> 16) & 0x1FFF
+        elif isinstance(node, dict) and "name" in node and "value" in node:
+            visit(node["value"], str(node["name"]))
+
+    visit(data)
+    if sorted(found) != [0, 1, 2, 3]:
+        raise RunError(f"{path} holds OCCUPANCY of banks {sorted(found)}, not of all four")
+    return [found[bank] for bank in range(4)]
+
+
+def analyse(folder, args):
+    summary = json.loads((folder / "rx.summary.json").read_text())
+    scenario = json.loads((folder / "scenario.json").read_text())
+    clear_ps = min(link["first_clear_ps"] for link in summary["links"])
+    if not clear_ps:
+        raise RunError("a chip saw no counter clear")
+
+    # Make sure that the testbench applied every send delay of the scenario
+    harness = (folder / "harness.cfg").read_text().split("\n")
+    for link, entry in enumerate(scenario["links"]):
+        delay_ps = int(round(entry.get("send_delay_us", 0) * 1e6))
+        if delay_ps and f"send_delay {link} {delay_ps}" not in harness:
+            raise RunError(f"link {link}: the scenario delays it by {delay_ps} ps but harness.cfg does not")
+
+    # Read the stream and split it into packets
+    tags = files.read_tags(folder / "rx.tags")
+    packets = read_packets(folder / "rx.packets")
+    if not tags or not packets:
+        raise RunError("no tags or no packets received")
+    leaves = split_packets(packets, tags)
+    say(f"{len(tags)} tags in {len(packets)} packets, {sum(p['markers'] for p in packets)} markers")
+
+    # Find each tag's frame and packet
+    links = []
+    refs = []
+    for link in range(4):
+        hits, link_refs = read_link(folder, link)
+        links.append(hits)
+        refs.append(link_refs)
+    arrivals = arrival_times(tags, links)
+    ends = [0] * len(tags)
+    owner = [0] * len(tags)
+    for number, packet in enumerate(packets):
+        for n in range(packet["first_tag"], packet["first_tag"] + packet["tags"]):
+            ends[n] = packet["end"]
+            owner[n] = number
+    say("every tag matched to its frame in link{k}.sent")
+
+    # Latency from frame arrival and from the hit slot
+    def after_clear(time_ps):
+        return (time_ps - clear_ps) / 1e6
+
+    from_frame = [ends[n] - arrivals[n] for n in range(len(tags))]
+    slot_times = [summary["links"][tags[n][1] >> 3]["first_clear_ps"] + tags[n][0] * SLOT_PS
+                  for n in range(len(tags))]
+    from_slot = [ends[n] - slot_times[n] for n in range(len(tags))]
+    worst, worst_latency = largest(from_frame)
+    _, worst_slot_latency = largest(from_slot)
+    if abs(worst_slot_latency - summary["max_latency_ps"]) > 100_000:
+        raise RunError(f"largest latency from the hit slot {worst_slot_latency / 1e6:.2f} us differs from the "
+                       f"receiver's {summary['max_latency_ps'] / 1e6:.2f} us")
+    packet = packets[owner[worst]]
+    slot, channel, fine = tags[worst]
+    hold_end = clear_ps + (slot + HOLD_SLOTS) * SLOT_PS
+    ahead = sum(1 for n in range(worst) if leaves[n] > hold_end)
+    say(f"largest latency from frame arrival: {worst_latency / 1e6:.2f} us, from the hit slot: "
+        f"{worst_slot_latency / 1e6:.2f} us (times below are after the first clear)")
+    say(f"  tag {worst} (slot {slot}, channel {channel}): hit slot at {after_clear(slot_times[worst]):.2f} us, "
+        f"frame in at {after_clear(arrivals[worst]):.2f} us, hold ends at {after_clear(hold_end):.2f} us")
+    say(f"  {ahead} tag records ahead of it were still to leave when its hold ended, and its packet started "
+        f"{(packet['start'] - hold_end) / 1e6:.2f} us after that")
+
+    # List the wire's busy period up to the worst tag's packet
+    first = owner[worst]
+    while first and packets[first]["start"] - packets[first - 1]["end"] < WIRE_IDLE_PS:
+        first -= 1
+    say("  packets of its busy period on the wire:")
+    busy = []
+    for number in range(first, owner[worst] + 1):
+        item = packets[number]
+        low = item["first_tag"]
+        high = low + item["tags"] - 1
+        busy.append({"sequence": item["sequence"], "start_us": after_clear(item["start"]),
+                     "end_us": after_clear(item["end"]), "words": item["words"], "tags": item["tags"],
+                     "first_slot_us": tags[low][0] * SLOT_PS / 1e6, "last_slot_us": tags[high][0] * SLOT_PS / 1e6})
+        say("    packet {sequence}: {start_us:.2f} to {end_us:.2f} us, {words} words, {tags} tags, slots "
+            "{first_slot_us:.2f} to {last_slot_us:.2f} us".format(**busy[-1]))
+
+    # Tags inside the unit, inside the banks and past the hold
+    release = [clear_ps + (tags[n][0] + HOLD_SLOTS) * SLOT_PS for n in range(len(tags))]
+    inside, inside_when = backlog_over_time([(arrivals[n], 1) for n in range(len(tags))] +
+                                            [(leaves[n], -1) for n in range(len(tags))])
+    waiting, waiting_when = backlog_over_time([(release[n], 1) for n in range(len(tags))] +
+                                              [(leaves[n], -1) for n in range(len(tags))])
+    banks = []
+    for bank in range(4):
+        mine = [n for n in range(len(tags)) if tags[n][1] >> 3 == bank]
+        banks.append(backlog_over_time([(arrivals[n], 1) for n in mine] + [(release[n], -1) for n in mine]))
+    say(f"largest number of tags inside the unit: {inside} at {after_clear(inside_when):.2f} us")
+    say("largest number of tags waiting for their hold, by bank: " +
+        ", ".join(f"{count} at {after_clear(when):.2f} us" for count, when in banks))
+    say(f"largest number of tags past the hold and not yet on the wire: {waiting} at "
+        f"{after_clear(waiting_when):.2f} us")
+
+    # Links that the packets show live
+    masks = []
+    for item in packets:
+        if not masks or masks[-1][1] != item["live"]:
+            masks.append((after_clear(item["start"]), item["live"]))
+    say("live links in the packet headers: " + ", ".join(f"{mask:x} from {when:.1f} us" for when, mask in masks))
+
+    figures = {
+        "live_masks": masks,
+        "tags": len(tags), "packets": len(packets),
+        "max_latency_from_frame_us": worst_latency / 1e6,
+        "max_latency_from_slot_us": worst_slot_latency / 1e6,
+        "worst_tag": {"index": worst, "slot": slot, "channel": channel, "frame_in_us": after_clear(arrivals[worst]),
+                      "hold_end_us": after_clear(hold_end), "records_ahead_at_hold_end": ahead,
+                      "busy_period": busy},
+        "max_tags_inside": inside, "max_tags_inside_at_us": after_clear(inside_when),
+        "max_tags_in_bank": [count for count, _ in banks],
+        "max_tags_past_hold": waiting, "max_tags_past_hold_at_us": after_clear(waiting_when),
+    }
+
+    # Rates in the steady part of the run
+    if args.rate_from_us is not None:
+        window = wire_rates(packets, clear_ps + args.rate_from_us * 1e6, clear_ps + args.rate_to_us * 1e6)
+        say(f"wire from {args.rate_from_us} to {args.rate_to_us} us after the clear: "
+            f"{window['records_per_s'] / 1e6:.2f} M records/s, {window['tags_per_s'] / 1e6:.2f} M tags/s, "
+            f"{window['wire_bits_per_s'] / 1e6:.0f} Mb/s with headers, {window['words_per_packet']:.1f} words "
+            f"per packet over {window['packets']} packets")
+        figures["window"] = window
+
+    # Live time spent on reference frames
+    run_ps = summary["end_ps"] - clear_ps
+    shares = []
+    for link in range(4):
+        frames = sum(refs[link])
+        shares.append(frames * FRAME_PS / run_ps)
+        say(f"link {link}: {frames} reference frames ({min(refs[link])} to {max(refs[link])} per channel), "
+            f"{100 * shares[-1]:.3f} % of {run_ps / 1e6:.1f} us")
+    figures["reference_frames"] = [sum(counts) for counts in refs]
+    figures["reference_share"] = shares
+
+    # Queue occupancy from the end-of-run register read
+    registers = folder / "registers.json"
+    if registers.exists():
+        figures["occupancy_max"] = queue_occupancy(registers)
+        say(f"largest bank occupancy from OCCUPANCY_k: {figures['occupancy_max']}")
+    else:
+        say("no registers.json in the run folder, so bank occupancy is known only from the stream")
+
+    figures["scenario_drift_enable"] = scenario["drift"]["enable"]
+    return figures
+
+
+def judge(figures, args):
+    problems = []
+    if args.max_latency_us is not None:
+        for key in ("max_latency_from_frame_us", "max_latency_from_slot_us"):
+            if figures[key] > args.max_latency_us:
+                problems.append(f"{key} {figures[key]:.2f} us above {args.max_latency_us} us")
+    if args.max_reference_share is not None:
+        for link, share in enumerate(figures["reference_share"]):
+            if share >= args.max_reference_share / 100:
+                problems.append(f"link {link}: reference share {100 * share:.3f} % not below "
+                                f"{args.max_reference_share} %")
+    if args.min_reference_frames is not None:
+        for link, count in enumerate(figures["reference_frames"]):
+            if count < args.min_reference_frames:
+                problems.append(f"link {link}: {count} reference frames, fewer than {args.min_reference_frames}")
+    if args.need_registers and "occupancy_max" not in figures:
+        problems.append("registers.json is missing, so the bank occupancy is unchecked")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="run folder of tests/top/run_top.py")
+    parser.add_argument("--max-latency-us", type=float, help="fail on a tag later than this from its frame or slot")
+    parser.add_argument("--rate-from-us", type=float, help="start of the rate window after the clear")
+    parser.add_argument("--rate-to-us", type=float, help="end of the rate window after the clear")
+    parser.add_argument("--max-reference-share", type=float, help="fail at or above this percentage per link")
+    parser.add_argument("--min-reference-frames", type=int, help="fail on a link with fewer reference frames")
+    parser.add_argument("--need-registers", action="store_true", help="fail without registers.json")
+    args = parser.parse_args()
+    if (args.rate_from_us is None) != (args.rate_to_us is None):
+        parser.error("--rate-from-us and --rate-to-us go together")
+
+    folder = pathlib.Path(args.folder)
+    say(f"reading {folder}")
+    try:
+        figures = analyse(folder, args)
+    except (OSError, ValueError, KeyError, RunError) as error:
+        say(f"FAIL: {error}")
+        return 1
+    (folder / "rates.json").write_text(json.dumps(figures, indent=1) + "\n")
+    problems = judge(figures, args)
+    for problem in problems:
+        say(f"FAIL: {problem}")
+    if problems:
+        return 1
+    say("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
