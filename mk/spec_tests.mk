@@ -2,9 +2,9 @@
 
 SPEC_BUILD := $(BUILD)/spec
 
-.PHONY: packer-clear drift-smoke
+.PHONY: packer-clear drift-smoke mac-update
 
-TESTS += packer-clear drift-smoke
+TESTS += packer-clear drift-smoke mac-update
 
 # Tags queued in the packer at a counter clear, clears at every distance from a stream's first tag
 packer-clear:
@@ -13,3 +13,7 @@ packer-clear:
 # Interval floor and clamp, chip order and stagger, busy links, pulse shape, request held by a clear
 drift-smoke:
 	@scripts/run_test.sh $@ 180 tests/unit/drift_smoke/run.sh $(SPEC_BUILD)/drift_smoke
+
+# Halves of LOCAL_MAC and DEST_MAC written around frame starts with data frames flowing
+mac-update:
+	@scripts/run_test.sh $@ 180 tests/unit/mac_update/run.sh $(SPEC_BUILD)/mac_update

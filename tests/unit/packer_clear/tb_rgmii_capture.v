@@ -20,6 +20,7 @@ module tb_rgmii_capture #(
     reg [7:0]     bytes [0:2047];
     reg           active;
     reg           bad;
+    time          start;
     integer       i;
 
     initial begin
@@ -37,6 +38,7 @@ module tb_rgmii_capture #(
             if (!active) begin
                 length = 0;
                 bad = 1'b0;
+                start = $time;
             end
             active = 1'b1;
             if (tx_ctl_fall != tx_ctl_rise)
@@ -49,9 +51,9 @@ module tb_rgmii_capture #(
             frames = frames + 1;
             if (bad || length > 2048) begin
                 errors = errors + 1;
-                $fdisplay(file, "E %0t %0d", $time, length);
+                $fdisplay(file, "E %0d %0d", start, length);
             end else begin
-                $fwrite(file, "F %0t ", $time);
+                $fwrite(file, "F %0d ", start);
                 for (i = 0; i < length; i = i + 1)
                     $fwrite(file, "%02x", bytes[i]);
                 $fwrite(file, "\n");
