@@ -252,15 +252,18 @@ void Chip::fire_edge(uint64_t now) {
             first_clear_ps_ = now;
             arm_faults(now);
         } else {
-            // Later clears drop the hits already detected and rebase the rest on the new count
-            while (next_hit_ < hits_.size() && hits_[next_hit_].coarse < count_) {
+            // Later clears drop the hits already detected and rebase the rest
+            // on the new count. This edge would have counted count_ + 1, and
+            // it counts 0 instead.
+            int64_t cleared = count_ + 1;
+            while (next_hit_ < hits_.size() && hits_[next_hit_].coarse < cleared) {
                 next_hit_++;
                 dropped_at_clear++;
             }
             dropped_at_clear += refs_queued_.size();
             refs_queued_.clear();
             for (size_t i = next_hit_; i < hits_.size(); i++)
-                hits_[i].coarse -= count_;
+                hits_[i].coarse -= cleared;
         }
         if (!held_) {
             clears_++;
