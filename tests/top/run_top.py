@@ -154,6 +154,11 @@ def write_config(outdir, scenario, chips):
         lines.append(f"chip {timing['link']} {phase} {wander} {period} " + " ".join(map(str, skew)))
         if "start_count" in timing:
             lines.append(f"start_count {timing['link']} {int(timing['start_count'])}")
+        delay = float(timing.get("send_delay_us", 0.0))
+        if delay < 0:
+            fail(f"chip {timing['link']}: send delay {delay} us is negative")
+        if delay:
+            lines.append(f"send_delay {timing['link']} {int(round(delay * 1e6))}")
     for fault in chips["faults"]:
         start = int(round(fault["start_us"] * 1e6))
         length = int(round(fault["length_us"] * 1e6))

@@ -57,6 +57,12 @@ ChipLine parse_chip_line(const std::string &key, std::istringstream &fields, Chi
         ok = static_cast<bool>(fields >> link >> count) && link >= 0 && link < 4 && count >= 0;
         if (ok)
             settings.timing[link].start_count = count;
+    } else if (key == "send_delay") {
+        int link;
+        int64_t delay;
+        ok = static_cast<bool>(fields >> link >> delay) && link >= 0 && link < 4 && delay >= 0;
+        if (ok)
+            settings.timing[link].send_delay_ps = static_cast<uint64_t>(delay);
     } else if (key == "fault") {
         int link;
         std::string kind;
@@ -65,6 +71,12 @@ ChipLine parse_chip_line(const std::string &key, std::istringstream &fields, Chi
              fault.start_ps >= 0 && fault.length_ps > 0;
         if (kind == "clock_stop")
             fault.kind = ChipFault::CLOCK_STOP;
+        else if (kind == "sampler_stop")
+            fault.kind = ChipFault::SAMPLER_STOP;
+        else if (kind == "silent")
+            fault.kind = ChipFault::SILENT;
+        else if (kind == "garbage")
+            fault.kind = ChipFault::GARBAGE;
         else if (kind != "crc_burst")
             ok = false;
         if (ok)
@@ -79,7 +91,18 @@ Chip::Chip(int index, const ChipTiming &timing) : index_(index), timing_(timing)
     // Start free-running at a count and phase of its own, so the links differ before the clear
     count_ = timing.start_count >= 0 ? timing.start_count : 100000 * (index + 1) + 17 * index;
     next_edge_ = SLOT_PS + 900 * index + 250;
+    noise_ = 0x9E3779B97F4A7C15ull * static_cast<uint64_t>(index + 1);
     memset(frame_bits_, 0, sizeof frame_bits_);
+}
+
+void Chip::add_fault(const ChipFault &fault) {
+    faults_.push_back(fault);
+
+    // Keep the pins quiet from power-up until the window is armed at the first clear
+    if ((fault.kind == ChipFault::SILENT || fault.kind == ChipFault::GARBAGE) && fault.start_ps == 0) {
+        startup_quiet_.push_back(quiet_.size());
+        quiet_.push_back(Quiet{0, UINT64_MAX, fault.kind == ChipFault::GARBAGE});
+    }
 }
 
 bool Chip::load(const std::string &folder, std::string &error) {
@@ -109,6 +132,7 @@ bool Chip::load(const std::string &folder, std::string &error) {
         }
         hits_.push_back(hit);
     }
+    hits_loaded_ = hits_.size();
 
     name = folder + "/link" + std::to_string(index_) + ".refs";
     std::ifstream refs(name);
@@ -195,6 +219,11 @@ void Chip::sync_edge(uint64_t now, int value) {
 }
 
 void Chip::trigger_edge(uint64_t now, int value) {
+    // A stopped sampler cannot see its trigger input
+    if (sampler_stopped(now)) {
+        trigger_level_ = 0;
+        return;
+    }
     if (value) {
         trigger_rise_ = now;
         trigger_level_ = 1;
@@ -226,19 +255,114 @@ void Chip::trigger_edge(uint64_t now, int value) {
 }
 
 void Chip::arm_faults(uint64_t clear_time) {
+    size_t startup = 0;
     for (const ChipFault &fault : faults_) {
         uint64_t start = clear_time + fault.start_ps;
-        if (fault.kind == ChipFault::CLOCK_STOP) {
-            clock_stops_.push_back({start, start + fault.length_ps});
-            windows.push_back(FaultWindow{index_, "clock_stop", start, start + fault.length_ps});
-        } else {
-            bursts_.push_back(Burst{start, start + fault.length_ps, -1});
+        uint64_t end = start + fault.length_ps;
+        const char *name = "crc_burst";
+        switch (fault.kind) {
+        case ChipFault::CRC_BURST:
+            bursts_.push_back(Burst{start, end, -1});
+            continue;
+        case ChipFault::CLOCK_STOP:
+            name = "clock_stop";
+            clock_stops_.push_back({start, end});
+            break;
+        case ChipFault::SAMPLER_STOP:
+            name = "sampler_stop";
+            sampler_stops_.push_back({start, end});
+            break;
+        case ChipFault::SILENT:
+        case ChipFault::GARBAGE:
+            name = fault.kind == ChipFault::SILENT ? "silent" : "garbage";
+            if (fault.start_ps == 0) {
+                start = 0;
+                quiet_[startup_quiet_[startup++]].end = end;
+            } else {
+                quiet_.push_back(Quiet{start, end, fault.kind == ChipFault::GARBAGE});
+            }
+            break;
         }
+
+        // Record the window as the link sees it
+        uint64_t delay = fault.kind == ChipFault::SAMPLER_STOP ? timing_.send_delay_ps : 0;
+        windows.push_back(FaultWindow{index_, name, start + delay, end + delay});
+        printf("[chip %d] %s from %.3f us to %.3f us\n", index_, name, (start + delay) / 1e6, (end + delay) / 1e6);
     }
+    fflush(stdout);
+}
+
+bool Chip::sampler_stopped(uint64_t t) const {
+    for (const auto &stop : sampler_stops_)
+        if (t >= stop.first && t < stop.second)
+            return true;
+    return false;
+}
+
+int Chip::quiet_at(uint64_t wire_time) const {
+    for (const Quiet &quiet : quiet_)
+        if (wire_time >= quiet.start && wire_time < quiet.end)
+            return quiet.garbage ? 2 : 1;
+    return 0;
+}
+
+void Chip::resume_sampler(uint64_t now) {
+    // Hits that arrived while the sampler stood still are lost, and the later
+    // ones are counted from the count that now lags by the missed edges
+    int64_t missed = missed_edges_;
+    missed_edges_ = 0;
+    auto first_lost = hits_.begin() + static_cast<std::ptrdiff_t>(next_hit_);
+    while (first_lost != hits_.end() && first_lost->coarse <= count_)
+        ++first_lost;
+    auto first_kept = first_lost;
+    while (first_kept != hits_.end() && first_kept->coarse <= count_ + missed)
+        ++first_kept;
+    for (auto hit = first_kept; hit != hits_.end(); ++hit)
+        hit->coarse -= missed;
+    uint64_t lost = static_cast<uint64_t>(first_kept - first_lost);
+    hits_.erase(first_lost, first_kept);
+    printf("[chip %d] %.3f us: sampler restarts %" PRId64 " slots behind, %" PRIu64 " hits lost\n", index_, now / 1e6,
+           missed, lost);
+    fflush(stdout);
 }
 
 void Chip::fire_edge(uint64_t now) {
-    // Count, or clear at the sampler edge of the sync edge after the request
+    if (sampler_stopped(now)) {
+        // Count nothing and drop a clear that the stop interrupts
+        missed_edges_++;
+        if (clear_pending_) {
+            clear_pending_ = false;
+            ignored_requests++;
+        }
+    } else {
+        if (missed_edges_)
+            resume_sampler(now);
+        count_or_clear(now);
+    }
+
+    // Next edge, locked to the reference when the anchor is near
+    uint64_t candidate = now + SLOT_PS;
+    uint64_t next = candidate;
+    uint64_t next_sync = 0;
+    while (!anchors_.empty() && anchors_.front().first <= now + 1000)
+        anchors_.pop_front();
+    if (!anchors_.empty() && anchors_.front().first <= candidate + SLOT_PS / 2) {
+        next = anchors_.front().first;
+        next_sync = anchors_.front().second;
+        anchors_.pop_front();
+    }
+    next_edge_ = next;
+    next_edge_sync_ = next_sync;
+
+    // Unit intervals centred on the rising and falling forwarded-clock edges, none while the sampler stands still
+    if (sampler_stopped(next))
+        return;
+    schedule_unit(next, true);
+    schedule_unit(next + SLOT_PS / 2, false);
+}
+
+void Chip::count_or_clear(uint64_t now) {
+    // Clear at the sampler edge of the sync edge after the request
     if (clear_pending_ && next_edge_sync_ != 0 && next_edge_sync_ >= clear_sync_) {
         clear_pending_ = false;
         if (held_ && release_at_clear_)
@@ -276,39 +400,32 @@ void Chip::fire_edge(uint64_t now) {
     } else {
         count_++;
     }
-
-    // Next edge, locked to the reference when the anchor is near
-    uint64_t candidate = now + SLOT_PS;
-    uint64_t next = candidate;
-    uint64_t next_sync = 0;
-    while (!anchors_.empty() && anchors_.front().first <= now + 1000)
-        anchors_.pop_front();
-    if (!anchors_.empty() && anchors_.front().first <= candidate + SLOT_PS / 2) {
-        next = anchors_.front().first;
-        next_sync = anchors_.front().second;
-        anchors_.pop_front();
-    }
-    next_edge_ = next;
-    next_edge_sync_ = next_sync;
-
-    // Unit intervals centred on the rising and falling forwarded-clock edges
-    schedule_unit(next, true);
-    schedule_unit(next + SLOT_PS / 2, false);
 }
 
 void Chip::schedule_unit(uint64_t centre, bool clock_high) {
     uint64_t start = centre - SLOT_PS / 4;
     for (int pair = 0; pair < 6; pair++)
         unit_bits_[pair] = static_cast<uint8_t>(next_bit(start));
-    for (int pair = 0; pair < 6; pair++)
-        pins_.push(PinEvent{static_cast<uint64_t>(static_cast<int64_t>(start) + timing_.skew_ps[pair]), order_++, pair,
-                            unit_bits_[pair]});
 
-    int clock = clock_high ? 1 : 0;
+    // Replace the bits on the wire inside a silent or garbage window
+    uint64_t wire = centre + timing_.send_delay_ps;
+    int quiet = quiet_at(wire);
+    for (int pair = 0; quiet && pair < 6; pair++) {
+        noise_ ^= noise_ << 13;
+        noise_ ^= noise_ >> 7;
+        noise_ ^= noise_ << 17;
+        unit_bits_[pair] = quiet == 2 ? static_cast<uint8_t>(noise_ >> 63) : 0;
+    }
+    for (int pair = 0; pair < 6; pair++)
+        pins_.push(PinEvent{static_cast<uint64_t>(static_cast<int64_t>(start + timing_.send_delay_ps) +
+                                                  timing_.skew_ps[pair]),
+                            order_++, pair, unit_bits_[pair]});
+
+    int clock = clock_high && quiet != 1 ? 1 : 0;
     for (const auto &stop : clock_stops_)
-        if (centre >= stop.first && centre < stop.second)
+        if (wire >= stop.first && wire < stop.second)
             clock = 0;
-    pins_.push(PinEvent{centre, order_++, 6, clock});
+    pins_.push(PinEvent{wire, order_++, 6, clock});
 }
 
 int Chip::next_bit(uint64_t unit_start) {
@@ -378,13 +495,14 @@ void Chip::compose(uint64_t unit_start) {
         frame_bits_[i] = static_cast<uint8_t>((crc >> i) & 1);
 
     // Corrupt the frame inside a CRC burst
+    uint64_t wire = unit_start + timing_.send_delay_ps;
     for (Burst &burst : bursts_) {
-        if (unit_start >= burst.start && unit_start < burst.end) {
+        if (wire >= burst.start && wire < burst.end) {
             if (burst.window < 0) {
                 burst.window = static_cast<int>(windows.size());
-                windows.push_back(FaultWindow{index_, "crc_burst", unit_start, unit_start});
+                windows.push_back(FaultWindow{index_, "crc_burst", wire, wire});
             }
-            windows[burst.window].end_ps = unit_start + FRAME_PS;
+            windows[burst.window].end_ps = wire + FRAME_PS;
             frame_bits_[0] ^= 1;
             corrupted_frames++;
             flag = 'X';
@@ -395,16 +513,16 @@ void Chip::compose(uint64_t unit_start) {
     frames_sent++;
     frame_position_ = 160;
     if (hit) {
-        last_hit_sent_ps_ = unit_start;
+        last_hit_sent_ps_ = wire;
         if (first_hit_sent_ps_ == UINT64_MAX)
-            first_hit_sent_ps_ = unit_start;
+            first_hit_sent_ps_ = wire;
     }
     if (logged && clears_ && log_) {
         if (flag == 'X')
             corrupted_logged++;
 
         // A restart frame carries count 0, so it is logged at the clear edge that the count refers to
-        uint64_t logged_time = flag == 'R' ? clear_edge_ps_ : unit_start;
+        uint64_t logged_time = flag == 'R' ? clear_edge_ps_ : wire;
         fprintf(log_, "%" PRIu64 " %" PRId64 " %d %d %016" PRIx64 "%016" PRIx64 " %c\n", logged_time, coarse20,
                 channel, ref, word.high, word.low, flag);
     }

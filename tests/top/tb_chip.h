@@ -33,11 +33,13 @@ struct ChipTiming {
     double wander_period_ps = 0;
     int64_t skew_ps[6] = {0, 0, 0, 0, 0, 0};
     int64_t start_count = -1;  // free-running count at power-up, -1 for the default
+    uint64_t send_delay_ps = 0;  // every pin leaves this much later than the chip makes it
 };
 
-// Fault times count from the chip's first counter clear
+// Fault times count from the chip's first counter clear. A silent or garbage
+// window that starts at 0 runs from power-up instead.
 struct ChipFault {
-    enum Kind { CRC_BURST, CLOCK_STOP } kind;
+    enum Kind { CRC_BURST, CLOCK_STOP, SAMPLER_STOP, SILENT, GARBAGE } kind;
     int64_t start_ps;
     int64_t length_ps;
 };
@@ -74,7 +76,7 @@ class Chip {
 public:
     Chip(int index, const ChipTiming &timing);
     bool load(const std::string &folder, std::string &error);
-    void add_fault(const ChipFault &fault) { faults_.push_back(fault); }
+    void add_fault(const ChipFault &fault);
     void open_log(const std::string &path);
     void close_log();
 
@@ -94,7 +96,7 @@ public:
     uint64_t first_clear_ps() const { return first_clear_ps_; }
     uint64_t last_hit_sent_ps() const { return last_hit_sent_ps_; }
     uint64_t first_hit_sent_ps() const { return first_hit_sent_ps_; }
-    size_t hits_total() const { return hits_.size(); }
+    size_t hits_total() const { return hits_loaded_; }
     size_t hits_pending() const;
 
     // Counters for the summary
@@ -112,15 +114,20 @@ private:
 
     double phase_at(uint64_t t) const;
     void fire_edge(uint64_t now);
+    void count_or_clear(uint64_t now);
     void schedule_unit(uint64_t centre, bool clock_high);
     int next_bit(uint64_t unit_start);
     void compose(uint64_t unit_start);
     bool queue_empty() const { return refs_queued_.empty(); }
     void arm_faults(uint64_t clear_time);
+    bool sampler_stopped(uint64_t t) const;
+    void resume_sampler(uint64_t now);
+    int quiet_at(uint64_t wire_time) const;
 
     int index_;
     ChipTiming timing_;
     std::vector<HitLine> hits_;
+    size_t hits_loaded_ = 0;
     std::vector<RefGroup> ref_groups_;
     std::vector<ChipFault> faults_;
     size_t next_hit_ = 0;
@@ -145,8 +152,19 @@ private:
     bool held_ = false;
     bool release_at_clear_ = false;
 
-    // Faults armed in absolute time
+    // Faults armed in absolute time. Sampler stops are in chip time, the
+    // others in wire time, which is later by the send delay.
     std::vector<std::pair<uint64_t, uint64_t>> clock_stops_;
+    std::vector<std::pair<uint64_t, uint64_t>> sampler_stops_;
+    int64_t missed_edges_ = 0;
+    struct Quiet {
+        uint64_t start;
+        uint64_t end;
+        bool garbage;
+    };
+    std::vector<Quiet> quiet_;
+    std::vector<size_t> startup_quiet_;  // windows from power-up, closed at the first clear
+    uint64_t noise_ = 0;
     struct Burst {
         uint64_t start;
         uint64_t end;
