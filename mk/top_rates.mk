@@ -24,5 +24,5 @@ top-sustained:
 top-latency-worst:
 	@status=0; \
 	$(PYTHON) tests/top/run_top.py tests/cases/top/$@.json --out $(RATE_RUNS)/$@ || status=1; \
-	$(RATES) $(RATE_RUNS)/$@ --max-latency-us 100 || status=1; \
+	$(RATES) $(RATE_RUNS)/$@ --max-latency-us 100 --max-down-us 2 --max-recovery-us 1000 || status=1; \
 	exit $$status

@@ -27,6 +27,8 @@ RECORD_OFFSET_BYTES = 8 + 14 + 20 + 8
 # A gap of more than two inter-frame gaps ends a busy period of the wire
 WIRE_IDLE_PS = 2 * 12 * BYTE_PS
 
+LED_LINE = re.compile(r"^\[top\]\s+([0-9.]+) us: leds ([0-9a-f]{2})$")
+
 
 class RunError(Exception):
     pass
@@ -163,6 +165,54 @@ def wire_rates(packets, start_ps, end_ps):
             "words_per_packet": sum(packet["words"] for packet in counted) / len(counted)}
 
 
+def led_changes(path):
+    """(time_ps, leds) of every LED change that the testbench printed."""
+    changes = []
+    for line in path.read_text().splitlines():
+        match = LED_LINE.match(line.strip())
+        if match:
+            changes.append((round(float(match.group(1)) * 1e6), int(match.group(2), 16)))
+    if not changes:
+        raise RunError(f"{path} shows no LED change")
+    return changes
+
+
+def first_led(changes, bit, value, after):
+    return next((time for time, leds in changes if time >= after and (leds >> bit & 1) == value), None)
+
+
+def recovery(folder, summary, tags, arrivals, leaves):
+    """Times from the start of each fault window to the link going down, locking,
+    turning live, being cleared and sending its first tag again."""
+    changes = led_changes(folder / "sim.log")
+    results = []
+    for window in summary["fault_windows"]:
+        link = window["link"]
+        start = window["start_ps"]
+        down = first_led(changes, link, 0, start)
+        locked = first_led(changes, link, 1, down) if down is not None else None
+        live = first_led(changes, 4 + link, 1, locked) if locked is not None else None
+        restarts = [time for time, _, _, _, _, flag in files.read_sent(folder / f"link{link}.sent")
+                    if flag == "R" and locked is not None and time >= locked]
+        cleared = restarts[0] if restarts else None
+        first = None
+        if cleared is not None:
+            first = next((leaves[n] for n in range(len(tags))
+                          if tags[n][1] >> 3 == link and arrivals[n] > cleared), None)
+
+        def since(time):
+            return None if time is None else (time - start) / 1e6
+
+        result = {"link": link, "kind": window["kind"], "start_us": (start - summary["links"][link]["first_clear_ps"]) / 1e6,
+                  "down_us": since(down), "locked_us": since(locked), "live_us": since(live),
+                  "cleared_us": since(cleared), "first_tag_us": since(first)}
+        results.append(result)
+        say(f"link {link} {window['kind']} at {result['start_us']:.2f} us, then (us after it): " +
+            ", ".join(f"{name} {'never' if result[name + '_us'] is None else format(result[name + '_us'], '.2f')}"
+                      for name in ("down", "locked", "live", "cleared", "first_tag")))
+    return results
+
+
 def queue_occupancy(path):
     """Largest occupancy of each bank from the end-of-run register read."""
     data = json.loads(path.read_text())
@@ -196,12 +246,14 @@ def analyse(folder, args):
     if not clear_ps:
         raise RunError("a chip saw no counter clear")
 
-    # Make sure that the testbench applied every send delay of the scenario
+    # Find the send delays that the testbench did not apply
     harness = (folder / "harness.cfg").read_text().split("\n")
+    unapplied = []
     for link, entry in enumerate(scenario["links"]):
         delay_ps = int(round(entry.get("send_delay_us", 0) * 1e6))
         if delay_ps and f"send_delay {link} {delay_ps}" not in harness:
-            raise RunError(f"link {link}: the scenario delays it by {delay_ps} ps but harness.cfg does not")
+            unapplied.append(link)
+            say(f"link {link}: the scenario delays it by {delay_ps / 1e6} us but harness.cfg does not")
 
     # Read the stream and split it into packets
     tags = files.read_tags(folder / "rx.tags")
@@ -291,6 +343,7 @@ def analyse(folder, args):
     say("live links in the packet headers: " + ", ".join(f"{mask:x} from {when:.1f} us" for when, mask in masks))
 
     figures = {
+        "unapplied_send_delays": unapplied,
         "live_masks": masks,
         "tags": len(tags), "packets": len(packets),
         "max_latency_from_frame_us": worst_latency / 1e6,
@@ -323,6 +376,9 @@ def analyse(folder, args):
     figures["reference_frames"] = [sum(counts) for counts in refs]
     figures["reference_share"] = shares
 
+    # Recovery of the faulted links
+    figures["faults"] = recovery(folder, summary, tags, arrivals, leaves)
+
     # Queue occupancy from the end-of-run register read
     registers = folder / "registers.json"
     if registers.exists():
@@ -336,7 +392,7 @@ def analyse(folder, args):
 
 
 def judge(figures, args):
-    problems = []
+    problems = [f"link {link}: send delay not applied by the testbench" for link in figures["unapplied_send_delays"]]
     if args.max_latency_us is not None:
         for key in ("max_latency_from_frame_us", "max_latency_from_slot_us"):
             if figures[key] > args.max_latency_us:
@@ -350,6 +406,16 @@ def judge(figures, args):
         for link, count in enumerate(figures["reference_frames"]):
             if count < args.min_reference_frames:
                 problems.append(f"link {link}: {count} reference frames, fewer than {args.min_reference_frames}")
+    for fault in figures["faults"]:
+        name = f"link {fault['link']} {fault['kind']} at {fault['start_us']:.2f} us"
+        if args.max_down_us is not None and (fault["down_us"] is None or fault["down_us"] > args.max_down_us):
+            problems.append(f"{name}: link not down within {args.max_down_us} us")
+        if args.max_recovery_us is not None:
+            for step in ("locked", "live", "cleared", "first_tag"):
+                took = fault[step + "_us"]
+                if took is None or took > args.max_recovery_us:
+                    problems.append(f"{name}: {step} {'never' if took is None else f'after {took:.1f} us'}, "
+                                    f"limit {args.max_recovery_us} us")
     if args.need_registers and "occupancy_max" not in figures:
         problems.append("registers.json is missing, so the bank occupancy is unchecked")
     return problems
@@ -363,6 +429,9 @@ def main():
     parser.add_argument("--rate-to-us", type=float, help="end of the rate window after the clear")
     parser.add_argument("--max-reference-share", type=float, help="fail at or above this percentage per link")
     parser.add_argument("--min-reference-frames", type=int, help="fail on a link with fewer reference frames")
+    parser.add_argument("--max-down-us", type=float, help="fail on a faulted link that stays up longer than this")
+    parser.add_argument("--max-recovery-us", type=float,
+                        help="fail on a faulted link that is not locked, live, cleared and sending tags within this")
     parser.add_argument("--need-registers", action="store_true", help="fail without registers.json")
     args = parser.parse_args()
     if (args.rate_from_us is None) != (args.rate_to_us is None):
