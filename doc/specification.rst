@@ -580,7 +580,12 @@ not reached in normal operation.
 Latency
 ~~~~~~~
 
-A tag must be on the wire within 100 us of its frame's arrival.
+A tag must be on the wire within 100 us of its frame's arrival. The worst
+tag is the last one of a peak. It is released 23 us after its slot, behind
+every tag of the peak, and when the peak's first tag is released the wire
+may have just started a packet of earlier tags. At the sustained
+20 M hits/s a packet closes every 16 us and is on the wire for 11 us, so no
+more than one packet is ahead of the peak.
 
 ====================================================  ========
 term                                                  us
@@ -591,22 +596,38 @@ which precedes the frame's arrival (covers the
 failover: the slowest link's watermark freezes for    2.0
 at most 1 us before the link stops counting, plus
 the crossing
+packet of earlier tags on the wire when the peak's    12.3
+first tag is released (1,538 bytes)
 backlog ahead on the wire: 918 tags at 29.1 M/s       31.6
 the tag's own packet on the wire (1,538 bytes)        12.3
 drain, packer, ring crossing and MAC pipeline         0.5
-total                                                 69.4
+total                                                 81.7
 ====================================================  ========
 
-The sum is 69.4 us against the 100 us limit, a margin of 30.6 us. The flush
-time of the tag's packet overlaps the backlog. Without a backlog the worst
-case is a packet that closes on its flush time: 23.0 + 2.0 + 16.0 + 12.3 +
-0.5 = 53.8 us. A live link that lags by up to 40 us raises the hold term and
-gives 86.4 us. The budget assumes no register traffic during a peak. Each
-reply frame that the transmitter sends in between adds up to 2.6 us. The
-pipeline term is an estimate, not a measurement. ``top-smoke`` reports the
-largest latency from a hit's slot to the end of its packet, 51.5 us in a
-run at 20 M hits/s, inside the 53.8 us bound without a backlog. No peak
-run has been made.
+The sum is 81.7 us against the 100 us limit, a margin of 18.3 us. The
+918-tag backlog assumes that the wire works on the peak for its whole
+20 us, so the packet in flight comes on top of it. The flush time of the
+tag's own packet overlaps the backlog. Without a backlog the worst case is
+a packet that closes on its flush time: 23.0 + 2.0 + 16.0 + 12.3 + 0.5 =
+53.8 us.
+
+A live link that lags by up to 40 us, twice the skew of the requirements,
+raises the hold term by 17 us and gives 98.7 us. The budget assumes no
+register traffic during a peak. Each reply frame that the transmitter sends
+in between adds up to 2.6 us, so at a 40 us lag a single reply frame can
+break the limit. The pipeline term is an estimate, not a measurement.
+
+The latency that the runs report is measured to the end of the tag's
+packet, from its frame's arrival and from its hit slot
+(``runs/top-rates.md``, commit 93d5099). ``top-peak`` gives 71.3 us from
+the frame's arrival for the last tag of a 20 us peak at 75 M hits/s. When
+its 23.0 us hold ended, 1,104 records were still ahead of it, more than the
+918 of the budget, because the wire had spent the first 8.4 us of the
+peak's release finishing a packet of tags from before the peak. They took
+37.7 us, and its own packet took 10.7 us. A first derivation of this budget
+left out the packet in flight and gave 69.4 us, which the run exceeded.
+``top-sustained`` gives 51.2 us at 20 M hits/s over 1 ms, inside the
+53.8 us bound without a backlog.
 
 Requirements met by the rules above
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
