@@ -570,12 +570,20 @@ Every tag waits in its bank until S has passed its slot by 5,750. At the
 peak a bank receives 18.75 M tags/s, so it holds 18.75 M/s × 23 us = 431
 entries, 1,725 over four banks. A live link that lags by up to the 40 us
 liveness limit holds C back and raises this to 750 per bank. The peak
-backlog of 918 tags leaves the queue into the packet buffers, which hold
+backlog of 918 tags, behind at most one packet of earlier tags (364 tags,
+see `Latency`_), leaves the queue into the packet buffers, which hold
 16 × 364 = 5,824 tags. When the drain stops (eth_tx held in reset), the
 stale rule empties every entry older than 100 us, so a bank never holds
 more than 18.75 M/s × 100 us = 1,875 entries. The 4,096 entries of a bank
 leave a margin of more than two to one in every case, and a full bank is
 not reached in normal operation.
+
+``top-peak`` (``runs/top-rates.md``, commit 93d5099) counts from the
+stream. A bank held at most 387 tags between their frame's arrival and the
+end of their hold, against 431, because the peak lasts 20 us and not 23.
+At most 1,109 tags had passed their hold and were not yet on the wire,
+against 918 plus the packet in flight. The OCCUPANCY registers were not
+read in that run.
 
 Latency
 ~~~~~~~
