@@ -17,13 +17,16 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "top"
 BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")) / "top"
 CELLS = pathlib.Path("/usr/local/share/yosys/ecp5")
-HARNESS = ["tb_main.cpp", "tb_chip.cpp", "tb_chip.h", "tb_rgmii.cpp", "tb_rgmii.h"]
+HARNESS = ["tb_main.cpp", "tb_chip.cpp", "tb_chip.h", "tb_rgmii.cpp", "tb_rgmii.h", "tb_host.cpp", "tb_host.h"]
 
 KEEP_BUILDS = 6
 
 RESET_PS = 2_000_000
 DRAIN_PS = 60_000_000
 START_ALLOWANCE_PS = 100_000_000
+REPLY_TIMEOUT_PS = 300_000_000
+# Time allowed for each host frame and its reply, on top of its planned start
+HOST_ENTRY_PS = 15_000_000
 
 # Receiver counts that must stay at zero
 ZERO_COUNTS = ["preamble_errors", "runt_frames", "fcs_errors", "ip_checksum_errors", "transmit_errors",
@@ -137,11 +140,17 @@ def build_locked(key, folder, binary, flags, top, sources):
     return binary
 
 
-def write_config(outdir, scenario, chips):
+def write_config(outdir, scenario, chips, host_entries=None):
     """Turn the generator's chips.json into the harness's own settings file."""
     lines = [f"reset_ps {RESET_PS}", f"drain_ps {DRAIN_PS}", "progress_ps 20000000"]
     duration_ps = int(scenario["duration_us"] * 1e6)
-    lines.append(f"max_ps {RESET_PS + START_ALLOWANCE_PS + duration_ps + 2 * DRAIN_PS}")
+    host_ps = 0
+    if host_entries is not None:
+        # Hold the hits until the host's traffic clear, and give the host time for every frame it sends
+        lines += ["hold_hits 1", "host_schedule host.schedule", f"reply_timeout_ps {REPLY_TIMEOUT_PS}"]
+        latest = max((entry["delay_ps"] for entry in host_entries if entry["anchor"] == "clear"), default=0)
+        host_ps = latest + HOST_ENTRY_PS * len(host_entries)
+    lines.append(f"max_ps {RESET_PS + START_ALLOWANCE_PS + duration_ps + 2 * DRAIN_PS + host_ps}")
     for timing in chips["chips"]:
         phase = float(timing["phase_offset_ps"])
         wander = float(timing.get("wander_ps", 0.0))
@@ -204,6 +213,9 @@ def check_summary(outdir, faulty_links=()):
             if link["clears_after_hits"]:
                 problems.append(f"link {link['link']}: {link['clears_after_hits']} counter clears during traffic")
     say(f"largest latency from hit slot to packet end: {summary['max_latency_ps'] / 1e6:.1f} us")
+    if summary["host_entries"]:
+        say(f"host: {summary['host_sent']} of {summary['host_entries']} frames sent, {summary['reply_frames']} "
+            f"replies captured, {summary['host_timeouts']} replies timed out")
     if summary["tags"] == 0:
         problems.append("no tag received")
     for note in summary["notes"]:
@@ -227,8 +239,9 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="extra run argument, such as +tb_wave_from=PS")
     parser.add_argument("--jobs", type=int, default=8, help="compile jobs of the model build")
     parser.add_argument("--threads", type=int, default=1, help="simulation threads of the Verilator model")
-    parser.add_argument("--plant", choices=["fine", "fcs"],
-                        help="flip fine bit 0 of tag 100, or one data bit of the second frame before its FCS check")
+    parser.add_argument("--plant", choices=["fine", "fcs", "reply"],
+                        help="flip fine bit 0 of tag 100, one data bit of the second data packet before its FCS check, "
+                             "or the last payload bit of the second command reply")
     args = parser.parse_args()
 
     scenario_path = pathlib.Path(args.scenario).resolve()
@@ -245,11 +258,21 @@ def main():
         fail(f"model.gen exited with status {status}")
     scenario = json.loads((outdir / "scenario.json").read_text())
     chips = json.loads((outdir / "chips.json").read_text())
-    write_config(outdir, scenario, chips)
+    host_entries = None
+    if args.standin:
+        say("the stand-in top has no control path, so the host sequence is left out")
+    else:
+        status = subprocess.call([sys.executable, "-m", "model.host", "plan", str(scenario_path), str(outdir)],
+                                 cwd=ROOT)
+        if status != 0:
+            fail(f"model.host plan exited with status {status}")
+        host_entries = json.loads((outdir / "host.plan.json").read_text())["entries"]
+    write_config(outdir, scenario, chips, host_entries)
 
     # Build and simulate
     binary = build(args)
-    plusargs = {None: [], "fine": ["+tb_flip_fine=100"], "fcs": ["+tb_corrupt_fcs=2"]}[args.plant]
+    plusargs = {None: [], "fine": ["+tb_flip_fine=100"], "fcs": ["+tb_corrupt_fcs=2"],
+                "reply": ["+tb_flip_reply=2"]}[args.plant]
     if args.raw:
         plusargs.append("+tb_dump_raw")
     plusargs += args.plusarg
@@ -267,6 +290,16 @@ def main():
         if subprocess.call([sys.executable, str(HERE / "frame_check.py"), str(outdir)]) != 0:
             problems.append("Ethernet frames differ from the received tags")
 
+    # Check every reply of the control path and keep the final register values, which the tag check reads
+    if host_entries is not None:
+        command = [sys.executable, "-m", "model.host", "check", str(outdir)]
+        say("checking: " + " ".join(command[1:]))
+        process = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        print(process.stdout, end="", flush=True)
+        (outdir / "host.log").write_text(process.stdout)
+        if process.returncode != 0:
+            problems.append(f"host reply check exited with status {process.returncode}")
+
     # Compare with the model
     if args.standin:
         command = [sys.executable, str(HERE / "standin_check.py"), str(outdir)]
@@ -282,17 +315,23 @@ def main():
 
     say(f"total wall time {time.time() - started:.0f} s")
     if args.plant:
-        judge_plant(args.plant, summary, problems, outdir / "check.log")
+        judge_plant(args.plant, summary, problems, outdir)
     if problems:
         fail("; ".join(problems))
     say("PASS")
 
 
-def judge_plant(kind, summary, problems, check_log):
+def judge_plant(kind, summary, problems, outdir):
     """Pass only when the checks name the planted fault."""
     if kind == "fine":
         planted = summary["planted_tag"]
-        caught = bool(planted) and f"unexpected: {planted}" in check_log.read_text()
+        caught = bool(planted) and f"unexpected: {planted}" in (outdir / "check.log").read_text()
+    elif kind == "reply":
+        # Only the reply check may fail, and only on the reply that was changed
+        planted = summary["planted_reply"]
+        failures = [line for line in (outdir / "host.log").read_text().splitlines() if line.startswith("[host] FAIL ")]
+        caught = (bool(planted) and bool(failures) and all(f"tag {planted}" in line for line in failures)
+                  and problems == ["host reply check exited with status 1"])
     else:
         caught = summary["fcs_errors"] == 1 and all(key == "fcs_errors" or not summary[key] for key in ZERO_COUNTS
                                                      if key != "sequence_gaps")

@@ -11,6 +11,7 @@
 
 #include "Vdut.h"
 #include "tb_chip.h"
+#include "tb_host.h"
 #include "tb_rgmii.h"
 #include "verilated.h"
 #ifdef TB_WAVE
@@ -21,6 +22,7 @@ namespace {
 
 const int LINKS = 4;
 const uint64_t NEVER = UINT64_MAX;
+const uint64_t RX_HALF_PS = 4000;
 
 struct Config {
     uint64_t reset_ps = 2000000;
@@ -31,6 +33,8 @@ struct Config {
     uint64_t clear_deadline_ps = 100000000;
     uint64_t silence_limit_ps = 150000000;
     bool hold_hits = false;
+    std::string host_schedule;
+    uint64_t reply_timeout_ps = 300000000;
     ChipSettings chips;
 };
 
@@ -64,6 +68,10 @@ bool read_config(const std::string &path, Config &config, std::string &error) {
             ok = static_cast<bool>(fields >> config.silence_limit_ps);
         } else if (key == "hold_hits") {
             ok = static_cast<bool>(fields >> config.hold_hits);
+        } else if (key == "host_schedule") {
+            ok = static_cast<bool>(fields >> config.host_schedule);
+        } else if (key == "reply_timeout_ps") {
+            ok = static_cast<bool>(fields >> config.reply_timeout_ps);
         } else if (key == "progress_ps") {
             ok = static_cast<bool>(fields >> config.progress_ps);
         } else {
@@ -82,7 +90,8 @@ bool read_config(const std::string &path, Config &config, std::string &error) {
 }
 
 void write_summary(const std::string &path, const RgmiiReceiver &rx, const std::vector<std::unique_ptr<Chip>> &chips,
-                   const uint64_t *lock_losses, uint64_t end_ps, const char *stop_reason, double wall_seconds) {
+                   const Host *host, const uint64_t *lock_losses, uint64_t end_ps, const char *stop_reason,
+                   double wall_seconds) {
     FILE *file = fopen(path.c_str(), "w");
     if (!file)
         return;
@@ -94,6 +103,16 @@ void write_summary(const std::string &path, const RgmiiReceiver &rx, const std::
     fprintf(file, "  \"data_packets\": %" PRIu64 ",\n", rx.data_packets);
     fprintf(file, "  \"arp_frames\": %" PRIu64 ",\n", rx.arp_frames);
     fprintf(file, "  \"other_frames\": %" PRIu64 ",\n", rx.other_frames);
+    fprintf(file, "  \"reply_frames\": %" PRIu64 ",\n", rx.reply_frames);
+    fprintf(file, "  \"host_entries\": %zu,\n", host ? host->entries() : 0);
+    fprintf(file, "  \"host_sent\": %zu,\n", host ? host->sent() : 0);
+    fprintf(file, "  \"host_timeouts\": %" PRIu64 ",\n", host ? host->timeouts : 0);
+    fprintf(file, "  \"board_resets\": [");
+    if (host)
+        for (size_t i = 0; i < host->board_resets.size(); i++)
+            fprintf(file, "%s[%" PRIu64 ", %" PRIu64 "]", i ? ", " : "", host->board_resets[i].first,
+                    host->board_resets[i].second);
+    fprintf(file, "],\n");
     fprintf(file, "  \"preamble_errors\": %" PRIu64 ",\n", rx.preamble_errors);
     fprintf(file, "  \"runt_frames\": %" PRIu64 ",\n", rx.runt_frames);
     fprintf(file, "  \"fcs_errors\": %" PRIu64 ",\n", rx.fcs_errors);
@@ -107,6 +126,7 @@ void write_summary(const std::string &path, const RgmiiReceiver &rx, const std::
     fprintf(file, "  \"markers\": %" PRIu64 ",\n", rx.markers);
     fprintf(file, "  \"tags\": %" PRIu64 ",\n", rx.tags);
     fprintf(file, "  \"planted_tag\": \"%s\",\n", rx.planted.c_str());
+    fprintf(file, "  \"planted_reply\": \"%s\",\n", rx.planted_reply.c_str());
     fprintf(file, "  \"max_latency_ps\": %" PRIu64 ",\n", rx.max_latency_ps);
     fprintf(file, "  \"late_tags\": %" PRIu64 ",\n", rx.late_tags);
     fprintf(file, "  \"first_packet_ps\": %" PRIu64 ",\n", rx.first_packet_ps);
@@ -198,9 +218,24 @@ int main(int argc, char **argv) {
     planted = context_plusarg(argc, argv, "+tb_flip_fine=");
     if (planted)
         rx.flip_tag = strtoull(planted, nullptr, 10);
+    planted = context_plusarg(argc, argv, "+tb_flip_reply=");
+    if (planted)
+        rx.flip_reply = strtoull(planted, nullptr, 10);
     if (!rx.open(folder)) {
         fprintf(stderr, "[top] error: cannot write the rx files in %s\n", folder.c_str());
         return 2;
+    }
+
+    // Load the host's frames for the RGMII receive pins
+    std::unique_ptr<Host> host;
+    if (!config.host_schedule.empty()) {
+        host.reset(new Host(RX_HALF_PS, RX_HALF_PS));
+        host->reply_timeout_ps = config.reply_timeout_ps;
+        if (!host->load(folder + "/" + config.host_schedule, error) || !host->open_log(folder + "/host.sent")) {
+            fprintf(stderr, "[top] error: %s\n", error.empty() ? "cannot write host.sent" : error.c_str());
+            return 2;
+        }
+        printf("[top] host schedule of %zu entries\n", host->entries());
     }
 
     // Build the model
@@ -246,13 +281,14 @@ int main(int argc, char **argv) {
 #endif
 
     uint64_t next_clock_25m = 20000;
-    uint64_t next_rx_clock = 4000;
+    uint64_t next_rx_clock = RX_HALF_PS;
     uint64_t next_progress = config.progress_ps;
     uint8_t last_sync = top->sync_out;
     uint8_t last_trigger = top->trig_out;
     uint8_t last_txc = top->rgmii_txc;
     uint8_t last_led = top->led;
     uint64_t lock_losses[LINKS] = {};
+    uint64_t replies_seen = 0;
     const char *stop_reason = "max_ps reached";
     auto wall_start = std::chrono::steady_clock::now();
     uint64_t now = 0;
@@ -269,6 +305,8 @@ int main(int argc, char **argv) {
             next = std::min(next, config.reset_ps);
         for (auto &chip : chips)
             next = std::min(next, chip->next_time());
+        if (host)
+            next = std::min(next, host->next_time());
         if (next > config.max_ps)
             break;
         now = next;
@@ -284,12 +322,22 @@ int main(int argc, char **argv) {
         }
         if (now == next_rx_clock) {
             rx_clock ^= 1;
-            next_rx_clock += 4000;
+            next_rx_clock += RX_HALF_PS;
         }
-        if (now >= config.reset_ps) {
-            top->rst_n = 1;
+        if (host) {
+            host->step(now);
+            top->rgmii_rx_ctl = host->rx_ctl();
+            top->rgmii_rxd = host->rxd();
+            if (host->take_release())
+                for (auto &chip : chips)
+                    chip->release();
+        }
+        bool board_reset = now < config.reset_ps || (host && host->reset_low());
+        top->rst_n = !board_reset;
+        if (board_reset)
+            rx.disarm();
+        else
             rx.arm();
-        }
         uint32_t data_word = 0;
         uint8_t clock_word = 0;
         for (int k = 0; k < LINKS; k++) {
@@ -341,6 +389,22 @@ int main(int argc, char **argv) {
             rx.edge(now, txc, top->rgmii_tx_ctl, top->rgmii_txd);
         last_txc = txc;
 
+        // Tell the host about locks, the traffic clear and its replies
+        if (host) {
+            if (top->rst_n && (led & 15) == 15)
+                host->locked(now);
+            bool cleared = true;
+            uint64_t clear_ps = NEVER;
+            for (auto &chip : chips) {
+                cleared = cleared && chip->cleared();
+                clear_ps = std::min(clear_ps, chip->first_clear_ps());
+            }
+            if (cleared)
+                host->cleared(clear_ps);
+            for (; replies_seen < rx.reply_frames; replies_seen++)
+                host->reply_seen(now);
+        }
+
         // Report progress
         if (now >= next_progress) {
             double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
@@ -350,8 +414,9 @@ int main(int argc, char **argv) {
                 pending += chip->hits_pending();
             }
             printf("[top] %7.1f us: %" PRIu64 " hit frames sent, %" PRIu64 " to go, %" PRIu64 " packets, %" PRIu64
-                   " tags received, leds %02x, %.1f s\n",
-                   now / 1e6, sent, pending, rx.data_packets, rx.tags, top->led, wall);
+                   " tags received, %zu host frames sent, %" PRIu64 " replies, leds %02x, %.1f s\n",
+                   now / 1e6, sent, pending, rx.data_packets, rx.tags, host ? host->sent() : 0, rx.reply_frames,
+                   top->led, wall);
             fflush(stdout);
             next_progress += config.progress_ps;
         }
@@ -376,7 +441,7 @@ int main(int argc, char **argv) {
             }
         }
 
-        // Stop once every hit is sent and has had time to leave
+        // Stop once every hit is sent and has had time to leave, and the host has read the registers
         bool done = now >= config.min_ps;
         uint64_t last_hit = 0;
         for (auto &chip : chips) {
@@ -384,8 +449,12 @@ int main(int argc, char **argv) {
             last_hit = std::max(last_hit, chip->last_hit_sent_ps());
         }
         if (done && now >= last_hit + config.drain_ps) {
-            stop_reason = "drained";
-            break;
+            if (host && host->timed_done())
+                host->drained(now);
+            if (!host || host->done()) {
+                stop_reason = "drained";
+                break;
+            }
         }
     }
     if (context->gotFinish())
@@ -402,7 +471,9 @@ int main(int argc, char **argv) {
             fclose(pin_dump[k]);
     }
     rx.close();
-    write_summary(folder + "/rx.summary.json", rx, chips, lock_losses, now, stop_reason, wall);
+    if (host)
+        host->close_log();
+    write_summary(folder + "/rx.summary.json", rx, chips, host.get(), lock_losses, now, stop_reason, wall);
     printf("[top] stopped at %.1f us (%s) after %.1f s, %" PRIu64 " evaluations: %" PRIu64 " packets, %" PRIu64
            " tags, %" PRIu64 " FCS errors\n",
            now / 1e6, stop_reason, wall, evaluations, rx.data_packets, rx.tags, rx.fcs_errors);

@@ -28,7 +28,8 @@ uint32_t word_at(const uint8_t *data) {
 bool RgmiiReceiver::open(const std::string &folder) {
     tags_ = fopen((folder + "/rx.tags").c_str(), "w");
     packets_ = fopen((folder + "/rx.packets").c_str(), "w");
-    return tags_ && packets_;
+    replies_ = fopen((folder + "/host.replies").c_str(), "w");
+    return tags_ && packets_ && replies_;
 }
 
 void RgmiiReceiver::close() {
@@ -41,12 +42,45 @@ void RgmiiReceiver::close() {
         fclose(tags_);
     if (packets_)
         fclose(packets_);
-    tags_ = packets_ = nullptr;
+    if (replies_)
+        fclose(replies_);
+    tags_ = packets_ = replies_ = nullptr;
+}
+
+void RgmiiReceiver::disarm() {
+    if (in_frame_)
+        note("frame cut short by a board reset");
+    armed_ = watching_ = in_frame_ = have_rising_ = false;
 }
 
 void RgmiiReceiver::note(const std::string &text) {
     if (notes.size() < NOTE_LIMIT)
         notes.push_back(text);
+}
+
+void RgmiiReceiver::keep_reply() {
+    reply_frames++;
+
+    // Flip the last payload bit of one UDP reply and mend its FCS, so only the reply check can see it
+    bool udp = wire_.size() >= 50 && wire_[12] == 0x08 && wire_[13] == 0x00 && wire_[23] == 17;
+    if (udp && ++udp_replies_ == flip_reply) {
+        size_t udp_length = (wire_[38] << 8) | wire_[39];
+        size_t last = 34 + udp_length - 1;
+        if (udp_length >= 16 && last < wire_.size() - 4) {
+            wire_[last] ^= 1;
+            uint32_t fcs = crc32(wire_.data(), wire_.size() - 4);
+            for (int i = 0; i < 4; i++)
+                wire_[wire_.size() - 4 + i] = static_cast<uint8_t>(fcs >> (8 * i));
+            char text[40];
+            snprintf(text, sizeof text, "0x%08x", word_at(wire_.data() + 46));
+            planted_reply = text;
+        }
+    }
+
+    fprintf(replies_, "%" PRIu64 " ", frame_start_);
+    for (uint8_t value : wire_)
+        fprintf(replies_, "%02x", value);
+    fputc('\n', replies_);
 }
 
 void RgmiiReceiver::edge(uint64_t now, bool rising, int control, int data) {
@@ -113,7 +147,8 @@ void RgmiiReceiver::frame_done() {
         return;
     }
     size_t length = body.size() - 4;
-    if (frames == corrupt_frame)
+    bool data_packet = body.size() > 46 && body[12] == 0x08 && body[13] == 0x00 && body[42] == 0x54 && body[43] == 0x54;
+    if (data_packet && ++data_seen_ == corrupt_frame)
         body[length / 2] ^= 0x10;
     uint32_t fcs = crc32(body.data(), length);
     uint32_t sent = body[length] | (body[length + 1] << 8) | (body[length + 2] << 16) |
@@ -124,15 +159,18 @@ void RgmiiReceiver::frame_done() {
         note(text);
         return;
     }
+    wire_ = body;
     body.resize(length);
 
     unsigned type = (body[12] << 8) | body[13];
     if (type == 0x0806) {
         arp_frames++;
+        keep_reply();
         return;
     }
     if (type != 0x0800) {
         other_frames++;
+        keep_reply();
         return;
     }
     decode_ipv4(body);
@@ -165,6 +203,7 @@ void RgmiiReceiver::decode_ipv4(const std::vector<uint8_t> &body) {
     }
     if (ip[9] != 17) {
         other_frames++;
+        keep_reply();
         return;
     }
 
@@ -188,6 +227,7 @@ void RgmiiReceiver::decode_ipv4(const std::vector<uint8_t> &body) {
         decode_data(payload, length);
     } else {
         other_frames++;
+        keep_reply();
     }
 }
 

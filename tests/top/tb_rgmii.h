@@ -15,11 +15,14 @@ public:
     void edge(uint64_t now, bool rising, int control, int data);
     // Start watching at the first idle cycle after the board reset
     void arm() { armed_ = true; }
+    // Stop watching while the board reset is asserted again
+    void disarm();
 
     uint64_t frames = 0, data_packets = 0, other_frames = 0, arp_frames = 0;
     uint64_t preamble_errors = 0, fcs_errors = 0, ip_checksum_errors = 0, runt_frames = 0;
     uint64_t malformed_packets = 0, marker_errors = 0, sequence_gaps = 0, order_errors = 0;
     uint64_t transmit_errors = 0, tags = 0, records = 0, markers = 0;
+    uint64_t reply_frames = 0;  // every good frame that is not a data packet, kept in host.replies
     uint64_t first_packet_ps = 0, last_packet_ps = 0;
 
     // Latency from the hit's slot to the end of its packet on the wire
@@ -29,10 +32,13 @@ public:
     std::map<unsigned, uint64_t> streams;  // stream sequence to packet count
     std::vector<std::string> notes;
 
-    // Planted faults that show the checks work, 0 when off
+    // Planted faults that show the checks work, 0 when off: the data packet whose FCS check fails, the tag
+    // whose fine bit flips and the UDP reply whose last bit flips, counted from 1
     uint64_t corrupt_frame = 0;
     uint64_t flip_tag = 0;
+    uint64_t flip_reply = 0;
     std::string planted;
+    std::string planted_reply;
 
     // Optional record of every frame after its start delimiter
     FILE *frame_dump = nullptr;
@@ -42,8 +48,12 @@ private:
     void decode_ipv4(const std::vector<uint8_t> &body);
     void decode_data(const uint8_t *payload, size_t length);
     void note(const std::string &text);
+    void keep_reply();
 
     std::vector<uint8_t> bytes_;
+    std::vector<uint8_t> wire_;  // frame from the destination MAC to the FCS
+    uint64_t udp_replies_ = 0;
+    uint64_t data_seen_ = 0;
     bool armed_ = false;
     bool watching_ = false;
     bool in_frame_ = false;
@@ -61,4 +71,5 @@ private:
 
     FILE *tags_ = nullptr;
     FILE *packets_ = nullptr;
+    FILE *replies_ = nullptr;
 };
