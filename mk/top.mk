@@ -5,7 +5,7 @@ TOP_RUNS = $(BUILD)/top/runs
 
 .PHONY: top-planted top-crc-burst top-clock-stop top-dark top-false-lock top-netlist
 
-TESTS += top-standin top-standin-links top-smoke
+TESTS += top-standin top-standin-links top-smoke top-control
 
 # Check the chip model, pin driving and RGMII receiver on the stand-in top
 top-standin:
@@ -18,10 +18,15 @@ top-standin-links:
 top-smoke:
 	@scripts/run_test.sh $@ 1200 $(TOP_RUN) tests/cases/top/top-smoke.json --out $(TOP_RUNS)/$@
 
-# Show that a flipped fine bit and a bad FCS each fail the smoke run
+# Every register written and read back, clamps, holes, ARP and bad frames, with traffic like the smoke run
+top-control:
+	@scripts/run_test.sh $@ 1200 $(TOP_RUN) tests/cases/top/top-control.json --out $(TOP_RUNS)/$@
+
+# Show that a flipped fine bit, a bad FCS and a flipped reply bit each fail the smoke run
 top-planted:
 	$(TOP_RUN) tests/cases/top/top-smoke.json --plant fine --out $(TOP_RUNS)/$@-fine
 	$(TOP_RUN) tests/cases/top/top-smoke.json --plant fcs --out $(TOP_RUNS)/$@-fcs
+	$(TOP_RUN) tests/cases/top/top-smoke.json --plant reply --out $(TOP_RUNS)/$@-reply
 
 # Longer scenarios, outside CI
 top-crc-burst top-clock-stop top-dark top-false-lock:
