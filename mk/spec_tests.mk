@@ -2,9 +2,9 @@
 
 SPEC_BUILD := $(BUILD)/spec
 
-.PHONY: packer-clear drift-smoke mac-update
+.PHONY: packer-clear drift-smoke mac-update lock-rules
 
-TESTS += packer-clear drift-smoke mac-update
+TESTS += packer-clear drift-smoke mac-update lock-rules
 
 # Tags queued in the packer at a counter clear, clears at every distance from a stream's first tag
 packer-clear:
@@ -17,3 +17,7 @@ drift-smoke:
 # Halves of LOCAL_MAC and DEST_MAC written around frame starts with data frames flowing
 mac-update:
 	@scripts/run_test.sh $@ 180 tests/unit/mac_update/run.sh $(SPEC_BUILD)/mac_update
+
+# Exhaustive CRC pass map of all-idle streams and hunts from all 160 offsets in every coarse[19:16] region
+lock-rules:
+	@scripts/run_test.sh $@ 180 tests/unit/lock_rules/run.sh $(SPEC_BUILD)/lock_rules
