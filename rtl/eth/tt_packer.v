@@ -53,7 +53,12 @@ module tt_packer (
     wire        push = in_valid && in_ready;
     reg         pop;
 
-    assign in_ready = !rst && (queue_count != 2'd2);
+    // Take nothing new while a clear waits, so that the queue then holds
+    // only tags of the old time base. A tag taken in the cycle of the clear
+    // was drained before it and is old too.
+    reg clear_pending;
+
+    assign in_ready = !rst && (queue_count != 2'd2) && !clear_pending;
 
     always @(posedge clk) begin
         if (push) begin
@@ -82,7 +87,7 @@ module tt_packer (
     reg [10:0] time_left;
     reg [1:0]  header_word;
     reg [31:0] packet_sequence;
-    reg        clear_pending;
+    reg [15:0] packet_stream;
     reg        reset_seen;
     reg        ring_ok;
     reg        commit_seen;
@@ -93,7 +98,7 @@ module tt_packer (
     wire need_marker = !head_same && !marked;
     wire full = need_marker ? (space[8:1] == 8'd0) : (space == 9'd0);
     wire expired = (time_left == 11'd0);
-    wire close_now = ((expired || clear_pending) && !marked) || (queue_valid && full);
+    wire close_now = ((expired || (clear_pending && !queue_valid)) && !marked) || (queue_valid && full);
     wire [31:0] marker_record = {1'b1, head_slot[39:9]};
     wire [31:0] tag_record = {1'b0, head[21:17], head_slot[8:0], head[16:0]};
 
@@ -102,15 +107,14 @@ module tt_packer (
         commit_seen <= ring_commit;
     end
 
-    // advance the stream sequence after every core reset and clear
+    // Advance the stream sequence at every core reset and clear. The packets
+    // of the old time base that are still written after a clear keep their
+    // own sequence in packet_stream.
     initial stream_sequence = 16'd0;
 
     always @(posedge clk) begin
         reset_seen <= rst;
-        if (reset_seen && !rst)
-            stream_sequence <= stream_sequence + 16'd1;
-        else if (!rst && state == IDLE && clear_pending)
-            stream_sequence <= stream_sequence + 16'd1;
+        stream_sequence <= stream_sequence + {15'd0, reset_seen && !rst} + {15'd0, counter_clear && !rst};
     end
 
     always @(*) begin
@@ -135,9 +139,11 @@ module tt_packer (
 
         case (state)
             IDLE:
-                if (clear_pending) begin
+                if (clear_pending && !queue_valid) begin
+                    // start the new stream once the old tags are written
                     clear_pending <= counter_clear;
                     packet_sequence <= 32'd0;
+                    packet_stream <= stream_sequence;
                 end else if (queue_valid && !ring_ok) begin
                     stall_event <= 1'b1;
                 end else if (queue_valid && !ring_commit && !commit_seen) begin
@@ -193,7 +199,7 @@ module tt_packer (
                     end
                     2'd1: begin
                         ram_addr <= {slot, 9'd1};
-                        ram_data <= {stream_sequence, first_high};
+                        ram_data <= {packet_stream, first_high};
                     end
                     2'd2: begin
                         ram_addr <= {slot, 9'd2};
@@ -224,6 +230,7 @@ module tt_packer (
         if (rst) begin
             state <= IDLE;
             packet_sequence <= 32'd0;
+            packet_stream <= stream_sequence + 16'd1;
             clear_pending <= 1'b0;
             marked <= 1'b0;
             ram_write <= 1'b0;
