@@ -166,16 +166,17 @@ def main():
         index = bisect.bisect_left(found, (channel, fine, slot))
         if index < len(found) and found[index] == (channel, fine, slot):
             continue
-        # Name the slot error by the nearest true tag with the same fine time
-        near = [found[n][2] for n in (index - 1, index) if 0 <= n < len(found) and found[n][:2] == (channel, fine)]
-        errors[link].append((clears[link] + slot * SLOT_PS, min((slot - s for s in near), key=abs) if near else None))
+        # Keep the slot errors to every true tag with the same fine time
+        start = bisect.bisect_left(found, (channel, fine, -1))
+        stop = bisect.bisect_left(found, (channel, fine + 1, -1))
+        errors[link].append((clears[link] + slot * SLOT_PS, {slot - entry[2] for entry in found[start:stop]}))
     for link in range(4):
         if errors[link]:
-            offsets = Counter(offset for _time, offset in errors[link]).most_common(3)
-            listed = ", ".join(f"{'unmatched' if offset is None else f'{offset:+d} slots'} ({count})"
-                               for offset, count in offsets)
+            # Name the slot errors that explain the most tags
+            offsets = Counter(offset for _time, candidates in errors[link] for offset in candidates).most_common(2)
+            listed = ", ".join(f"{offset:+d} slots fits {count}" for offset, count in offsets) or "no fine time fits"
             problems.append(f"link {link}: {len(errors[link])} of {counts[link]} tags differ from their hits, "
-                            f"first at {us(errors[link][0][0], clears[link])} us: {listed}")
+                            f"first at {us(errors[link][0][0], clears[link])} us ({listed})")
         say(f"link {link}: {counts[link]} tags, {len(errors[link])} not at their hit's true time")
 
     # Recovery of every fault window
