@@ -27,6 +27,9 @@ RECORD_OFFSET_BYTES = 8 + 14 + 20 + 8
 # A gap of more than two inter-frame gaps ends a busy period of the wire
 WIRE_IDLE_PS = 2 * 12 * BYTE_PS
 
+# Counters that a run without faults must leave at zero
+DROP_COUNTERS = ["link.DROPS", "link.FIFO_DROPS", "queue.LATE", "queue.FULL", "queue.STALE", "queue.RANGE"]
+
 LED_LINE = re.compile(r"^\[top\]\s+([0-9.]+) us: leds ([0-9a-f]{2})$")
 
 
@@ -213,30 +216,21 @@ def recovery(folder, summary, tags, arrivals, leaves):
     return results
 
 
-def queue_occupancy(path):
-    """Largest occupancy of each bank from the end-of-run register read."""
-    data = json.loads(path.read_text())
-    found = {}
+def register_figures(path):
+    """Bank occupancy maxima, drops and reference pulses from the end-of-run register read."""
+    values = json.loads(path.read_text())
 
-    # walk the file for OCCUPANCY_k entries, whatever their nesting
-    def visit(node, name=""):
-        if isinstance(node, dict):
-            for key, value in node.items():
-                visit(value, str(key))
-        elif isinstance(node, list):
-            for value in node:
-                visit(value, name)
-        match = re.search(r"OCCUPANCY_?(\d)", name.upper())
-        if match and isinstance(node, (int, str)):
-            value = int(node, 0) if isinstance(node, str) else node
-            found[int(match.group(1))] = (value >> 16) & 0x1FFF
-        elif isinstance(node, dict) and "name" in node and "value" in node:
-            visit(node["value"], str(node["name"]))
+    def read(name):
+        if name not in values:
+            raise RunError(f"{path} lacks {name}")
+        return values[name]
 
-    visit(data)
-    if sorted(found) != [0, 1, 2, 3]:
-        raise RunError(f"{path} holds OCCUPANCY of banks {sorted(found)}, not of all four")
-    return [found[bank] for bank in range(4)]
+    figures = {"occupancy_max": [(read(f"queue.OCCUPANCY_{k}") >> 16) & 0x1FFF for k in range(4)]}
+    for name in DROP_COUNTERS:
+        figures[name] = [read(f"{name}_{k}") for k in range(4)]
+    for name in ("drift.PULSES", "drift.WITHHELD", "calibration.SWAPS", "calibration.STALL_CYCLES"):
+        figures[name] = [read(f"{name}_{k}") for k in range(4)]
+    return figures
 
 
 def analyse(folder, args):
@@ -382,8 +376,9 @@ def analyse(folder, args):
     # Queue occupancy from the end-of-run register read
     registers = folder / "registers.json"
     if registers.exists():
-        figures["occupancy_max"] = queue_occupancy(registers)
-        say(f"largest bank occupancy from OCCUPANCY_k: {figures['occupancy_max']}")
+        figures["registers"] = register_figures(registers)
+        for name, values in figures["registers"].items():
+            say(f"{name} by link or bank: {', '.join(map(str, values))}")
     else:
         say("no registers.json in the run folder, so bank occupancy is known only from the stream")
 
@@ -416,8 +411,12 @@ def judge(figures, args):
                 if took is None or took > args.max_recovery_us:
                     problems.append(f"{name}: {step} {'never' if took is None else f'after {took:.1f} us'}, "
                                     f"limit {args.max_recovery_us} us")
-    if args.need_registers and "occupancy_max" not in figures:
-        problems.append("registers.json is missing, so the bank occupancy is unchecked")
+    if args.need_registers and "registers" not in figures:
+        problems.append("registers.json is missing, so the bank occupancy and the drop counters are unchecked")
+    if args.no_drops and "registers" in figures:
+        for name in DROP_COUNTERS:
+            if any(figures["registers"][name]):
+                problems.append(f"{name} is {figures['registers'][name]}, not zero")
     return problems
 
 
@@ -432,6 +431,7 @@ def main():
     parser.add_argument("--max-down-us", type=float, help="fail on a faulted link that stays up longer than this")
     parser.add_argument("--max-recovery-us", type=float,
                         help="fail on a faulted link that is not locked, live, cleared and sending tags within this")
+    parser.add_argument("--no-drops", action="store_true", help="fail on a link or queue drop counter above zero")
     parser.add_argument("--need-registers", action="store_true", help="fail without registers.json")
     args = parser.parse_args()
     if (args.rate_from_us is None) != (args.rate_to_us is None):
