@@ -2,14 +2,14 @@
 # Drift tracker and reference trigger test
 set -u
 out=$1
-rtl=${2:-rtl}
+rtl=$(cd "${2:-rtl}" && pwd)
 here=$(cd "$(dirname "$0")" && pwd)
 top=$(pwd)
 mkdir -p "$out"
 
 echo "[drift-smoke] compiling the tracker, time base and register bus from $rtl"
 iverilog -g2005 -Wall -Wno-timescale -o "$out/sim" "$here/tb_drift_smoke.v" \
-    "$top/$rtl/tt_drift_tracker.v" "$top/$rtl/io/tt_timebase.v" "$top/$rtl"/regs/*.v \
+    "$rtl/tt_drift_tracker.v" "$rtl/io/tt_timebase.v" "$rtl"/regs/*.v \
     "$top/sim/ecp5/ODDRX1F.v" || { echo "FAIL: build"; exit 1; }
 
 echo "[drift-smoke] simulating"

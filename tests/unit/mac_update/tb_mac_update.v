@@ -27,22 +27,15 @@ module tb_mac_update;
     reg  [4:0]  in_channel = 5'd0;
     reg  [16:0] in_fine = 17'd0;
     wire [15:0] stream_sequence;
-    wire [3:0]  txd_rise, txd_fall;
-    wire        tx_ctl_rise, tx_ctl_fall;
-
     reg         reg_sel = 1'b0;
     reg         reg_write = 1'b0;
     reg  [7:0]  reg_addr = 8'd0;
     reg  [31:0] reg_wdata = 32'd0;
     wire        reg_ack;
     wire [31:0] reg_rdata;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        req_valid, req_write, clamp_event;
-    wire [15:0] req_addr;
-    wire [31:0] req_wdata;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] frames, frame_errors;
 
-    tt_eth dut (
+    tb_eth_group #(.FILE("frames.txt")) dut (
         .clk_core(clk_core), .rst_core(rst_core),
         .clk_eth_tx(clk_eth_tx), .rst_eth_tx(rst_eth_tx),
         .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
@@ -50,23 +43,9 @@ module tb_mac_update;
         .in_channel(in_channel), .in_fine(in_fine),
         .counter_clear(1'b0), .live_mask(4'b1111),
         .stream_sequence(stream_sequence),
-        .txd_rise(txd_rise), .txd_fall(txd_fall),
-        .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),
-        .rxd_rise(4'd0), .rxd_fall(4'd0), .rx_ctl_rise(1'b0), .rx_ctl_fall(1'b0),
-        .req_valid(req_valid), .req_ready(1'b1), .req_write(req_write),
-        .req_addr(req_addr), .req_wdata(req_wdata),
-        .rsp_valid(1'b0), .rsp_rdata(32'd0), .rsp_status(2'd0),
         .reg_sel(reg_sel), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-        .clamp_event(clamp_event)
-    );
-
-    wire [31:0] frames, frame_errors;
-
-    tb_rgmii_capture #(.FILE("frames.txt")) capture (
-        .clk(clk_eth_tx), .txd_rise(txd_rise), .txd_fall(txd_fall),
-        .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),
-        .enable(!rst_eth_tx), .frames(frames), .errors(frame_errors)
+        .frames(frames), .frame_errors(frame_errors)
     );
 
     // Offer a tag in about one cycle of eight, so data packets never stop

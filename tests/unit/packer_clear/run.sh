@@ -2,15 +2,15 @@
 # Packer counter clear test
 set -u
 out=$1
-rtl=${2:-rtl}
+rtl=$(cd "${2:-rtl}" && pwd)
 here=$(cd "$(dirname "$0")" && pwd)
 top=$(pwd)
 mkdir -p "$out"
 
 echo "[packer-clear] compiling tt_eth from $rtl"
 iverilog -g2005 -Wall -Wno-timescale -o "$out/sim" \
-    "$here/tb_packer_clear.v" "$here/tb_rgmii_capture.v" \
-    "$top/$rtl"/eth/*.v "$top/sim/ecp5/DP16KD.v" || { echo "FAIL: build"; exit 1; }
+    "$here/tb_packer_clear.v" "$here/tb_eth_group.v" "$here/tb_rgmii_capture.v" \
+    "$rtl"/eth/*.v "$top/sim/ecp5/DP16KD.v" || { echo "FAIL: build"; exit 1; }
 
 echo "[packer-clear] simulating"
 (cd "$out" && vvp -n sim) | tee "$out/sim.log"

@@ -28,22 +28,15 @@ module tb_packer_clear;
     reg  [3:0]  live_mask = 4'b1011;
     wire [15:0] stream_sequence;
 
-    wire [3:0]  txd_rise, txd_fall;
-    wire        tx_ctl_rise, tx_ctl_fall;
-
     reg         reg_sel = 1'b0;
     reg         reg_write = 1'b0;
     reg  [7:0]  reg_addr = 8'd0;
     reg  [31:0] reg_wdata = 32'd0;
     wire        reg_ack;
     wire [31:0] reg_rdata;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        req_valid, req_write, clamp_event;
-    wire [15:0] req_addr;
-    wire [31:0] req_wdata;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] frames, frame_errors;
 
-    tt_eth dut (
+    tb_eth_group #(.FILE("frames.txt")) dut (
         .clk_core(clk_core), .rst_core(rst_core),
         .clk_eth_tx(clk_eth_tx), .rst_eth_tx(rst_eth_tx),
         .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
@@ -51,23 +44,9 @@ module tb_packer_clear;
         .in_channel(in_channel), .in_fine(in_fine),
         .counter_clear(counter_clear), .live_mask(live_mask),
         .stream_sequence(stream_sequence),
-        .txd_rise(txd_rise), .txd_fall(txd_fall),
-        .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),
-        .rxd_rise(4'd0), .rxd_fall(4'd0), .rx_ctl_rise(1'b0), .rx_ctl_fall(1'b0),
-        .req_valid(req_valid), .req_ready(1'b1), .req_write(req_write),
-        .req_addr(req_addr), .req_wdata(req_wdata),
-        .rsp_valid(1'b0), .rsp_rdata(32'd0), .rsp_status(2'd0),
         .reg_sel(reg_sel), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-        .clamp_event(clamp_event)
-    );
-
-    wire [31:0] frames, frame_errors;
-
-    tb_rgmii_capture #(.FILE("frames.txt")) capture (
-        .clk(clk_eth_tx), .txd_rise(txd_rise), .txd_fall(txd_fall),
-        .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),
-        .enable(!rst_eth_tx), .frames(frames), .errors(frame_errors)
+        .frames(frames), .frame_errors(frame_errors)
     );
 
     integer log;
@@ -94,13 +73,20 @@ module tb_packer_clear;
     end
     endtask
 
+    // Log the tag taken at this edge
+    task log_transfer;
+    begin
+        $fdisplay(log, "T %0d %0d %0d %0d %0d", serial, clears, in_slot, in_channel, in_fine);
+        serial = serial + 1;
+    end
+    endtask
+
     // Advance one core cycle, logging a transfer and offering the next tag
     task drain_cycle(input integer percent);
     begin
         @(posedge clk_core);
         if (in_valid && in_ready) begin
-            $fdisplay(log, "T %0d %0d %0d %0d %0d", serial, clears, in_slot, in_channel, in_fine);
-            serial = serial + 1;
+            log_transfer;
             in_valid <= 1'b0;
             stalled = 0;
         end else if (in_valid) begin
@@ -126,8 +112,7 @@ module tb_packer_clear;
     begin
         @(posedge clk_core);
         if (in_valid && in_ready) begin
-            $fdisplay(log, "T %0d %0d %0d %0d %0d", serial, clears, in_slot, in_channel, in_fine);
-            serial = serial + 1;
+            log_transfer;
         end
         in_valid <= 1'b0;
         counter_clear <= 1'b1;
@@ -204,8 +189,7 @@ module tb_packer_clear;
         repeat (300) drain_cycle(60);
         @(posedge clk_core);
         if (in_valid && in_ready) begin
-            $fdisplay(log, "T %0d %0d %0d %0d %0d", serial, clears, in_slot, in_channel, in_fine);
-            serial = serial + 1;
+            log_transfer;
         end
         in_valid <= 1'b0;
         d = frames;
