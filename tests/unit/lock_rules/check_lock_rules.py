@@ -310,11 +310,11 @@ def simulated(report, failures, rules, quick, candidates):
                     IDLE_HUNT_US)
 
     # The worst places in region 0xA: reaching offset 132 as the region starts
-    for lead in (0, 1, 2, 40, 131, 140, 200, 300):
-        first = 0xA0000 - lead * 14
+    for ahead in (0, 1, 2, 40, 131, 140, 200, 300):
+        first = 0xA0000 - ahead * 14
         stream = idle_frames(first, 1800)
         for start in offsets:
-            run("idle", stream, start, f"idle, count {first:#07x} (0xA, {lead} frames ahead)",
+            run("idle", stream, start, f"idle, count {first:#07x} (0xA, {ahead} frames ahead)",
                 IDLE_HUNT_US)
 
     # Hunts that start at a wrong offset where 8 CRC passes follow
