@@ -110,18 +110,26 @@ class Channel:
 class Chip:
     """Eight channels sharing one sampler clock and one drifting input path."""
 
-    def __init__(self, seed, jitter_ps=2.0, drift_ps=0.0, drift_period_us=200.0):
+    def __init__(self, seed, jitter_ps=2.0, drift_ps=0.0, drift_period_us=200.0, ramp_ps=0.0, ramp_us=1.0):
         self.rng = np.random.default_rng(seed)
         self.channels = [Channel(self.rng, jitter_ps) for _ in range(CHANNELS)]
         self.drift_ps = drift_ps
         self.drift_period_ps = drift_period_us * 1e6
         self.drift_start = float(self.rng.uniform(0, 2 * math.pi))
+        self.ramp_ps = ramp_ps
+        self.ramp_span_ps = ramp_us * 1e6
 
     def path_delay(self, time_ps):
-        """Temperature-driven path delay against its mean, in ps."""
-        if self.drift_ps == 0:
-            return np.zeros_like(np.asarray(time_ps, dtype=float))
-        return self.drift_ps * np.sin(2 * math.pi * np.asarray(time_ps) / self.drift_period_ps + self.drift_start)
+        """Temperature-driven path delay in ps."""
+        time_ps = np.asarray(time_ps, dtype=float)
+        delay = np.zeros_like(time_ps)
+        if self.drift_ps != 0:
+            delay = delay + self.drift_ps * np.sin(2 * math.pi * time_ps / self.drift_period_ps + self.drift_start)
+
+        # linear ramp from the clear, held at its end value afterwards
+        if self.ramp_ps != 0:
+            delay = delay + self.ramp_ps * np.clip(time_ps / self.ramp_span_ps, 0.0, 1.0)
+        return delay
 
     def latch(self, hit_ps):
         """Coarse count and edge-0 elapsed time of hits at the sampler input."""

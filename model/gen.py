@@ -45,7 +45,7 @@ def make_chip(scenario, link):
     seed = np.random.SeedSequence([scenario["seed"], link]).generate_state(1)[0]
     drift = scenario["drift"]
     return frontend.Chip(int(seed), jitter_ps=scenario["jitter_ps"], drift_ps=drift["path_ps"],
-                         drift_period_us=drift["path_period_us"])
+                         drift_period_us=drift["path_period_us"], ramp_ps=drift["ramp_ps"], ramp_us=drift["ramp_us"])
 
 
 def link_hits(scenario, link, chip=None):
@@ -95,6 +95,7 @@ def chip_timing(scenario, link):
             "skew_ps": [round(float(x), 1) for x in rng.uniform(-100, 100, 6)],
         }
     timing["link"] = link
+    timing["send_delay_us"] = scenario["links"][link]["send_delay_us"]
     return timing
 
 

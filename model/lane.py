@@ -91,6 +91,19 @@ class ChannelCalibration:
         self.histogram = [0] * 512
         self.hits = 0
 
+    def copy(self):
+        """Independent copy; the tables are replaced whole at a rebuild, so they are shared."""
+        other = ChannelCalibration.__new__(ChannelCalibration)
+        other.__dict__.update(self.__dict__)
+        other.histogram = list(self.histogram)
+        other.tables = list(self.tables)
+        return other
+
+    def state(self):
+        """Everything that decides later phases, for comparing two copies."""
+        return (self.k, self.guard, self.round_k, self.round_guard, self.active, self.hits,
+                id(self.tables[0]), id(self.tables[1]), tuple(self.histogram))
+
     def lookup(self, pos):
         return phase_of(self.tables[self.active], pos)
 
@@ -158,6 +171,7 @@ class Lane:
         self.ref_errors = 0
         self.photons = 0
         self.refs = 0
+        self.restart_drops = 0
 
     def core_reset(self):
         """Clear histograms, hit counts, drifts and held tags; keep the tables and active halves."""
@@ -167,6 +181,10 @@ class Lane:
         self.fifos = (deque(), deque(), deque())
         self.watermark = None
         self.output = []
+
+    def held(self):
+        """Tags still waiting in the binner, in slot order."""
+        return sorted((tag for fifo in self.fifos for tag in fifo), key=lambda tag: tag[0])
 
     def push(self, kind, coarse, channel=0, word=0):
         """Take one item in lane order; return the tag (slot, channel, fine) of a photon, else None."""
@@ -187,6 +205,9 @@ class Lane:
                 self.refs += 1
             else:
                 self.ref_errors += 1
+        elif kind == RESTART:
+            self.restart_drops += sum(len(fifo) for fifo in self.fifos)
+            self.fifos = (deque(), deque(), deque())
         self._mark(coarse)
         return tag
 

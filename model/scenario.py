@@ -4,6 +4,7 @@ import json
 
 LINK_RATE_MHZ = 18.75
 MAX_PEAK_US = 20.0
+MAX_SEND_DELAY_US = 100.0
 
 DEFAULTS = {
     "seed": 1,
@@ -14,7 +15,7 @@ DEFAULTS = {
     "ref_group_us": 1.0,
     "calibration": {"k": 16, "G": 1040},
     "drift": {"enable": False, "g": 4, "expected_phase": 0, "interval_us": 64.0,
-              "path_ps": 0.0, "path_period_us": 200.0},
+              "path_ps": 0.0, "path_period_us": 200.0, "ramp_ps": 0.0, "ramp_us": None},
     "faults": [],
 }
 
@@ -41,6 +42,9 @@ def normalize(raw):
     for index, link in enumerate(links):
         link.setdefault("rate_mhz", 0.0)
         link.setdefault("peaks", [])
+        link.setdefault("send_delay_us", 0.0)
+        if not 0 <= link["send_delay_us"] <= MAX_SEND_DELAY_US:
+            raise ValueError(f"link {index}: send_delay_us must be 0 to {MAX_SEND_DELAY_US}")
         weights = link.get("channel_weights", [1.0] * 8)
         if len(weights) != 8 or min(weights) < 0 or sum(weights) <= 0:
             raise ValueError(f"link {index}: channel_weights must be eight weights, not all zero")
@@ -58,6 +62,10 @@ def normalize(raw):
         raise ValueError("drift g must be 1..12 and expected_phase 0..2^17-1")
     if drift["interval_us"] < 64:
         raise ValueError("reference interval below the 64 us floor")
+    if drift["ramp_us"] is None:
+        drift["ramp_us"] = scenario["duration_us"]
+    if drift["ramp_us"] <= 0:
+        raise ValueError("drift ramp_us must be positive")
     if scenario["hits_from_us"] < 1:
         raise ValueError("hits_from_us below 1 us would give tags before slot 0")
     if scenario["dead_time_ns"] < 8:

@@ -58,6 +58,15 @@ class FrontendTest(unittest.TestCase):
         # a longer path leaves less time for the edges, so the phase falls
         self.assertLess(phases[1], phases[0])
 
+    def test_ramp_is_monotonic_and_holds(self):
+        chip = frontend.Chip(7, ramp_ps=300.0, ramp_us=100.0)
+        times = np.linspace(-1e6, 150e6, 400)
+        delay = chip.path_delay(times)
+        self.assertTrue(np.all(np.diff(delay) >= 0))
+        self.assertAlmostEqual(float(delay[0]), 0.0)
+        self.assertAlmostEqual(float(chip.path_delay(50e6)), 150.0)
+        self.assertAlmostEqual(float(delay[-1]), 300.0)
+
     def test_dead_time(self):
         rng = np.random.default_rng(3)
         times = frontend.hit_times(rng, [(0.0, 1e7, 2e-5)], 20e3)

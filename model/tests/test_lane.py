@@ -248,6 +248,17 @@ class DriftBinnerTest(unittest.TestCase):
         unit.push(TOKEN, 52)
         self.assertEqual(len(unit.drain()), 1)
 
+    def test_restart_drops_held_tags(self):
+        unit = lane.Lane()
+        good = word_of((20, 50), (80, 100))
+        unit.push(PHOTON, 500, 0, good)
+        unit.push(PHOTON, 500, 1, good)
+        self.assertEqual(len(unit.held()), 2)
+        unit.push(lane.RESTART, 0)
+        self.assertEqual((unit.restart_drops, unit.held(), unit.watermark), (2, [], 0))
+        unit.push(TOKEN, 600)
+        self.assertEqual(unit.drain(), [])
+
     def test_merge_ties_to_lower_lane(self):
         merged = lane.merge([[(5, 1, 10)], [(4, 0, 3), (5, 0, 7)], [], [(5, 7, 1)]])
         self.assertEqual(merged, [(4, 8, 3), (5, 1, 10), (5, 8, 7), (5, 31, 1)])
