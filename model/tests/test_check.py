@@ -11,9 +11,20 @@ import time
 import unittest
 from contextlib import redirect_stdout
 
-from model import check, gen, loopback, scenario as scenario_module
+from model import check, files, gen, loopback, packets, scenario as scenario_module
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "model")
+
+
+def repack(folder):
+    """Rewrite rx.packets of a one-stream run so that it fits an edited rx.tags."""
+    tags = files.read_tags(os.path.join(folder, "rx.tags"))
+    old = files.read_packets(os.path.join(folder, "rx.packets"))
+    stream = old[0][2]
+    with open(os.path.join(folder, "rx.packets"), "w") as handle:
+        for number, words in enumerate(packets.packetize(tags, stream_sequence=stream)):
+            time_ps = old[min(number, len(old) - 1)][0]
+            handle.write(f"{time_ps} {number} {stream} {len(words)} 15\n")
 
 
 def quiet(function, *args, **options):
@@ -46,6 +57,8 @@ class CheckTest(unittest.TestCase):
         lines = edit(lines)
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+        if name != "unreadable":
+            repack(folder)
         status, output = quiet(check.check, folder)
         lines = output.strip().splitlines()
         print(f"\n{name}: exit {status}, {lines[-2] if len(lines) > 1 else lines[-1]}")
@@ -114,7 +127,8 @@ class CheckTest(unittest.TestCase):
         quiet(loopback.run, folder)
         status, output = quiet(check.check, folder)
         self.assertEqual(status, 0, output)
-        self.assertRegex(output, r"link 2: .* [1-9]\d* corrupted, [1-9]\d* in lossy windows")
+        self.assertRegex(output, r"link 2: .* [1-9]\d* corrupted, .* spans: crc_burst")
+        self.assertRegex(output, r"optional of which [1-9]\d* missing")
 
         # a frame marked corrupted outside every window, whose tag still arrived, is a mismatch
         with open(os.path.join(folder, "link1.sent")) as handle:
@@ -142,7 +156,7 @@ class CheckTest(unittest.TestCase):
             quiet(loopback.run, folder, take_lossy=take)
             status, output = quiet(check.check, folder)
             self.assertEqual(status, 0, output)
-            self.assertRegex(output, r"link 1: .* [1-9] drifts settled")
+            self.assertRegex(output, r"link 1: .* [1-9]\d* histories settled")
 
             # a wrong drift shows up as moved tags
             with open(os.path.join(folder, "link1.sent")) as handle:
