@@ -27,8 +27,10 @@ RECORD_OFFSET_BYTES = 8 + 14 + 20 + 8
 # A gap of more than two inter-frame gaps ends a busy period of the wire
 WIRE_IDLE_PS = 2 * 12 * BYTE_PS
 
-# Counters that a run without faults must leave at zero
-DROP_COUNTERS = ["link.DROPS", "link.FIFO_DROPS", "queue.LATE", "queue.FULL", "queue.STALE", "queue.RANGE"]
+# Counters that a run without faults must leave at zero. link.DROPS is left out because every clear
+# discards the items in flight until its restart frame.
+DROP_COUNTERS = ["link.CRC_ERRORS", "link.COARSE_ERRORS", "link.FIFO_DROPS", "queue.LATE", "queue.FULL",
+                 "queue.STALE", "queue.RANGE"]
 
 LED_LINE = re.compile(r"^\[top\]\s+([0-9.]+) us: leds ([0-9a-f]{2})$")
 
@@ -228,7 +230,7 @@ def register_figures(path):
     figures = {"occupancy_max": [(read(f"queue.OCCUPANCY_{k}") >> 16) & 0x1FFF for k in range(4)]}
     for name in DROP_COUNTERS:
         figures[name] = [read(f"{name}_{k}") for k in range(4)]
-    for name in ("drift.PULSES", "drift.WITHHELD", "calibration.SWAPS", "calibration.STALL_CYCLES"):
+    for name in ("link.DROPS", "drift.PULSES", "drift.WITHHELD", "calibration.SWAPS", "calibration.STALL_CYCLES"):
         figures[name] = [read(f"{name}_{k}") for k in range(4)]
     return figures
 
@@ -411,6 +413,14 @@ def judge(figures, args):
                 if took is None or took > args.max_recovery_us:
                     problems.append(f"{name}: {step} {'never' if took is None else f'after {took:.1f} us'}, "
                                     f"limit {args.max_recovery_us} us")
+    if args.frames_per_pulse is not None and "registers" in figures:
+        for link, pulses in enumerate(figures["registers"]["drift.PULSES"]):
+            frames = figures["reference_frames"][link]
+
+            # one pulse may come after the end-of-run read
+            if not args.frames_per_pulse * pulses <= frames <= args.frames_per_pulse * (pulses + 1):
+                problems.append(f"link {link}: {frames} reference frames for {pulses} tracker pulses, not "
+                                f"{args.frames_per_pulse} each")
     if args.need_registers and "registers" not in figures:
         problems.append("registers.json is missing, so the bank occupancy and the drop counters are unchecked")
     if args.no_drops and "registers" in figures:
@@ -431,6 +441,7 @@ def main():
     parser.add_argument("--max-down-us", type=float, help="fail on a faulted link that stays up longer than this")
     parser.add_argument("--max-recovery-us", type=float,
                         help="fail on a faulted link that is not locked, live, cleared and sending tags within this")
+    parser.add_argument("--frames-per-pulse", type=int, help="fail unless each tracker pulse sent this many frames")
     parser.add_argument("--no-drops", action="store_true", help="fail on a link or queue drop counter above zero")
     parser.add_argument("--need-registers", action="store_true", help="fail without registers.json")
     args = parser.parse_args()
