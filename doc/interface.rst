@@ -177,8 +177,8 @@ marked free and must check every other one.
      - Each chip takes the new interval when its next pulse goes out.
        Enabling the tracker starts the chips a quarter interval apart.
    * - reference request and counter clear on one chip
-     - The clear wins. The request goes out at the first phase-0 cycle
-       after the clear pulse.
+     - The clear wins. The request goes out at the phase-0 cycle one
+       reference period after the clear edge.
    * - due reference triggers of several chips
      - One chip per turn, in chip order. A due trigger of a busy link is
        withheld and counted once, and goes out when the link is no longer
@@ -187,10 +187,11 @@ marked free and must check every other one.
      - Every chip drops the hits it holds and sends its restart frame. Each
        lane discards its items from the clear to that frame and counts
        them, and the binner drops and counts the tags it holds. The banks
-       are emptied and counted as flushed. The packer closes the open
-       packet, the stream sequence advances and the packet sequence
-       restarts at 0. No tag of the old time base appears in the new
-       stream.
+       are emptied and counted as flushed. The stream sequence advances.
+       The packer writes the tags it took before or in the cycle of the
+       clear into the old stream and closes the open packet, and the next
+       packet starts the new stream at packet sequence 0. No tag of the old
+       time base appears in the new stream.
    * - a clear request while a clear is pending or under way
      - Two global clear requests before the first one starts give one
        clear. A link clear waits for the clear under way, also for a
@@ -203,8 +204,9 @@ marked free and must check every other one.
      - The write is judged against the registered C of the cycle in which
        it is checked. Below it, the write is dropped and counted as late.
    * - a stale head and a drainable head in one cycle
-     - The stale head is dropped first, lowest bank first, one per cycle,
-       whether or not the packer is ready.
+     - The stale heads are dropped first, one per bank and all in the same
+       cycle, whether or not the packer is ready. The drain then waits one
+       more cycle.
    * - heads of equal slot in two banks
      - The lower bank is drained first. The order within a slot stays free
        for the host.
@@ -256,13 +258,14 @@ Registers
 
 The register map and its bus are described in ``microarchitecture.rst``
 (Register bus), and each block's registers in the sections that follow.
-The drift tracker block has no description here yet.
 
 .. include:: regs/system.rst
 
 .. include:: regs/link.rst
 
 .. include:: regs/calibration.rst
+
+.. include:: regs/drift.rst
 
 .. include:: regs/queue.rst
 

@@ -93,8 +93,11 @@ A chip reads a pulse shorter than 4 core cycles (53.3 ns) as a reference
 request. The falling edge of a clear lies 20 ns from both neighbouring
 reference edges, so every chip whose input delay varies by less than
 ±20 ns clears at the same reference edge. A reference request that meets
-a pending or running clear is held and goes out at the first phase-0 cycle
-after the clear pulse.
+a pending or running clear is held until the clear edge, the rising
+reference edge after the clear pulse, and goes out at the phase-0 cycle
+one reference period after that edge. Its falling edge then reaches every
+chip after the chip's count has restarted, also with the ±20 ns spread of
+input delays, so the reference frames carry counts of the new time base.
 
 Counter clears
 ~~~~~~~~~~~~~~
@@ -404,9 +407,10 @@ Drops
   never waits on the queue.
 * A ready head more than 25,000 slots (100 us) behind S is dropped and
   counted as stale, ahead of the drain and also while the packer stalls.
-  This keeps the 16-bit slot of an entry inside its extension window
-  (S - 55,535 to S + 10,000) and bounds a bank's occupancy while the drain
-  is stopped.
+  Every bank drops its own stale head, all in the same cycle. This keeps
+  the 16-bit slot of an entry inside its extension window (S - 55,535 to
+  S + 10,000) at any write rate and bounds a bank's occupancy while the
+  drain is stopped.
 
 A global clear and a core reset empty every bank and count what they
 empty. The tags that the drain had already passed on go out in the old
@@ -423,6 +427,16 @@ when the flush time has passed since its first record (16 us at reset), or
 at a counter clear. Sixteen packet buffers of 512 words (16 EBR) are
 written in the core domain and read in eth_tx. A counter clear or core
 reset starts a new stream sequence, and the packet sequence restarts at 0.
+
+A tag that the packer has taken before or in the cycle of a counter clear
+belongs to the old stream. The packer holds up to two such tags in its
+input queue. At a clear it takes no new tag until it has written them,
+with the old stream sequence and the next packet sequence of the old
+stream, and has closed that packet. Only then does the next packet start
+the new stream at packet sequence 0. If the packet ring is full, the old
+tags wait for a free buffer like any other tag. The drain sends nothing for
+23 us after a global clear, so the new stream is delayed only when the ring
+stays full for longer than that. ``packer-clear`` checks these rules.
 
 The MAC sends each data packet as IPv4/UDP with the header checksum and the
 FCS on RGMII at 1 Gb/s, from the packer's source address and port to its
@@ -653,15 +667,5 @@ Requirements met by the rules above
 State of the RTL
 ----------------
 
-This section compares the specification with the RTL at the time of
-writing. The rules are the target, and every row is an open difference.
-
-=============================================  =============================================
-rule                                           RTL
-=============================================  =============================================
-no tag of the old time base in the new         the packer's two-entry input queue is not
-stream after a counter clear                   emptied at a clear, so up to two tags
-                                               drained before it open the first packet of
-                                               the new stream (read from the RTL, not
-                                               tested)
-=============================================  =============================================
+This section compares the specification with the RTL. No difference is
+open at the time of writing.

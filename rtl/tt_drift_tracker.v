@@ -38,17 +38,6 @@ module tt_drift_tracker (
     reg [31:0] pulses [0:3];
     reg [31:0] withheld [0:3];
 
-    // microsecond tick
-    reg [6:0] tick_count;
-    wire      tick = (tick_count == LAST_TICK);
-
-    always @(posedge clk) begin
-        if (rst || tick)
-            tick_count <= 7'd0;
-        else
-            tick_count <= tick_count + 7'd1;
-    end
-
     // hit load per link over 4 us windows
     reg [8:0] window_count;
     reg [6:0] photons [0:3];
@@ -78,10 +67,13 @@ module tt_drift_tracker (
         end
     end
 
-    // per-chip countdowns, staggered by a quarter interval
+    // per-chip countdowns in microseconds, staggered by a quarter interval
     reg [15:0] countdown [0:3];
+    reg [6:0]  sub_count [0:3];
     reg [1:0]  turn;
+    reg [3:0]  pick;
     wire [3:0] due;
+    wire [3:0] ready = due & ~busy;
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : chip
@@ -89,30 +81,52 @@ module tt_drift_tracker (
         end
     endgenerate
 
+    // lowest ready chip; the stagger keeps them in turn
+    always @(*) begin
+        pick = 4'd0;
+        for (k = 3; k >= 0; k = k - 1)
+            if (ready[k])
+                pick = 4'd1 << k;
+    end
+
+    // Each chip counts its own microseconds from the cycle its pulse was
+    // taken, so a pulse held by a clear or a busy link still starts a full
+    // interval. The sub-count starts at RESTART_SUB to take out the fixed
+    // cycles from due to taken.
+    localparam [6:0] RESTART_SUB = 7'd2;
+    localparam [6:0] START_SUB = 7'd6;
+
     always @(posedge clk) begin
         if (rst || !drift_enable) begin
             countdown[0] <= interval_us;
             countdown[1] <= interval_us + (interval_us >> 2);
             countdown[2] <= interval_us + (interval_us >> 1);
             countdown[3] <= interval_us + (interval_us >> 1) + (interval_us >> 2);
+            for (k = 0; k < 4; k = k + 1)
+                sub_count[k] <= START_SUB;
             ref_request <= 4'd0;
             turn <= 2'd0;
         end else begin
             for (k = 0; k < 4; k = k + 1)
-                if (tick && countdown[k] != 16'd0)
-                    countdown[k] <= countdown[k] - 16'd1;
+                if (countdown[k] != 16'd0) begin
+                    if (sub_count[k] == LAST_TICK) begin
+                        sub_count[k] <= 7'd0;
+                        countdown[k] <= countdown[k] - 16'd1;
+                    end else begin
+                        sub_count[k] <= sub_count[k] + 7'd1;
+                    end
+                end
 
-            // fire one chip per cycle, in turn
+            // one request at a time, held until the time base takes it
             if (ref_request != 4'd0) begin
                 if (ref_taken[turn]) begin
                     ref_request <= 4'd0;
                     countdown[turn] <= interval_us;
-                    turn <= turn + 2'd1;
+                    sub_count[turn] <= RESTART_SUB;
                 end
-            end else if (due[turn] && !busy[turn]) begin
-                ref_request <= 4'd1 << turn;
-            end else begin
-                turn <= turn + 2'd1;
+            end else if (pick != 4'd0) begin
+                ref_request <= pick;
+                turn <= pick[1] ? 2'd1 : pick[2] ? 2'd2 : pick[3] ? 2'd3 : 2'd0;
             end
         end
     end

@@ -117,12 +117,18 @@ module tt_timebase #(
         end
     end
 
+    // A request stays high until the tracker sees ref_sent, so it is taken
+    // once and not again until it falls
+    reg [3:0] ref_served;
+
     always @(posedge clk_core or posedge core_reset)
         if (core_reset) begin
             ref_pending <= 4'b0000;
+            ref_served <= 4'b0000;
             ref_sent <= 4'b0000;
         end else begin
-            ref_pending <= (ref_pending & ~ref_go) | ref_request;
+            ref_pending <= (ref_pending | (ref_request & ~ref_served)) & ~ref_go;
+            ref_served <= (ref_served | ref_go) & ref_request;
             ref_sent <= ref_go;
         end
 

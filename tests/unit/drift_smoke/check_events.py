@@ -178,7 +178,7 @@ def main():
                 if not near(b - a, FLOOR):
                     fail("busy link", f"{name}: chip {chip} off its schedule while link 2 is busy")
 
-    # A request that meets a clear goes out at the first phase-0 cycle after the pulse
+    # A request that meets a clear goes out one reference period after the clear edge
     start, end = span("clear")
     clear = [p for p in clears if p["chip"] == 0 and start <= p["rise"] < end]
     before = [t for t in events[0] if t < start]
@@ -192,12 +192,13 @@ def main():
         edge = clear[0]["rise"] - clear[0]["offset"]
         while edge < fall:
             edge += 3 * PERIOD
+        edge += 3 * PERIOD
         after = [p for p in references if p["chip"] == 0 and p["rise"] >= fall]
         if not after:
             fail("request held by a clear", "the held reference request of chip 0 never goes out")
         elif after[0]["rise"] != edge:
             fail("request held by a clear", f"held request of chip 0 rises {cycles(after[0]['rise'] - edge):.0f} "
-                 f"cycles after the first phase-0 cycle that follows the clear pulse")
+                 f"cycles after the phase-0 cycle one period after the clear edge")
         for chip in range(4):
             if not [p for p in clears if p["chip"] == chip and start <= p["rise"] < end]:
                 fail("request held by a clear", f"no clear pulse on chip {chip}")
