@@ -98,11 +98,9 @@ Chip::Chip(int index, const ChipTiming &timing) : index_(index), timing_(timing)
 void Chip::add_fault(const ChipFault &fault) {
     faults_.push_back(fault);
 
-    // Keep the pins quiet from power-up until the window is armed at the first clear
-    if ((fault.kind == ChipFault::SILENT || fault.kind == ChipFault::GARBAGE) && fault.start_ps == 0) {
-        startup_quiet_.push_back(quiet_.size());
-        quiet_.push_back(Quiet{0, UINT64_MAX, fault.kind == ChipFault::GARBAGE});
-    }
+    // Keep the pins quiet from power-up, which comes before any clear
+    if ((fault.kind == ChipFault::SILENT || fault.kind == ChipFault::GARBAGE) && fault.start_ps == 0)
+        quiet_.push_back(Quiet{0, static_cast<uint64_t>(fault.length_ps), fault.kind == ChipFault::GARBAGE});
 }
 
 bool Chip::load(const std::string &folder, std::string &error) {
@@ -255,7 +253,6 @@ void Chip::trigger_edge(uint64_t now, int value) {
 }
 
 void Chip::arm_faults(uint64_t clear_time) {
-    size_t startup = 0;
     for (const ChipFault &fault : faults_) {
         uint64_t start = clear_time + fault.start_ps;
         uint64_t end = start + fault.length_ps;
@@ -277,7 +274,7 @@ void Chip::arm_faults(uint64_t clear_time) {
             name = fault.kind == ChipFault::SILENT ? "silent" : "garbage";
             if (fault.start_ps == 0) {
                 start = 0;
-                quiet_[startup_quiet_[startup++]].end = end;
+                end = fault.length_ps;
             } else {
                 quiet_.push_back(Quiet{start, end, fault.kind == ChipFault::GARBAGE});
             }

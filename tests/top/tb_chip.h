@@ -37,7 +37,7 @@ struct ChipTiming {
 };
 
 // Fault times count from the chip's first counter clear. A silent or garbage
-// window that starts at 0 runs from power-up instead.
+// window that starts at 0 runs for its length from power-up instead.
 struct ChipFault {
     enum Kind { CRC_BURST, CLOCK_STOP, SAMPLER_STOP, SILENT, GARBAGE } kind;
     int64_t start_ps;
@@ -163,7 +163,6 @@ private:
         bool garbage;
     };
     std::vector<Quiet> quiet_;
-    std::vector<size_t> startup_quiet_;  // windows from power-up, closed at the first clear
     uint64_t noise_ = 0;
     struct Burst {
         uint64_t start;
