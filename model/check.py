@@ -7,6 +7,7 @@ from collections import Counter, defaultdict
 
 from . import files, losses, packets, scenario as scenario_module
 from . import lane as lane_model
+from .frames import FRAME_PS
 from .frontend import SLOT_PS
 
 MAX_LISTED = 20
@@ -25,12 +26,16 @@ CLOSE_SLOTS = 5_750
 
 MAX_ALTERNATIVES = 32
 
+# A stop of the forwarded clock shorter than this is not seen
+CLOCK_MONITOR_PS = 160_000
+
 # Where a receiver most likely stops taking frames: before a clear edge, or after a failure or reset
 CLEAR_LATENCY_PS = 300_000
 NOMINAL_PS = 250_000
 
 # System CONTROL and the control port at reset
 CONTROL_ADDRESS = 0x0008
+LINK_CONTROL = [0x1000 + 0x100 * link for link in range(4)]
 CONTROL_PORT = 21589
 COMMAND_MAGIC = 0x5443
 
@@ -73,7 +78,14 @@ def host_events(frames):
             continue
         for n in range(count):
             operation, value = words[2 + 2 * n], words[3 + 2 * n]
-            if not operation >> 31 or operation & 0xFFFF != CONTROL_ADDRESS:
+            address = operation & 0xFFFF
+            if not operation >> 31:
+                continue
+
+            # a link disabled through its own CONTROL is held in reset like a requested link reset
+            if address in LINK_CONTROL and not value & 1:
+                events.append((time_ps, "link_reset", LINK_CONTROL.index(address)))
+            if address != CONTROL_ADDRESS:
                 continue
             for bit, name in names.items():
                 if value >> bit & 1:
@@ -260,6 +272,9 @@ class Timeline:
             start = origin + fault["start_us"] * 1e6
             end = start + (fault["length_us"] + fault["recovery_us"]) * 1e6
             relock = self.next_link_clear(link, start, end + RELOCK_PS)
+            if relock is None and takes_link_down(fault):
+                self.problems.append(f"link {link}: no relock clear follows its {fault['kind']} at "
+                                     f"{fault['start_us']} us, which takes the link down")
             if relock is not None:
                 add(link, fault["kind"], start - LINK_DOWN_PS, relock[0], None, float("inf"), event_ps=start)
             else:
@@ -285,6 +300,19 @@ class Timeline:
                 if not any(span.end_index == n for span in self.spans[link]):
                     self.problems.append(f"link {link}: relock clear at {time_ps / 1e6:.3f} us without a fault, "
                                          f"reset or missed clear before it")
+
+
+def takes_link_down(fault):
+    """Whether the specification has the link go down for this fault: a stop longer than the clock
+    monitor sees, a quiet or noisy window, or four bad frames."""
+    length_ps = fault["length_us"] * 1e6
+    if fault["kind"] in ("clock_stop", "sampler_stop"):
+        return length_ps >= CLOCK_MONITOR_PS
+    if fault["kind"] in ("silent", "garbage"):
+        return True
+    if fault["kind"] == "crc_burst":
+        return length_ps >= 4 * FRAME_PS
+    return False
 
 
 class Alternative:

@@ -126,35 +126,25 @@ def send_link(hits, refs, requests, end_slot, clears=(), delay_ps=0.0):
     return [frame[:5] for frame in sent]
 
 
-def fault_flags(scenario, link, sent, take_lossy=False):
-    """Flag frames inside fault windows; return (flags, accepted).
-
-    Frames in a lossy window after its corrupted span are dropped as by a
-    receiver that is hunting, or taken when take_lossy is set.
-    """
+def fault_flags(scenario, link, sent):
+    """Flag the frames that a fault window corrupts; return (flags, accepted)."""
     flags, accepted = [], []
     for frame in sent:
         time_ps, ref, word = frame[0], frame[3], frame[4]
         at_us = (time_ps - CLEAR_PS) / 1e6
         flag = "R" if ref and word == 0 else "-"
-        take = True
-        for fault in scenario["faults"]:
-            if fault["link"] != link or flag == "R":
-                continue
-            start = fault["start_us"]
-            if start <= at_us < start + fault["length_us"]:
-                flag, take = "X", False
-            elif fault["lossy"] and start <= at_us < start + fault["length_us"] + fault["recovery_us"]:
-                take = take_lossy
+        if flag != "R" and any(fault["link"] == link and fault["start_us"] <= at_us < fault["start_us"]
+                               + fault["length_us"] for fault in scenario["faults"]):
+            flag = "X"
         flags.append(flag)
-        accepted.append(take)
+        accepted.append(flag != "X")
     return flags, accepted
 
 
 class Plan:
     """Clears and resets of one loopback run, in absolute time."""
 
-    def __init__(self, scenario, events, rng):
+    def __init__(self, scenario, events, rng, take_lossy=False):
         self.global_clears = [CLEAR_PS]
         self.core_resets = []
         self.link_clears = [[] for _ in range(4)]
@@ -187,11 +177,14 @@ class Plan:
                 self.commands.append((at - COMMAND_LEAD_PS, 2))
             else:
                 raise ValueError(f"loopback event kind {kind} is not modelled")
+        # A lossy fault takes the link down until a relock inside its recovery time, unless it is kept
         for fault in scenario["faults"]:
-            if fault["lossy"]:
+            if fault["lossy"] and not take_lossy:
                 start = CLEAR_PS + fault["start_us"] * 1e6
-                self.down[fault["link"]].append((start, start + (fault["length_us"] + fault["recovery_us"]) * 1e6,
-                                                 False))
+                end = start + fault["length_us"] * 1e6
+                relock = on_reference(end + rng.uniform(0.2, 0.6) * fault["recovery_us"] * 1e6)
+                self.link_clears[fault["link"]].append(relock)
+                self.down[fault["link"]].append((start, relock, True))
 
     def epoch_of(self, time_ps):
         return max(n for n, edge in enumerate(self.global_clears) if edge <= time_ps)
@@ -206,7 +199,7 @@ def run(outdir, log=print, take_lossy=False, events=(), seed=0):
     """Write the testbench's logs for the scenario in outdir from the model itself."""
     scenario = scenario_module.load(os.path.join(outdir, "scenario.json"))
     rng = random.Random(seed)
-    plan = Plan(scenario, events, rng)
+    plan = Plan(scenario, events, rng, take_lossy)
     end_slot = int(scenario["duration_us"] * 1e6 / SLOT_PS)
     calibration = scenario["calibration"]
     drift = scenario["drift"]
@@ -223,13 +216,12 @@ def run(outdir, log=print, take_lossy=False, events=(), seed=0):
         chip_clears = plan.global_clears[1:] + plan.link_clears[link]
         sender = ChipSender(hits, refs, ref_requests(scenario, link, end_slot), end_slot, chip_clears, delay)
         sent = sender.run()
-        flags, accepted = fault_flags(scenario, link, sent, take_lossy)
+        flags, accepted = fault_flags(scenario, link, sent)
         files.write_sent(os.path.join(outdir, f"link{link}.sent"),
                          [frame[:5] + (flag,) for frame, flag in zip(sent, flags)])
-        for start, end, reset in plan.down[link]:
-            if reset or not take_lossy:
-                lock_changes.append((start, link, 0))
-                lock_changes.append((end, link, 1))
+        for start, end, _reset in plan.down[link]:
+            lock_changes.append((start, link, 0))
+            lock_changes.append((end, link, 1))
 
         counts = run_receiver(scenario, plan, link, sent, flags, accepted, streams, flushed, rng)
         for register, value in counts.items():
@@ -408,7 +400,7 @@ def main(argv=None):
                                      description="Write the testbench's logs from the model itself.")
     parser.add_argument("outdir")
     parser.add_argument("--take-lossy", action="store_true",
-                        help="take the frames of lossy windows that are not corrupted")
+                        help="keep the link up through lossy windows and take every frame that is not corrupted")
     parser.add_argument("--clear-us", type=float, action="append", default=[],
                         help="a counter clear at this time after the traffic clear")
     parser.add_argument("--seed", type=int, default=0, help="seed of the receiver's cut points")

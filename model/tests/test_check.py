@@ -147,11 +147,16 @@ class CheckTest(unittest.TestCase):
             "links": [{"rate_mhz": 3.0, "channel_weights": [4, 1, 1, 1, 1, 1, 1, 2]} for _ in range(4)],
             "calibration": {"k": 12, "G": 8},
             "drift": {"enable": True, "g": 1, "expected_phase": 65536, "path_ps": 300, "path_period_us": 300},
-            "faults": [{"link": 1, "kind": "clock_stop", "start_us": 100, "length_us": 5, "lossy": True,
-                        "recovery_us": 120}],
         }
+
+        # a clock stop takes the link down until it relocks, and a short burst leaves it up
+        faults = {False: {"link": 1, "kind": "clock_stop", "start_us": 100, "length_us": 5, "lossy": True,
+                          "recovery_us": 120},
+                  True: {"link": 1, "kind": "crc_burst", "start_us": 100, "length_us": 0.1, "lossy": True,
+                         "recovery_us": 120}}
         for take in (False, True):
             folder = os.path.join(self.root, f"drift-{take}")
+            raw["faults"] = [faults[take]]
             quiet(gen.write_outputs, scenario_module.normalize(json.loads(json.dumps(raw))), folder)
             quiet(loopback.run, folder, take_lossy=take)
             status, output = quiet(check.check, folder)
