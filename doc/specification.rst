@@ -577,6 +577,13 @@ floor that is 0.67 % of the link and of each channel's live time, under the
 Because triggers are withheld while a link carries more than 90 % photon
 frames, a peak never loses link capacity to references.
 
+You measure the share from the reference frames that each chip sent, at
+53.3 ns each, over the run time. ``top-sustained`` (``runs/top-rates.md``,
+commit e72a6d5) gives 1.24 to 1.32 %, over the limit, because the RTL sends
+every reference request to its chip twice, one reference period apart, and
+the chip answers each with 8 frames. With one trigger per request the same
+run gives 0.62 to 0.66 %.
+
 Queue depth
 ~~~~~~~~~~~
 
@@ -592,12 +599,12 @@ more than 18.75 M/s × 100 us = 1,875 entries. The 4,096 entries of a bank
 leave a margin of more than two to one in every case, and a full bank is
 not reached in normal operation.
 
-``top-peak`` (``runs/top-rates.md``, commit 93d5099) counts from the
-stream. A bank held at most 387 tags between their frame's arrival and the
+``top-peak`` (``runs/top-rates.md``, commit e72a6d5) counts from the
+stream. A bank held at most 386 tags between their frame's arrival and the
 end of their hold, against 431, because the peak lasts 20 us and not 23.
-At most 1,109 tags had passed their hold and were not yet on the wire,
-against 918 plus the packet in flight. The OCCUPANCY registers were not
-read in that run.
+The OCCUPANCY maxima read 355, 337, 383 and 357 at the end of the run. At
+most 1,109 tags had passed their hold and were not yet on the wire,
+against 918 plus the packet in flight.
 
 Latency
 ~~~~~~~
@@ -641,9 +648,9 @@ break the limit. The pipeline term is an estimate, not a measurement.
 
 The latency that the runs report is measured to the end of the tag's
 packet, from its frame's arrival and from its hit slot
-(``runs/top-rates.md``, commit 93d5099). ``top-peak`` gives 71.3 us from
+(``runs/top-rates.md``, commit e72a6d5). ``top-peak`` gives 71.3 us from
 the frame's arrival for the last tag of a 20 us peak at 75 M hits/s. When
-its 23.0 us hold ended, 1,104 records were still ahead of it, more than the
+its 23.0 us hold ended, 1,106 records were still ahead of it, more than the
 918 of the budget, because the wire had spent the first 8.4 us of the
 peak's release finishing a packet of tags from before the peak. They took
 37.7 us, and its own packet took 10.7 us. A first derivation of this budget
