@@ -575,14 +575,17 @@ A reference pulse takes 8 frame periods (427 ns) of its link. At the 64 us
 floor that is 0.67 % of the link and of each channel's live time, under the
 1 % limit. At a 4 us interval it would be 10.7 %.
 Because triggers are withheld while a link carries more than 90 % photon
-frames, a peak never loses link capacity to references.
+frames, a link that is full with photons loses no capacity to references.
+A Poisson peak at the link rate can stay under that limit. In
+``top-peak`` link 1 was pulsed at 74.2 us, inside its peak, and every hit
+was still sent.
 
 You measure the share from the reference frames that each chip sent, at
 53.3 ns each, over the run time. ``top-sustained`` (``runs/top-rates.md``,
 commit e72a6d5) gives 1.24 to 1.32 %, over the limit, because the RTL sends
 every reference request to its chip twice, one reference period apart, and
 the chip answers each with 8 frames. With one trigger per request the same
-run gives 0.62 to 0.66 %.
+run would give 0.62 to 0.66 %.
 
 Queue depth
 ~~~~~~~~~~~
