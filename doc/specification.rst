@@ -577,8 +577,8 @@ floor that is 0.67 % of the link and of each channel's live time, under the
 Because triggers are withheld while a link carries more than 90 % photon
 frames, a link that is full with photons loses no capacity to references.
 A Poisson peak at the link rate can stay under that limit. In
-``top-peak`` link 1 was pulsed at 74.2 us, inside its peak, and every hit
-was still sent.
+``top-peak`` at commit e72a6d5 link 1 was pulsed at 74.2 us, inside its
+peak, and every hit was still sent.
 
 You measure the share from the reference frames that each chip sent, at
 53.3 ns each, over the run time. ``top-sustained`` (``runs/top-rates.md``,
