@@ -115,7 +115,10 @@ after the stop and never locked again, because the clock monitor's
 tags kept flowing on the old alignment. `top-clock-stop` at 93d5099 shows
 the same (LED bit 1 off from 52.4 us of simulated time to the end, no
 third restart frame),
-and `top-crc-burst` relocks in 18.7 us and is cleared 0.2 us later.
+and `top-crc-burst` relocks in 18.7 us and is cleared 0.2 us later. The
+chip fault scenarios in [top-link-faults.md](top-link-faults.md) show both
+causes as well. Until they are fixed, this run cannot show the failover of
+a skewed link at the worst moment.
 
 ## Checks shown failing
 
