@@ -12,13 +12,14 @@ from .frontend import SLOT_PS
 FINE_PS = SLOT_PS / (1 << 17)
 
 
-def run_chip(seed, k, guard, rounds, rate_mhz, dead_ns, path_ps, path_period_us, track, g, interval_us):
+def run_chip(seed, k, guard, rounds, rate_mhz, dead_ns, path_ps, path_period_us, track, g, interval_us, ramp_ps=0.0):
     """Run one chip through one lane; return per-hit records and the lane."""
-    chip = frontend.Chip(seed, jitter_ps=2.0, drift_ps=path_ps, drift_period_us=path_period_us)
     rng = np.random.default_rng(seed + 1)
     hits_per_channel = (rounds + 1) * ((1 << k) + guard) + (1 << k)
     span_ps = hits_per_channel / (rate_mhz * 1e-6) * 1.02
     start_ps = 1e6
+    chip = frontend.Chip(seed, jitter_ps=2.0, drift_ps=path_ps, drift_period_us=path_period_us, ramp_ps=ramp_ps,
+                         ramp_us=(start_ps + span_ps) / 1e6)
 
     # photons of every channel, then reference groups, in coarse order
     items = []
@@ -147,11 +148,15 @@ def main(argv=None):
     parser.add_argument("--path-ps", type=float, default=200.0)
     parser.add_argument("--path-period-us", type=float, default=20000.0)
     parser.add_argument("--g", type=int, default=3)
+    parser.add_argument("--ramp-ps", type=float, default=300.0, help="path delay change over the whole run")
+    parser.add_argument("--interval-us", type=float, default=64.0, help="reference interval, at least 64")
     parser.add_argument("--out")
     args = parser.parse_args(argv)
     started = time.time()
+    if args.interval_us < 64:
+        parser.error("the reference interval is held at 64 us or more")
     common = dict(k=args.k, guard=args.guard, rounds=args.rounds, rate_mhz=args.rate_mhz, dead_ns=20.0,
-                  g=args.g, interval_us=64.0)
+                  g=args.g, interval_us=args.interval_us)
 
     print("[report] run without path drift")
     still, chip = run_chip(args.seed, path_ps=0.0, path_period_us=1.0, track=False, **common)
@@ -161,6 +166,12 @@ def main(argv=None):
     print("[report] run with path drift, tracker on")
     tracked, _lane = run_chip(args.seed, path_ps=args.path_ps, path_period_us=args.path_period_us,
                               track=True, **common)
+    print("[report] run with a path delay ramp, tracker off")
+    ramp_loose, _lane = run_chip(args.seed, path_ps=0.0, path_period_us=1.0, track=False, ramp_ps=args.ramp_ps,
+                                 **common)
+    print("[report] run with a path delay ramp, tracker on")
+    ramp_tracked, _lane = run_chip(args.seed, path_ps=0.0, path_period_us=1.0, track=True, ramp_ps=args.ramp_ps,
+                                   **common)
 
     # before: hits of round 1 on the initial tables; after: hits from the second swap on
     before = still[still[:, 2] == 0]
@@ -172,6 +183,8 @@ def main(argv=None):
     figures = [precision(records) for records in sets]
     loose_figures = precision(loose[loose[:, 1] >= 2])
     tracked_figures = precision(tracked[tracked[:, 1] >= 2])
+    ramp_figures = [precision(records[records[:, 1] >= 2]) for records in (ramp_loose, ramp_tracked)]
+    span_ms = float(still[:, 4].max()) / 1e9
 
     def row(name, values, form):
         return f"| {name} | " + " | ".join(format(value, form) for value in values) + " |"
@@ -201,13 +214,17 @@ def main(argv=None):
         row("tag precision FWHM (ps)", [figure[2] for figure in figures], ".1f"),
         row("spread of channel means (ps)", [figure[3] for figure in figures], ".1f"),
         "",
-        f"Path drift of {args.path_ps:.0f} ps amplitude and {args.path_period_us / 1000:.0f} ms period, "
-        f"references every 64 us, g = {args.g}, hits after the second swap:",
+        f"Path drift of {args.path_ps:.0f} ps amplitude and {args.path_period_us / 1000:.0f} ms period, and a "
+        f"monotonic ramp of {args.ramp_ps:.0f} ps ({args.ramp_ps / frontend.MEAN_TAP_PS:.1f} mean taps) over the "
+        f"{span_ms:.1f} ms run, references every {args.interval_us:.0f} us, g = {args.g}, hits after the second "
+        f"swap:",
         "",
-        "| drift tracker | RMS (ps) | FWHM (ps) | spread of channel means (ps) |",
-        "| --- | --- | --- | --- |",
-        f"| off | {loose_figures[1]:.1f} | {loose_figures[2]:.1f} | {loose_figures[3]:.1f} |",
-        f"| on | {tracked_figures[1]:.1f} | {tracked_figures[2]:.1f} | {tracked_figures[3]:.1f} |",
+        "| path delay | drift tracker | RMS (ps) | FWHM (ps) | spread of channel means (ps) |",
+        "| --- | --- | --- | --- | --- |",
+        f"| sine | off | {loose_figures[1]:.1f} | {loose_figures[2]:.1f} | {loose_figures[3]:.1f} |",
+        f"| sine | on | {tracked_figures[1]:.1f} | {tracked_figures[2]:.1f} | {tracked_figures[3]:.1f} |",
+        f"| ramp | off | {ramp_figures[0][1]:.1f} | {ramp_figures[0][2]:.1f} | {ramp_figures[0][3]:.1f} |",
+        f"| ramp | on | {ramp_figures[1][1]:.1f} | {ramp_figures[1][2]:.1f} | {ramp_figures[1][3]:.1f} |",
     ]
     text = "\n".join(lines) + "\n"
     print(text)
