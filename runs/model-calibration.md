@@ -36,13 +36,20 @@ make model-report        # python3 -m model.report --out build/model/calibration
 | tracker on, g = 3 | 32.4 | 84.0 | 14.7 |
 | tracker on, g = 1 (`--g 1`) | 26.4 | 60.1 | 14.8 |
 
+A temperature change moves the path delay one way. `make model-report` at commit 81fd4ac runs the same chip with a linear ramp of 300 ps (4.8 mean taps) over the 50.3 ms run and the sine drift off, references every 64 us and g = 3. It took 175 s.
+
+| path delay ramp, after calibration | RMS (ps) | FWHM (ps) | spread of channel means (ps) |
+| --- | --- | --- | --- |
+| tracker off | 61.0 | 190.6 | 10.2 |
+| tracker on, g = 3 | 25.2 | 57.3 | 16.8 |
+
 ## What limits the figures
 
 The floor is the quantization of the taps. With ideal tables the RMS is 19.0 ps, about a third of a mean tap, because four edges are averaged but each still sits in a bin of up to 170 ps. Bubbles move one edge by one tap in about a quarter of the edges and add a little. The output DNL at 62.5 ps bins is 0.7 to 0.8 LSB even with ideal tables, because the mean of four quantized edges is a staircase of uneven steps. At 250 ps bins the calibrated DNL and INL are at the level of the ideal tables.
 
 Calibration adds the counting noise of the histogram. A table entry at phase p is off by about 4 ns × sqrt(p(1 − p)/N), which is at most 15.6 ps at k = 14, and the four edges share that error because the same hits fill all four segments. Each rebuild also moves the channel's mean by about 4 ns / sqrt(12 N) = 9 ps, which matches the 8.6 ps spread of the channel means. Both shrink as 2^(−k/2). The register reset value k = 16 halves them, at four times the round length.
 
-The drift tracker lags a changing path delay by its rate × 2^g × the reference interval. Here the drift runs at up to 0.063 ps/us, so g = 3 with 64 us references lags by up to 32 ps, and g = 1 cuts the excess over the no-drift run from 23 ps to 14 ps RMS. The period of 20 ms is far faster than a temperature drift, so that the effect shows within the run. The reference is also looked up in the same table as the photons. A reference placed mid-slot therefore inherits the table's largest counting error, which changes at every swap, and its fixed quantization error stays in d as an offset per channel (the 14.7 ps spread). A reference phase nearer a slot edge would see less of the first, at the cost of a smaller drift range before it wraps.
+The drift tracker lags a changing path delay by its rate × 2^g × the reference interval. The ramp moves at 0.006 ps/us, so the lag is about 3 ps, and the tracked ramp stays within 3 ps RMS of the run without drift. Untracked, the hits after the second swap see about 200 ps of the ramp, which spreads them by 200 ps / sqrt(12) = 58 ps RMS. Here the drift runs at up to 0.063 ps/us, so g = 3 with 64 us references lags by up to 32 ps, and g = 1 cuts the excess over the no-drift run from 23 ps to 14 ps RMS. The period of 20 ms is far faster than a temperature drift, so that the effect shows within the run. The reference is also looked up in the same table as the photons. A reference placed mid-slot therefore inherits the table's largest counting error, which changes at every swap, and its fixed quantization error stays in d as an offset per channel (the 14.7 ps spread). A reference phase nearer a slot edge would see less of the first, at the cost of a smaller drift range before it wraps.
 
 ## Not covered
 
