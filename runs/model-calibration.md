@@ -36,7 +36,7 @@ make model-report        # python3 -m model.report --out build/model/calibration
 | tracker on, g = 3 | 32.4 | 84.0 | 14.7 |
 | tracker on, g = 1 (`--g 1`) | 26.4 | 60.1 | 14.8 |
 
-A temperature change moves the path delay one way. `make model-report` at commit 81fd4ac runs the same chip with a linear ramp of 300 ps (4.8 mean taps) over the 50.3 ms run and the sine drift off, references every 64 us and g = 3. It took 175 s.
+A temperature change moves the path delay one way. `make model-report` at commit 7176b5e runs the same chip with a linear ramp of 300 ps (4.8 mean taps) over the 50.3 ms run and the sine drift off, references every 64 us and g = 3. It took 175 s.
 
 | path delay ramp, after calibration | RMS (ps) | FWHM (ps) | spread of channel means (ps) |
 | --- | --- | --- | --- |
