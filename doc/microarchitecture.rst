@@ -323,18 +323,77 @@ Test files
 ----------
 
 A top-level test case is a scenario JSON file written for the model and
-the testbench. The rules below are what the model and the testbench's
-chip model share.
+the testbench. ``python3 -m model.gen SCENARIO OUTDIR`` writes the
+stimulus, the testbench runs it and writes its logs into the same folder,
+and ``python3 -m model.check OUTDIR`` compares the two. The scenario keys
+are listed in ``model/README.md``, and so are the checker's rules.
 
-A test case is a scenario JSON file. `python3 -m model.gen SCENARIO OUTDIR` writes into OUTDIR:
-- scenario.json: a copy of the scenario.
-- link{k}.hits (k = 0..3): one line per photon hit frame in the chip's send order: `<coarse> <channel> <word>`, where coarse is the chip's slot count since the counter clear (decimal, unbounded; the chip sends it modulo 2^20), channel is 0..7 and word is 32 hex digits, word bit 127 first. Hits appear in non-decreasing coarse order.
-- link{k}.refs: reference-hit words: `<slot_from> <channel> <word>`, 8 lines (channels 0..7) per group; the chip uses the latest group whose slot_from is not above its current count when it answers a reference request.
-- chips.json: per chip the static sampling phase offset against the reference (ps), the phase wander (amplitude ps, period us), the data-to-clock skew per pair (ps), all of which only the testbench applies to pin timing, plus the fault list copied from the scenario.
-The chip behaviour at the pins (testbench side): the chip's 250 MHz sampler clock is locked to the sync_out reference (10 slots per 40 ns reference period) at its phase offset plus wander. It recognises a reference-trigger pulse at the falling edge: shorter than 4 core cycles (53.3 ns) is a reference request, longer is a counter clear. After a clear it clears its count at the next rising sync edge, drops every queued hit, and sends a restart frame first. Before the first clear it sends idle frames with a free-running count. A hit line becomes eligible to send once the chip's count has reached coarse + 4. In each frame period (160 bits, 53.33 ns) the chip sends the oldest eligible hit, or else an idle frame carrying its current count less 4, never below 0 after a clear, so that no later hit frame carries a smaller count. A restart frame carries count 0. A reference request makes 8 ref frames (channels 0..7, words from the refs file) with the count at the request, queued like hits.
-The testbench writes into the same OUTDIR:
-- link{k}.sent: every non-idle frame sent after the first clear, in send order: `<time_ps> <coarse20> <channel> <ref> <word> <flag>`, flag `-` for a good frame, `X` for a frame the testbench corrupted, `R` for a restart frame. time_ps is the start of the frame's first unit interval, and for a restart frame the clear edge. A restart frame after the first is a clear of that chip alone, and the checker extends the later frames from offset[k] = (time_ps - time_ps of the first restart frame) / 4 ns, rounded to a multiple of 10.
-- rx.tags: every tag decoded from the RGMII stream, in stream order: `<absolute_slot> <channel 0..31> <fine>` (decimal).
-- rx.packets: one line per UDP data packet: `<time_ps> <packet_sequence> <stream_sequence> <words> <live_mask>`.
-- rx.summary.json: frame counts, FCS errors, IP header checksum errors, malformed packets, and the end time.
-`python3 -m model.check OUTDIR` runs the bit-exact model on the frames that were sent (dropping X frames and frames inside fault windows that the scenario declares lossy), merges the four lanes and compares with rx.tags: the stream must be non-decreasing in slot, and the multiset of (channel, fine) in every slot must match exactly (order within one slot is free). It prints mismatches and a summary and exits non-zero on any difference or any unreadable line.
+Stimulus
+~~~~~~~~
+
+==================  ==========================================================
+file                contents
+==================  ==========================================================
+``scenario.json``   the scenario with every default filled in
+``link{k}.hits``    one line per photon hit in the chip's send order:
+                    ``<coarse> <channel> <word>``, where coarse is the chip's
+                    slot count since the traffic clear (decimal, unbounded,
+                    sent modulo 2^20) and word is 32 hex digits, bit 127
+                    first. Counts never decrease.
+``link{k}.refs``    reference words, 8 lines per group:
+                    ``<slot_from> <channel> <word>``. The chip uses the latest
+                    group whose slot_from is not above its count when it
+                    answers a reference request.
+``chips.json``      per chip the phase offset against the reference (ps),
+                    the phase wander (amplitude in ps, period in us), the
+                    skew of each data pair (ps) and the send delay
+                    (``send_delay_us``), all applied by the testbench only,
+                    and the scenario's fault list
+==================  ==========================================================
+
+The chip model of the testbench follows the chip behaviour of
+``specification.rst``. A hit becomes eligible once the chip's count has
+reached coarse + 4. At every clear after the first the chip drops the hits
+and references it holds, counts them, and sends the rest with counts from
+the clear edge.
+
+Logs
+~~~~
+
+=====================  =======================================================
+file                   contents
+=====================  =======================================================
+``link{k}.sent``       every non-idle frame sent after the traffic clear, in
+                       send order: ``<time_ps> <coarse20> <channel> <ref>
+                       <word> <flag>``, flag ``-`` for a good frame, ``X`` for
+                       a frame the testbench corrupted and ``R`` for a
+                       restart frame. time_ps is the start of the frame on
+                       the wire, and for a restart frame the chip's clear
+                       edge.
+``rx.tags``            every tag decoded from the RGMII stream in stream
+                       order: ``<slot> <channel 0..31> <fine>``
+``rx.packets``         one line per data packet: ``<time_ps>
+                       <packet_sequence> <stream_sequence> <words>
+                       <live_mask>``. The words of each packet tell which
+                       tags of ``rx.tags`` it holds.
+``rx.summary.json``    frame and error counts, and per link
+                       ``dropped_at_clear``, ``hits_unsent`` and
+                       ``ref_requests``; ``board_resets`` lists the start
+                       and end of each board reset in ps
+``registers.json``     every register read after the run has drained, by
+                       name (``block.NAME``, or ``block.NAME_k`` for link,
+                       lane or bank k)
+``host.sent``          every frame the host sent: ``<time_ps> <frame hex>``,
+                       from the destination MAC to the FCS. The checker reads
+                       the writes of system CONTROL and of each link's
+                       CONTROL from it.
+``sim.log``            the testbench's progress, with a line ``[top] <time>
+                       us: leds <hex>`` at every change of the LEDs
+=====================  =======================================================
+
+The first restart frame of every log is the traffic clear, a global clear
+at which S = 0. A later restart frame that several links log within one
+reference period, or the first one after a counter-clear or core-reset
+write, is another global clear and starts a new stream. Any other restart
+frame is a clear of that chip alone, and the checker extends the link's
+later counts from offset[k] = S at its time, rounded to a multiple of 10.

@@ -126,6 +126,39 @@ lane's binner. A lane that sees no restart frame within 2 us of the clear
 treats the link as down. After a link reset the lane also discards every
 item until the restart frame of the link clear that follows the relock.
 
+What a clear loses
+~~~~~~~~~~~~~~~~~~
+
+A hit of the old time base that is still on its way at a global clear
+never reaches the new stream. It is lost at one of these places.
+
+=======  ===================================================  =====================
+place    hits lost                                            counted in
+=======  ===================================================  =====================
+chip     hits and references that it holds at its clear       not counted
+         edge
+lane     items that reach the link's reader from the clear    link DROPS
+         pulse to the restart frame
+binner   tags that it holds when the restart item arrives     binner, not in the
+                                                              register map
+queue    entries in the banks at the clear, and writes        queue FLUSHED
+         presented during the flush
+queue    tags of the old time base written after the flush    queue RANGE
+         more than 10,000 slots above S
+queue    the one to five entries already past the banks       not counted
+=======  ===================================================  =====================
+
+The tags that the drain sent before the clear go out in the old stream,
+and they are the lowest tags of the old time base. If a tag of slot s went
+out, every tag of a lower slot went out too, except those lost to a fault.
+None of them lies above S - 5,750 at the clear, and every tag more than
+25,000 slots (100 us) below S at the clear has gone out, as the latency
+limit requires. A frame that a chip sends after its restart frame loses
+nothing to the clear.
+
+A link clear loses the same at its own link, at the chip, the lane and the
+binner, but the banks keep their entries and the stream goes on.
+
 Coarse extension
 ~~~~~~~~~~~~~~~~
 
@@ -498,6 +531,29 @@ eth_rx       eth_rx reset request            drops the frame being received and 
 You request the soft resets through the system control register. A write
 that resets the core, eth_tx or eth_rx can lose its own reply, as the
 control path describes.
+
+Tags that a reset can lose, and where they are counted:
+
+===========  =================================================  ==================================
+domain       tags lost                                          counted in
+===========  =================================================  ==================================
+board        as for a core reset                                as for a core reset
+core         every tag not yet drained, and every hit sent      queue FLUSHED, which the reset
+             from the reset to its link's relock clear          keeps. The reset clears every
+                                                                other counter, so the rest is not
+                                                                counted
+link k       tags of link k in the lane, the binner and the     link FLUSHED (beats), link DROPS,
+             crossing FIFO at the reset, and its hits up to     queue LATE. Frames that arrive
+             the relock clear                                   while the link hunts are not
+                                                                counted
+eth_tx       tags in the packets queued, in flight or being     packer TX_DROPS (packets), the
+             written, and heads that age past 100 us while      records in packer RECORDS, queue
+             eth_tx is held                                     STALE
+eth_rx       none                                               
+===========  =================================================  ==================================
+
+The tags of each stream that arrive are still in slot order, and the tags
+that an eth_tx reset loses are one run of the stream in slot order.
 
 Overload
 --------

@@ -7,12 +7,12 @@ The model has two halves. The front-end model (`frontend.py`, `frames.py`) makes
 | command | what it does |
 | --- | --- |
 | `python3 -m model.gen SCENARIO OUTDIR` | writes `scenario.json`, `link{k}.hits`, `link{k}.refs` and `chips.json` |
-| `python3 -m model.check OUTDIR` | runs the lanes on `link{k}.sent` and compares the merged stream with `rx.tags` |
-| `python3 -m model.loopback OUTDIR` | stands in for the testbench at frame level and writes the `.sent` and `rx.*` files from the model itself |
-| `python3 -m model.report` | DNL, INL and tag precision before and after calibration (`make model-report`) |
+| `python3 -m model.check OUTDIR` | runs the lanes on `link{k}.sent`, compares every stream with `rx.tags` and every lost tag with `registers.json` |
+| `python3 -m model.loopback OUTDIR` | stands in for the testbench and the RTL at frame level and writes the files that the checker reads; `--clear-us T` adds a counter clear at T |
+| `python3 -m model.report` | DNL, INL and tag precision before and after calibration, and with and without the drift tracker under a sine drift and a ramp (`make model-report`) |
 | `python3 -m unittest discover -s model/tests` | unit tests, registered as `model-unit` |
 
-Run the commands from the top of the checkout. A 300 us scenario with four links at 20 M hits/s in total generates in about a second and checks in well under a second.
+Run the commands from the top of the checkout. A 300 us scenario with four links at 20 M hits/s in total generates in about a second and checks in about a second.
 
 ## Front end
 
@@ -31,7 +31,7 @@ Each chip has eight channels. A channel is a 128-tap delay line sampled by the c
 | edge jitter | 2 ps RMS per edge |
 | `LATENCY_PS` | 3.65 ns |
 
-A plateau of 14 taps leaves 10 clean taps once the two bubble zones beside it are taken away, so the decoder's 8-bit runs are always found. The input path delay of a chip drifts as a sine (amplitude and period in the scenario). It shifts both the hits and the reference pulses. A reference pulse is launched from the chip's own clock so that, without drift, it lies mid-slot (phase 2^16).
+A plateau of 14 taps leaves 10 clean taps once the two bubble zones beside it are taken away, so the decoder's 8-bit runs are always found. The input path delay of a chip drifts as a sine (amplitude and period in the scenario), plus a linear ramp from the counter clear that then holds its end value, as a temperature change would. Both shift the hits and the reference pulses. A reference pulse is launched from the chip's own clock so that, without drift, it lies mid-slot (phase 2^16).
 
 Hits are Poisson per channel at the channel's share of the link rate, with peaks that replace the base rate for their span and a dead time per channel. Each link's hits are listed in the chip's send order, which is coarse order and, within one count, arrival order. The reference words are written in groups every `ref_group_us`, each with the drift of its first slot and fresh bubbles.
 
@@ -56,7 +56,7 @@ Every key except `links` has a default. The calibration and drift defaults are t
 | `seed` | 1 | seed of every random draw |
 | `duration_us` | 100 | hits are made up to this time after the counter clear |
 | `hits_from_us` | 2 | first hit time after the clear |
-| `links` | | four entries of `rate_mhz` (hits/s over the eight channels, in millions), `peaks`, a list of `start_us`, `length_us` (at most 20) and `rate_mhz` (at most 18.75), and optionally `channel_weights`, eight relative shares of the rate (equal by default) |
+| `links` | | four entries of `rate_mhz` (hits/s over the eight channels, in millions), `peaks`, a list of `start_us`, `length_us` (at most 20) and `rate_mhz` (at most 18.75), and optionally `channel_weights`, eight relative shares of the rate (equal by default), and `send_delay_us` (0 to 100, default 0), a standing delay of everything the chip sends, copied into its `chips.json` entry |
 | `dead_time_ns` | 20 | dead time per channel, at least 8 |
 | `jitter_ps` | 2 | edge jitter |
 | `ref_group_us` | 1 | spacing of the reference word groups |
@@ -64,8 +64,10 @@ Every key except `links` has a default. The calibration and drift defaults are t
 | `drift.enable`, `drift.g`, `drift.expected_phase` | false, 4, 0 | drift tracker settings (65536 puts the ideal reference on target) |
 | `drift.interval_us` | 64 | reference interval per chip, at least 64 |
 | `drift.path_ps`, `drift.path_period_us` | 0, 200 | amplitude and period of the path delay drift |
+| `drift.ramp_ps`, `drift.ramp_us` | 0, `duration_us` | change of the path delay over the ramp, and the ramp's length from the clear |
 | `chips` | drawn | optional list of four pin timings, as in `chips.json` |
 | `faults` | none | list of fault windows, below |
+| `host`, `registers` | none | register writes and timed host actions, read by `model/host.py` |
 
 A fault window has `link`, `kind` (for example `crc_burst` or `clock_stop`, which the testbench interprets), `start_us` and `length_us` after the counter clear, and these keys.
 
@@ -80,20 +82,62 @@ A fault window has `link`, `kind` (for example `crc_burst` or `clock_stop`, whic
 
 ## How the checker reads the logs
 
-The checker starts each link at its restart frame. It estimates the clear time from the restart frame's time and count, and extends every 20-bit count with the extension formula against a slot counter derived from the frame time. It drops frames flagged `X` and runs the lane on the rest, in send order. The model's tags are taken in the order the binner releases them, and the four lanes are merged in slot order.
+The checker starts each link at its restart frame and extends every 20-bit count against a slot counter derived from the frame's time. It drops frames flagged `X` and runs the lane on the rest, in send order. The expected tags are compared with the received ones as a multiset per stream, and the stream must be in slot order.
 
-A frame inside a lossy window may or may not have been taken by the receiver, so its photon tag is optional: `rx.tags` may hold it or not. Such a frame can still change what follows it.
-- A reference in a lossy window gives its channel two possible drifts. The checker follows every possible drift of the channel and settles it at the channel's next photon outside the window, by the tag that `rx.tags` holds.
-- A photon in a lossy window shifts the swap point of its channel. The checker reports as unverifiable every later tag of a channel whose calibration swapped after it counted an optional hit. Keep hits away from lossy windows (the default), or choose k large enough that no swap follows.
+### Clears and epochs
 
-The testbench must meet these rules for the comparison to hold:
-- A frame that it corrupts must fail the CRC. A chance pass, about one frame in 256, is taken by the receiver while the model drops it.
-- Write k, G, the drift settings and the enable before the counter clear, and issue only one clear. Later clears and core resets are not modelled yet.
+Restart frames of two or more links within 60 ns of each other mark a global clear, and so does the first restart frame after a counter-clear or core-reset write in `host.sent` and the first restart frame of every log. Each global clear opens an epoch with S = 0 and its own stream. Any other restart frame is a link clear, which sets the link's offset to S at its time, rounded to 10 slots. The checker splits `rx.tags` into streams by replaying the marker rule over the word counts of `rx.packets`, and gives each stream to the epoch whose tags it fits, in order.
+
+### Spans that may lose tags
+
+Each event below opens a span on a link. The receiver takes a prefix of the span's frames and loses the rest, so every tag of the span is optional, and frames sent after the span's last possible cut are lost for certain.
+
+| event | span | last possible cut |
+| --- | --- | --- |
+| global clear | 1 us before the clear edge to the link's restart frame | the clear edge |
+| clear that a chip missed | 1 us before the clear edge to the link's next link clear | the clear edge |
+| core reset (`host.sent`, or a board reset in `rx.summary.json`) | 1 us before the command to each link's relock clear | the global clear that the reset issues |
+| link reset, or a link disabled through its CONTROL | 2 us before the command to the relock clear | the relock clear |
+| lossy fault window | 2 us before the window to the relock clear, or the window and its recovery time when no relock follows | the relock clear |
+| link not locked at the traffic clear (`sim.log`) | the traffic clear to the first relock clear | the traffic clear |
+
+A relock clear without one of these events fails the check, and so does a fault that the specification says takes the link down (a stop of 160 ns or more, four bad frames, a quiet or noisy window) with no relock clear after it.
+
+At the end of every epoch the tags of the last 25,000 slots (100 us) are optional too, because a clear or core reset empties the queue. The tags of that tail that did arrive must be a slot-order prefix of the tail, so a missing tag below the highest one that arrived is a gap, and no tag above S - 5,750 at the clear may arrive. A tag that the binner still held at a restart frame is optional when its frame came within 2 us of the event. Around an eth_tx reset the tags from 31,000 slots before to 2,500 slots after S are optional, and those that are lost must be one run in slot order.
+
+### Histories of a channel
+
+A photon or reference in a span may or may not have been taken, and that changes the channel's histogram and drift. The checker follows every history of each channel, up to 32, keeping those whose cut lies nearest to the likeliest cut (300 ns before a clear edge, 250 ns after a failure). At each later photon whose tag differs between histories it keeps the histories whose tag arrived. The rebuild count, swap count and stall estimate come from the history that remains first. When more than 32 histories are possible the checker says so, and a later mismatch may come from a history it dropped.
+
+### Loss accounting
+
+After the comparison, every optional tag that did not arrive and every photon lost for certain is a lost tag of its link. A lost tag whose frame came while the link's lock LED was low (from `sim.log`, 1 us margin) is lost while hunting, which the specification does not count, and a lost tag of a core reset is not counted either, because the reset clears the counters. Every other lost tag must be counted, and every count must have a lost tag.
+
+| rule | counters (`registers.json`) |
+| --- | --- |
+| the queue's counts of link k are at most its lost tags | `queue.LATE_k`, `FULL_k`, `STALE_k`, `RANGE_k`, `FLUSHED_k` |
+| the counted lost tags of link k are at most what its counters can hold | the queue counters, `link.DROPS_k`, `FIFO_DROPS_k`, `COARSE_ERRORS_k`, `CRC_ERRORS_k`, a third of `link.FLUSHED_k`, the binner's held tags from the model, the tags of lost packets and 5 per clear |
+| tags written into packets that never arrived | `packer.RECORDS` less the tags received since the last core reset, only with an eth_tx reset |
+| packet numbers skipped in the streams | `packer.TX_DROPS`, exactly, when no core reset came |
+| no cause, no count | `FULL_k` and `FIFO_DROPS_k` are 0, `STALE_k` needs an eth_tx reset, `LATE_k` a span on link k, `FLUSHED_k` a clear or reset, `RANGE_k` a clear or a corrupted frame, `CRC_ERRORS_k` and `COARSE_ERRORS_k` a fault |
+| relocks | `link.DOWNS_k` at least the link's relock clears |
+| calibration | `calibration.REBUILDS_k`, `SWAPS_k` and `DECODE_ERRORS_k` within the model's range over the remaining histories; `STALL_CYCLES_k` 0 when every swap comes 100 cycles or more after its rebuild ends, else within 16 cycles per swap of the estimate |
+
+The stall estimate runs one rebuild engine per lane at 519 cycles per rebuild, in request order, from the send times of hit N and hit N + G + 1. The checker also matches `link{k}.hits` with the sent frames: a hit never sent must lie within 25 us (plus the link's send delay) before one of its chip's clears or inside a sampler stop, and the chip's `dropped_at_clear` in `rx.summary.json` must cover the rest.
+
+`registers.json` may be missing only when no tag was lost, no clear came after the first and `host.sent` is absent. A missing counter name fails the check.
+
+A frame that the testbench corrupts must fail the CRC for the comparison to hold, because a chance pass, about one frame in 256, is taken by the receiver while the model drops it. `rx.tags` may hold slots up to 2^49 - 1, since a stream that starts in slot 2^48 - 1 decodes past 2^48, and the checker reduces every slot modulo 2^48.
+
+### Loopback
+
+`model.loopback` writes every file that the checker reads, so the checker's rules can be tried without the testbench. Its `run` function takes a list of events (`counter_clear`, `core_reset`, `link_reset` with `link`, `eth_tx_reset`, each with `at_us` after the traffic clear). The chips drop what they hold at each clear, the receiver stops taking frames 150 to 450 ns before a clear edge, a link stays down from a reset or lossy fault to a relock 15 to 30 us later, the binner drops its held tags at each restart, a tag whose slot is above S - 5,750 at a clear is flushed, and an eth_tx reset drops the packet it meets. It writes the counters that these losses move into `registers.json`, the commands into `host.sent` and the lock LEDs into `sim.log`. `test_losses.py` runs it with several clears at random points, a core reset, a link reset with an eth_tx reset and a 20 us send delay, and shows that a gap, an old tag in a new stream, a wrong flush count and a missing counter each fail.
 
 ## Readings of the microarchitecture
 
 The model takes these readings where the document leaves a choice.
 - k and G are latched with hit 1 of each round, which is the swap for every round but the first.
+- A restart item drops every tag that the binner holds and sets W to its own count.
 - A reference item whose word is not good updates no drift and is counted apart from photon decode errors.
 - When two binner FIFOs hold the same head slot, the one with the smaller offset o = coarse - slot goes first.
 - The packer closes a packet when the next tag and the marker it needs would not fit in 368 words, so a packet never ends in a marker.
