@@ -301,7 +301,8 @@ int main(int argc, char **argv) {
         uint64_t next = top->eventsPending() ? top->nextTimeSlot() : NEVER;
         next = std::min(next, next_clock_25m);
         next = std::min(next, next_rx_clock);
-        if (!top->rst_n)
+        // Wake at the end of the power-up reset only, since a board reset from the host ends on its own time
+        if (now < config.reset_ps)
             next = std::min(next, config.reset_ps);
         for (auto &chip : chips)
             next = std::min(next, chip->next_time());
