@@ -742,7 +742,12 @@ def check(outdir, log=print):
     clears = [link["first_clear_ps"] for link in summary.get("links", []) if link.get("first_clear_ps")]
     clear_ps = min(clears) if clears else None
     values = {}
+    restart = False
     for entry in entries:
+        # Let the IP identification start again around a reset that reaches eth_tx, which numbers frames afresh
+        if restart or entry.get("drops"):
+            checker.last_ident = None
+        restart = bool(entry.get("drops"))
         when = ""
         if entry["index"] in sent and clear_ps is not None:
             when = f" sent at {(sent[entry['index']][0] - clear_ps) / 1e6:.1f} us,"
