@@ -32,6 +32,13 @@ HOST_ENTRY_PS = 15_000_000
 ZERO_COUNTS = ["preamble_errors", "runt_frames", "fcs_errors", "ip_checksum_errors", "transmit_errors",
                "malformed_packets", "marker_errors", "sequence_gaps", "order_errors", "late_tags"]
 
+# A reset that reaches eth_tx may cut the frame on the wire, which then ends with TX_ER and a bad FCS or as a runt
+CUT_COUNTS = ["transmit_errors", "fcs_errors", "runt_frames"]
+
+# System CONTROL and its request bits
+CONTROL_ADDRESS = 0x0008
+CLEAR_BIT, ETH_TX_BIT, CORE_BIT = 0x1, 0x2, 0x8
+
 
 def say(text):
     print(f"[run_top] {text}", flush=True)
@@ -190,15 +197,43 @@ def run_model(binary, outdir, seed, plusargs):
     return time.time() - started
 
 
-def check_summary(outdir, faulty_links=()):
+def planned_resets(host_entries):
+    """What the host's timed resets allow: links that may lose lock, links that may be cleared again, frames cut
+    on the wire and packet numbers skipped."""
+    allowed = {"down": set(), "cleared": set(), "cuts": 0, "gaps": 0}
+    for entry in host_entries or []:
+        if entry["phase"] != "timed":
+            continue
+        requests = [operation["data"] for operation in entry.get("operations", [])
+                    if operation["write"] and operation["address"] == CONTROL_ADDRESS]
+        if entry.get("type") == "board_reset":
+            requests.append(CORE_BIT)
+        for bits in requests:
+            links = {k for k in range(4) if bits >> (4 + k) & 1}
+            if bits & CORE_BIT:
+                links = set(range(4))
+                allowed["cuts"] += 1
+            if bits & ETH_TX_BIT:
+                allowed["cuts"] += 1
+                allowed["gaps"] += 1
+            allowed["down"] |= links
+            allowed["cleared"] |= links | (set(range(4)) if bits & CLEAR_BIT else set())
+    return allowed
+
+
+def check_summary(outdir, faulty_links=(), allowed=None):
     path = outdir / "rx.summary.json"
     if not path.exists():
         fail("the simulation wrote no rx.summary.json")
     summary = json.loads(path.read_text())
+    allowed = allowed or planned_resets(None)
     problems = []
     for key in ZERO_COUNTS:
-        if summary[key]:
-            problems.append(f"{key} = {summary[key]}")
+        limit = allowed["cuts"] if key in CUT_COUNTS else allowed["gaps"] if key == "sequence_gaps" else 0
+        if summary[key] > limit:
+            problems.append(f"{key} = {summary[key]}" + (f", more than the {limit} that the resets allow" if limit else ""))
+        elif summary[key]:
+            say(f"{key} = {summary[key]}, allowed by the planned resets")
     if summary["stop_reason"] != "drained":
         problems.append(f"run stopped by {summary['stop_reason']} before every hit had left")
     for link in summary["links"]:
@@ -206,11 +241,11 @@ def check_summary(outdir, faulty_links=()):
             problems.append(f"link {link['link']}: chip never saw a counter clear")
         if link["hits_unsent"]:
             problems.append(f"link {link['link']}: {link['hits_unsent']} hits never sent")
-        # Once hits flow, only a link with a fault may lose lock or be cleared again
+        # Once hits flow, only a link with a fault or a planned reset may lose lock or be cleared again
         if link["link"] not in faulty_links:
-            if link["lock_losses"]:
+            if link["lock_losses"] and link["link"] not in allowed["down"]:
                 problems.append(f"link {link['link']}: lost lock {link['lock_losses']} times during traffic")
-            if link["clears_after_hits"]:
+            if link["clears_after_hits"] and link["link"] not in allowed["cleared"]:
                 problems.append(f"link {link['link']}: {link['clears_after_hits']} counter clears during traffic")
     say(f"largest latency from hit slot to packet end: {summary['max_latency_ps'] / 1e6:.1f} us")
     if summary["host_entries"]:
@@ -277,7 +312,7 @@ def main():
         plusargs.append("+tb_dump_raw")
     plusargs += args.plusarg
     wall = run_model(binary, outdir, args.seed, plusargs)
-    summary, problems = check_summary(outdir, {fault["link"] for fault in chips["faults"]})
+    summary, problems = check_summary(outdir, {fault["link"] for fault in chips["faults"]}, planned_resets(host_entries))
     simulated_us = summary["end_ps"] / 1e6
     say(f"simulated {simulated_us:.1f} us in {wall:.1f} s, {wall / max(simulated_us, 1e-9):.3f} s per us")
 
