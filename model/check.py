@@ -32,6 +32,7 @@ CLOCK_MONITOR_PS = 160_000
 # Where a receiver most likely stops taking frames: before a clear edge, or after a failure or reset
 CLEAR_LATENCY_PS = 300_000
 NOMINAL_PS = 250_000
+COMMAND_LATENCY_PS = 3_000_000
 
 # System CONTROL and the control port at reset
 CONTROL_ADDRESS = 0x0008
@@ -249,7 +250,7 @@ class Timeline:
                     self.problems.append(f"link {link}: no relock clear within 1 ms of the core reset at "
                                          f"{request_ps / 1e6:.3f} us")
                 add(link, "core reset", request_ps - PIPE_PS, relock[0] if relock else None, float("inf"),
-                    clear["time"], reset=True, event_ps=request_ps)
+                    clear["time"], reset=True, event_ps=request_ps, nominal_ps=request_ps + COMMAND_LATENCY_PS)
 
         # Link resets requested by the host
         for time_ps, kind, link in self.events:
@@ -259,7 +260,7 @@ class Timeline:
                     self.problems.append(f"link {link}: no relock clear within 1 ms of its reset at "
                                          f"{time_ps / 1e6:.3f} us")
                 add(link, "link reset", time_ps - LINK_DOWN_PS, relock[0] if relock else None, float("inf"),
-                    float("inf"), event_ps=time_ps)
+                    float("inf"), event_ps=time_ps, nominal_ps=time_ps + COMMAND_LATENCY_PS)
             elif kind == "eth_tx_reset":
                 self.eth_zones.append(time_ps)
 

@@ -42,7 +42,10 @@ def normalize(raw):
     for index, link in enumerate(links):
         link.setdefault("rate_mhz", 0.0)
         link.setdefault("peaks", [])
-        link.setdefault("send_delay_us", 0.0)
+        chip_delay = (scenario.get("chips") or [{}] * 4)[index].get("send_delay_us")
+        link.setdefault("send_delay_us", chip_delay or 0.0)
+        if chip_delay is not None and chip_delay != link["send_delay_us"]:
+            raise ValueError(f"link {index}: send_delay_us differs between its link and chip entries")
         if not 0 <= link["send_delay_us"] <= MAX_SEND_DELAY_US:
             raise ValueError(f"link {index}: send_delay_us must be 0 to {MAX_SEND_DELAY_US}")
         weights = link.get("channel_weights", [1.0] * 8)
