@@ -128,9 +128,8 @@ class Span:
 class Timeline:
     """Global clears, link clears, resets and lossy spans, as the logs and the scenario show them."""
 
-    def __init__(self, run, problems, notes):
+    def __init__(self, run, problems):
         self.problems = problems
-        self.notes = notes
         self.events = host_events(run.host) if run.host is not None else []
         for start, _end in run.summary.get("board_resets", []):
             self.events.append((start, "core_reset", None))
@@ -367,7 +366,7 @@ class LinkResult:
         self.sent = []
 
 
-def run_link(run, timeline, link, present, problems):
+def run_link(run, timeline, link, present):
     """Run one lane on the frames its chip sent; return a LinkResult.
 
     Each record is [epoch, tag, alternatives, cause, frame_ps]: cause None
@@ -588,7 +587,7 @@ class Comparison:
         self.optional = 0
 
 
-def compare_epoch(epoch, records, stream, result, timeline, end):
+def compare_epoch(epoch, records, stream, result, end):
     """Match one epoch's records with its stream; missing optional records go to result.missing."""
     tags = [(slot & lane_model.SLOT_MASK, channel, fine) for slot, channel, fine in (stream["tags"] if stream else [])]
     for n in range(1, len(tags)):
@@ -649,7 +648,7 @@ def compare_epoch(epoch, records, stream, result, timeline, end):
                     break
 
 
-def mark_epoch_ends(results, timeline, notes):
+def mark_epoch_ends(results, timeline):
     """Make the tail of every epoch that a clear or core reset ends optional; return {epoch: (end_ps, close)}."""
     ends = {}
     resets = {clear["time"]: request_ps for request_ps, clear in timeline.core_resets}
@@ -711,10 +710,10 @@ def check(outdir, log=print):
     problems, notes = [], []
     try:
         run = Run(outdir)
-        timeline = Timeline(run, problems, notes)
+        timeline = Timeline(run, problems)
         streams = split_streams(run.received, run.packets)
         present = Counter((slot & lane_model.SLOT_MASK, channel, fine) for slot, channel, fine in run.received)
-        results = [run_link(run, timeline, link, present, problems) for link in range(4)]
+        results = [run_link(run, timeline, link, present) for link in range(4)]
     except (OSError, ValueError, KeyError) as error:
         log(f"[check] cannot read {outdir}: {error}")
         return 2
@@ -723,13 +722,13 @@ def check(outdir, log=print):
         + ", ".join(f"{clear['time'] / 1e6:.3f}" for clear in timeline.clears) + " us; "
         + f"{len(timeline.core_resets)} core resets, {len(timeline.eth_zones)} eth_tx resets, "
         + f"{sum(len(s) for s in timeline.spans)} lossy spans")
-    ends = mark_epoch_ends(results, timeline, notes)
+    ends = mark_epoch_ends(results, timeline)
     mark_eth_zones(results, timeline)
     by_epoch = assign_streams(streams, results, timeline, problems)
     comparison = Comparison()
     for epoch in range(len(timeline.clears)):
         records = [record for result in results for record in result.records if record[0] == epoch]
-        compare_epoch(epoch, records, by_epoch.get(epoch), comparison, timeline, ends.get(epoch))
+        compare_epoch(epoch, records, by_epoch.get(epoch), comparison, ends.get(epoch))
 
     for result in results:
         span_text = ", ".join(f"{span.cause} from {span.start_ps / 1e6:.3f} us" for span in timeline.spans[result.link])
