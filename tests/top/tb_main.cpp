@@ -1,4 +1,5 @@
 // Top-level testbench
+#include <algorithm>
 #include <chrono>
 #include <cinttypes>
 #include <cstdio>
@@ -23,6 +24,8 @@ namespace {
 const int LINKS = 4;
 const uint64_t NEVER = UINT64_MAX;
 const uint64_t RX_HALF_PS = 4000;
+// Every chip sees a global clear at the same reference edge, and link clears come a period or more apart
+const uint64_t GLOBAL_SPREAD_PS = 20000;
 
 struct Config {
     uint64_t reset_ps = 2000000;
@@ -288,6 +291,9 @@ int main(int argc, char **argv) {
     uint8_t last_txc = top->rgmii_txc;
     uint8_t last_led = top->led;
     uint64_t lock_losses[LINKS] = {};
+    bool clear_waiting[LINKS] = {};
+    uint64_t clear_edge[LINKS] = {};
+    uint64_t global_clear_ps = 0;
     uint64_t replies_seen = 0;
     const char *stop_reason = "max_ps reached";
     auto wall_start = std::chrono::steady_clock::now();
@@ -369,13 +375,31 @@ int main(int argc, char **argv) {
         uint8_t sync = top->sync_out;
         uint8_t trigger = top->trig_out;
         for (int k = 0; k < LINKS; k++) {
-            if ((sync ^ last_sync) >> k & 1)
+            if ((sync ^ last_sync) >> k & 1) {
                 chips[k]->sync_edge(now, sync >> k & 1);
-            if ((trigger ^ last_trigger) >> k & 1 && top->rst_n)
+                if (clear_waiting[k] && (sync >> k & 1)) {
+                    clear_waiting[k] = false;
+                    clear_edge[k] = now;
+                }
+            }
+            if ((trigger ^ last_trigger) >> k & 1 && top->rst_n) {
+                uint64_t requests = chips[k]->clear_requests;
                 chips[k]->trigger_edge(now, trigger >> k & 1);
+                clear_waiting[k] = clear_waiting[k] || chips[k]->clear_requests != requests;
+            }
         }
         last_sync = sync;
         last_trigger = trigger;
+
+        // Pass a clear of every chip at one reference edge to the receiver as the base of the next stream
+        uint64_t earliest = *std::min_element(clear_edge, clear_edge + LINKS);
+        uint64_t latest = *std::max_element(clear_edge, clear_edge + LINKS);
+        if (earliest > global_clear_ps && latest - earliest < GLOBAL_SPREAD_PS) {
+            global_clear_ps = latest;
+            rx.global_clear(clear_edge);
+            printf("[top] %9.3f us: global clear at every chip\n", latest / 1e6);
+        }
+
         // Count lock losses (LED bit k) once the link has sent its first hit
         uint8_t led = top->led;
         if (led != last_led && top->rst_n)

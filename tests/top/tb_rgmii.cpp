@@ -53,6 +53,12 @@ void RgmiiReceiver::disarm() {
     armed_ = watching_ = in_frame_ = have_rising_ = false;
 }
 
+void RgmiiReceiver::global_clear(const uint64_t edge_ps[4]) {
+    for (int k = 0; k < 4; k++)
+        next_base_ps_[k] = edge_ps[k];
+    next_base_ = true;
+}
+
 void RgmiiReceiver::note(const std::string &text) {
     if (notes.size() < NOTE_LIMIT)
         notes.push_back(text);
@@ -259,6 +265,11 @@ void RgmiiReceiver::decode_data(const uint8_t *payload, size_t length) {
         first_packet_ps = frame_start_;
     last_packet_ps = frame_start_;
     fprintf(packets_, "%" PRIu64 " %u %u %zu %u\n", frame_start_, sequence, stream, words, live);
+
+    // Count the slots of a new stream from the latest global clear, since S restarted there
+    if (have_stream_ && stream != last_stream_ && next_base_)
+        for (int k = 0; k < 4; k++)
+            clear_ps[k] = next_base_ps_[k];
 
     // Follow the packet sequence within a stream
     if (!have_stream_ || stream != last_stream_) {

@@ -27,6 +27,8 @@ public:
 
     // Latency from the hit's slot to the end of its packet on the wire
     uint64_t clear_ps[4] = {0, 0, 0, 0};
+    // Take the clear edges of a later global clear as the time base of the next stream
+    void global_clear(const uint64_t edge_ps[4]);
     uint64_t latency_limit_ps = 100000000;
     uint64_t max_latency_ps = 0, late_tags = 0;
     std::map<unsigned, uint64_t> streams;  // stream sequence to packet count
@@ -64,6 +66,8 @@ private:
     uint64_t frame_end_ = 0;
 
     bool have_stream_ = false;
+    uint64_t next_base_ps_[4] = {0, 0, 0, 0};
+    bool next_base_ = false;
     unsigned last_stream_ = 0;
     uint32_t last_packet_ = 0;
     bool have_slot_ = false;
