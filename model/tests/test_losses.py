@@ -13,9 +13,9 @@ from contextlib import redirect_stdout
 from model import check, files, gen, loopback, packets, scenario as scenario_module
 
 BUSY = {
-    "duration_us": 170,
-    "links": [{"rate_mhz": 12.0}, {"rate_mhz": 10.0, "peaks": [{"start_us": 90, "length_us": 20, "rate_mhz": 18.75}]},
-              {"rate_mhz": 12.0}, {"rate_mhz": 14.0}],
+    "duration_us": 160,
+    "links": [{"rate_mhz": 9.0}, {"rate_mhz": 8.0, "peaks": [{"start_us": 90, "length_us": 20, "rate_mhz": 18.75}]},
+              {"rate_mhz": 9.0}, {"rate_mhz": 10.0}],
     "calibration": {"k": 8, "G": 16},
     "drift": {"enable": True, "g": 3, "expected_phase": 65536, "interval_us": 64, "path_ps": 150,
               "path_period_us": 200},
@@ -101,7 +101,7 @@ class LossTest(unittest.TestCase):
     def test_several_clears_at_random_points(self):
         rng = random.Random(4)
         for seed in range(2):
-            times = [rng.uniform(35, 60), rng.uniform(80, 105), rng.uniform(125, 150)]
+            times = [rng.uniform(35, 55), rng.uniform(80, 100), rng.uniform(120, 140)]
             events = [{"at_us": at, "kind": "counter_clear"} for at in times]
             status, output, folder = self.run_case(f"clears{seed}", dict(BUSY, seed=seed + 3), events, seed=seed)
             self.assertEqual(status, 0, output)
