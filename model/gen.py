@@ -41,6 +41,33 @@ def quiet_spans(scenario, link):
     return spans
 
 
+def burst_times(scenario, link, channel):
+    """Hit times in ps of a channel's bursts, each hit at the same phase of the sampler clock."""
+    end = scenario["duration_us"] * 1e6
+    times = []
+    for burst in scenario["links"][link].get("bursts", []):
+        if burst["channel"] != channel:
+            continue
+        start = burst["start_us"] * 1e6
+        train = start + burst["spacing_ns"] * 1e3 * np.arange(burst["count"])
+        while start < end:
+            times.append(train[train < end])
+            if not burst.get("repeat_us"):
+                break
+            start += burst["repeat_us"] * 1e6
+            train = train + burst["repeat_us"] * 1e6
+    return np.sort(np.concatenate(times)) if times else np.zeros(0)
+
+
+def merge_bursts(times, bursts, dead_ps):
+    """Add burst hits to Poisson hits, dropping the Poisson hits within a dead time of a burst hit."""
+    after = np.searchsorted(bursts, times)
+    gap_after = np.abs(bursts[np.minimum(after, bursts.size - 1)] - times)
+    gap_before = np.abs(times - bursts[np.maximum(after - 1, 0)])
+    kept = times[np.minimum(gap_after, gap_before) >= dead_ps]
+    return np.sort(np.concatenate([kept, bursts]))
+
+
 def make_chip(scenario, link):
     seed = np.random.SeedSequence([scenario["seed"], link]).generate_state(1)[0]
     drift = scenario["drift"]
@@ -56,6 +83,9 @@ def link_hits(scenario, link, chip=None):
     hits = []
     for channel in range(frontend.CHANNELS):
         times = frontend.hit_times(rng, link_segments(scenario, link, channel), scenario["dead_time_ns"] * 1e3)
+        bursts = burst_times(scenario, link, channel)
+        if bursts.size:
+            times = merge_bursts(times, bursts, scenario["dead_time_ns"] * 1e3)
         for a, b in quiet:
             times = times[(times < a) | (times >= b)]
         if times.size == 0:

@@ -1,10 +1,12 @@
 """Scenario settings"""
 
 import json
+import math
 
 LINK_RATE_MHZ = 18.75
 MAX_PEAK_US = 20.0
 MAX_SEND_DELAY_US = 100.0
+SLOT_NS = 4
 
 DEFAULTS = {
     "seed": 1,
@@ -56,6 +58,14 @@ def normalize(raw):
         for peak in link["peaks"]:
             if peak["length_us"] > MAX_PEAK_US or peak["rate_mhz"] > LINK_RATE_MHZ:
                 raise ValueError(f"link {index}: peak longer than 20 us or above the link rate")
+        for burst in link.get("bursts", []):
+            length_ns = burst["count"] * burst["spacing_ns"]
+            if not 0 <= burst["channel"] < 8 or burst["count"] < 1:
+                raise ValueError(f"link {index}: a burst needs a channel 0..7 and a count of at least 1")
+            if burst["spacing_ns"] % SLOT_NS or burst["spacing_ns"] < scenario["dead_time_ns"]:
+                raise ValueError(f"link {index}: burst spacing must be whole slots and at least the dead time")
+            if length_ns > MAX_PEAK_US * 1e3 or burst.get("repeat_us", math.inf) * 1e3 < length_ns:
+                raise ValueError(f"link {index}: a burst lasts at most 20 us and ends before it repeats")
 
     calibration = scenario["calibration"]
     if not 1 <= calibration["k"] <= 24 or calibration["G"] < 0:

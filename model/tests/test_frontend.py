@@ -4,7 +4,7 @@ import unittest
 
 import numpy as np
 
-from model import frontend, lane
+from model import frontend, gen, lane, scenario as scenario_module
 from model.frontend import SLOT_PS
 
 
@@ -72,6 +72,24 @@ class FrontendTest(unittest.TestCase):
         times = frontend.hit_times(rng, [(0.0, 1e7, 2e-5)], 20e3)
         self.assertGreater(times.size, 100)
         self.assertGreaterEqual(np.diff(times).min(), 20e3)
+
+    def test_burst_hits_share_one_phase(self):
+        burst = {"channel": 3, "start_us": 10.0017, "count": 16, "spacing_ns": 20, "repeat_us": 6}
+        scenario = scenario_module.normalize({"seed": 5, "duration_us": 100,
+                                              "links": [{"rate_mhz": 8.0, "bursts": [burst]}, {}, {}, {}]})
+        times = gen.burst_times(scenario, 0, 3)
+        self.assertEqual(times.size, 240)
+        self.assertEqual(len({round(t % SLOT_PS, 3) for t in times}), 1)
+
+        # check that the Poisson hits keep the dead time to every burst hit
+        hits = gen.link_hits(scenario, 0)
+        channel = np.array(sorted(hit[3] for hit in hits if hit[1] == 3))
+        self.assertTrue(set(times.tolist()) <= set(channel.tolist()))
+        self.assertGreaterEqual(np.diff(channel).min(), 20e3)
+
+        # check that a burst spacing off the slot grid is refused
+        with self.assertRaises(ValueError):
+            scenario_module.normalize({"links": [{"bursts": [dict(burst, spacing_ns=22)]}, {}, {}, {}]})
 
 
 if __name__ == "__main__":

@@ -56,7 +56,7 @@ Every key except `links` has a default. The calibration and drift defaults are t
 | `seed` | 1 | seed of every random draw |
 | `duration_us` | 100 | hits are made up to this time after the counter clear |
 | `hits_from_us` | 2 | first hit time after the clear |
-| `links` | | four entries of `rate_mhz` (hits/s over the eight channels, in millions), `peaks`, a list of `start_us`, `length_us` (at most 20) and `rate_mhz` (at most 18.75), and optionally `channel_weights`, eight relative shares of the rate (equal by default), and `send_delay_us` (0 to 100, default 0), a standing delay of everything the chip sends, copied into its `chips.json` entry |
+| `links` | | four entries of `rate_mhz` (hits/s over the eight channels, in millions), `peaks`, a list of `start_us`, `length_us` (at most 20) and `rate_mhz` (at most 18.75), and optionally `channel_weights`, eight relative shares of the rate (equal by default), `send_delay_us` (0 to 100, default 0), a standing delay of everything the chip sends, copied into its `chips.json` entry, and `bursts`, below |
 | `dead_time_ns` | 20 | dead time per channel, at least 8 |
 | `jitter_ps` | 2 | edge jitter |
 | `ref_group_us` | 1 | spacing of the reference word groups |
@@ -68,6 +68,8 @@ Every key except `links` has a default. The calibration and drift defaults are t
 | `chips` | drawn | optional list of four pin timings, as in `chips.json` |
 | `faults` | none | list of fault windows, below |
 | `host`, `registers` | none | register writes and timed host actions, read by `model/host.py` |
+
+A burst of a link has `channel`, `start_us`, `count`, `spacing_ns` and optionally `repeat_us`. It adds `count` hits to the channel, `spacing_ns` apart from `start_us`, and starts again every `repeat_us` until the end of the run. The spacing must be whole slots and at least the dead time, so every hit of a burst meets the sampler clock at the same phase, apart from jitter and path drift, and its edges fall into the same histogram bins but for bubbles. A burst faster than the link queues in the chip, so its hits reach the lane back to back. It lasts at most 20 us, and the channel's Poisson hits within a dead time of a burst hit are left out.
 
 A fault window has `link`, `kind` (for example `crc_burst` or `clock_stop`, which the testbench interprets), `start_us` and `length_us` after the counter clear, and these keys.
 
