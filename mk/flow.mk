@@ -6,6 +6,7 @@ LPF         := constraints/tt.lpf
 DEVICE_ARGS := --85k --package CABGA554 --speed 7
 SEEDS       ?= 1 2 3 4
 SEED_MAIN   ?= 1
+PNR_MINUTES ?= 120
 
 .PHONY: synth pack pnr synth-check
 
@@ -26,9 +27,10 @@ $(FLOW)/pack.log: $(FLOW)/tt_top.json FORCE
 	    sh -c 'nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --pack-only -l $@ >/dev/null 2>&1 || { tail -n 30 $@; exit 1; }'
 	@$(PYTHON) scripts/check_pack.py $@
 
-# Place and route on every seed side by side
+# Place and route on every seed side by side, stopping any seed past the limit
 pnr: $(FLOW)/tt_top.json
-	@$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --out $(FLOW)/pnr --seeds $(SEEDS) --main $(SEED_MAIN)
+	@$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --out $(FLOW)/pnr --seeds $(SEEDS) --main $(SEED_MAIN) \
+	    --minutes $(PNR_MINUTES)
 
 FORCE:
 

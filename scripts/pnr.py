@@ -3,6 +3,7 @@
 import argparse
 import json
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -10,16 +11,48 @@ import time
 DEVICE_ARGS = ["--85k", "--package", "CABGA554", "--speed", "7"]
 
 
-def run_seed(json_in, lpf, folder, seed):
+def run_seed(json_in, lpf, floorplan, folder, seed):
     folder.mkdir(parents=True, exist_ok=True)
+    for old in ("report.json", "routed.json", "tt_top.config", "nextpnr.log"):
+        (folder / old).unlink(missing_ok=True)
     command = ["nextpnr-ecp5", *DEVICE_ARGS, "--json", str(json_in), "--lpf", lpf,
                "--placer", "static", "--seed", str(seed),
                "--report", str(folder / "report.json"),
                "--write", str(folder / "routed.json"),
                "--textcfg", str(folder / "tt_top.config"),
                "-l", str(folder / "nextpnr.log")]
+    if floorplan:
+        command += ["--pre-place", floorplan]
     (folder / "command.txt").write_text(" ".join(command) + "\n")
     return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+
+
+def stage(folder):
+    """Where a run stands, from the end of its log."""
+    path = folder / "nextpnr.log"
+    if not path.exists():
+        return "no log"
+    with open(path, "rb") as handle:
+        handle.seek(0, 2)
+        handle.seek(max(0, handle.tell() - 20000))
+        lines = handle.read().decode(errors="replace").splitlines()
+    for line in reversed(lines):
+        if "Program finished normally" in line:
+            return "finished"
+        if line.startswith("ERROR"):
+            return line
+        match = re.match(r"Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|", line)
+        if match:
+            return f"routing, iteration {match.group(1)}, {match.group(2)} arcs left"
+        match = re.match(r"Info:\s+at iteration #(\d+): .*wirelen = (\d+)", line)
+        if match:
+            return f"annealing, iteration {match.group(1)}, wirelength {match.group(2)}"
+        match = re.match(r"Info: iter=(\d+) .*penalty=\[([\d.]+)", line)
+        if match:
+            overlap = [text[len("Info: overlap: "):] for text in lines if text.startswith("Info: overlap: ")]
+            return (f"static placer, step {match.group(1)}, density penalty {match.group(2)}"
+                    + (f", overlap {overlap[-1]}" if overlap else ""))
+    return "starting"
 
 
 def summarize(folder):
@@ -46,27 +79,56 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--main", type=int, required=True)
+    parser.add_argument("--floorplan", default="")
+    parser.add_argument("--minutes", type=float, default=120)
+    parser.add_argument("--progress", type=float, default=10, help="minutes between progress lines")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
 
     # Start every seed
     start = time.time()
-    jobs = {seed: run_seed(args.json, args.lpf, out / f"seed{seed}", seed) for seed in args.seeds}
-    print(f"[pnr] started seeds {' '.join(map(str, args.seeds))}")
+    jobs = {seed: run_seed(args.json, args.lpf, args.floorplan, out / f"seed{seed}", seed)
+            for seed in args.seeds}
+    print(f"[pnr] started seeds {' '.join(map(str, args.seeds))}, limit {args.minutes:g} min", flush=True)
+
+    # Wait for them, stop any seed past the limit and say where it stood
     status = {}
+    unfinished = {}
+    last_progress = start
     while len(status) < len(jobs):
+        minutes = (time.time() - start) / 60
         for seed, job in jobs.items():
-            if seed not in status and job.poll() is not None:
+            if seed in status:
+                continue
+            if job.poll() is not None:
                 status[seed] = job.returncode
-                print(f"[pnr] seed {seed} finished with status {job.returncode} "
-                      f"after {(time.time() - start) / 60:.1f} min")
+                print(f"[pnr] seed {seed} finished with status {job.returncode} after {minutes:.1f} min", flush=True)
+            elif minutes > args.minutes:
+                unfinished[seed] = stage(out / f"seed{seed}")
+                job.terminate()
+                try:
+                    job.wait(60)
+                except subprocess.TimeoutExpired:
+                    job.kill()
+                    job.wait()
+                status[seed] = job.returncode
+                print(f"[pnr] seed {seed} NOT FINISHED after {minutes:.1f} min, stopped at: {unfinished[seed]}",
+                      flush=True)
+        if time.time() - last_progress >= args.progress * 60 and len(status) < len(jobs):
+            last_progress = time.time()
+            for seed in args.seeds:
+                if seed not in status:
+                    print(f"[pnr] {minutes:.0f} min, seed {seed}: {stage(out / f'seed{seed}')}", flush=True)
         time.sleep(10)
 
     # Collect the figures
-    summary = {"minutes": round((time.time() - start) / 60, 1), "main_seed": args.main, "seeds": {}}
+    summary = {"minutes": round((time.time() - start) / 60, 1), "main_seed": args.main,
+               "floorplan": args.floorplan, "seeds": {}}
     for seed in args.seeds:
         entry = summarize(out / f"seed{seed}")
         entry["status"] = status[seed]
+        if seed in unfinished:
+            entry.update(ok=False, error=f"not finished after {args.minutes:g} min: {unfinished[seed]}")
         summary["seeds"][seed] = entry
         if entry["ok"]:
             for name, clock in sorted(entry["clocks"].items()):
@@ -75,34 +137,43 @@ def main():
                       f"against {clock['target']:.1f} MHz, {verdict}")
         else:
             print(f"[pnr] seed {seed}: {entry['error']}")
+
     # Bound the routed crossings of every seed
     for seed in args.seeds:
         folder = out / f"seed{seed}"
-        if not (folder / "report.json").exists():
+        if not summary["seeds"][seed]["ok"]:
             continue
         with open(folder / "crossings.md", "w") as table:
-            status = subprocess.call([sys.executable, "scripts/crossings.py", str(folder / "nextpnr.log"),
+            result = subprocess.call([sys.executable, "scripts/crossings.py", str(folder / "nextpnr.log"),
                                       str(folder / "report.json")], stdout=table)
-        summary["seeds"][seed]["crossings_ok"] = status == 0
-        print(f"[pnr] seed {seed} crossings: {'within bounds' if status == 0 else 'FAILED'}")
+        summary["seeds"][seed]["crossings_ok"] = result == 0
+        print(f"[pnr] seed {seed} crossings: {'within bounds' if result == 0 else 'FAILED'}")
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
 
     # Draw the main seed's placement
     routed = out / f"seed{args.main}" / "routed.json"
-    if routed.exists():
-        subprocess.call([sys.executable, "scripts/placement_png.py", str(routed), str(out / "placement.png")])
+    if summary["seeds"][args.main]["ok"] and routed.exists():
+        result = subprocess.call([sys.executable, "scripts/placement_png.py", str(routed), str(out / "placement.png")])
+        summary["placement_drawn"] = result == 0
+        if result:
+            print("[pnr] placement picture FAILED")
 
     # Pack the main seed's bitstream
     config = out / f"seed{args.main}" / "tt_top.config"
-    if config.exists():
-        status = subprocess.call(["ecppack", "--compress", str(config), str(out / "tt_top.bit")])
-        summary["bitstream_packed"] = status == 0
-        print(f"[pnr] bitstream of seed {args.main}: {'packed' if status == 0 else 'ecppack FAILED'}")
-        (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    if summary["seeds"][args.main]["ok"] and config.exists():
+        result = subprocess.call(["ecppack", "--compress", str(config), str(out / "tt_top.bit")])
+        summary["bitstream_packed"] = result == 0
+        print(f"[pnr] bitstream of seed {args.main}: {'packed' if result == 0 else 'ecppack FAILED'}")
+    (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
 
-    main_entry = summary["seeds"][args.main]
-    if not main_entry["ok"] or not main_entry["met"]:
-        sys.exit("[pnr] the main seed did not meet every clock")
+    # Every seed must finish, meet every clock and keep its crossings in bounds
+    failed = [seed for seed, entry in summary["seeds"].items()
+              if not entry["ok"] or not entry["met"] or not entry.get("crossings_ok")]
+    if not summary.get("bitstream_packed") or not summary.get("placement_drawn"):
+        failed.append(args.main)
+    if failed:
+        sys.exit(f"[pnr] FAILED on seeds {' '.join(map(str, sorted(set(failed))))}")
+    print(f"[pnr] every seed met every clock in {summary['minutes']} min")
 
 
 if __name__ == "__main__":
