@@ -37,19 +37,29 @@ queue-window:
 	        vvp -n $(QUEUE_BUILD)/window/tb +seed=$$seed +cycles=40000 +write_percent=60 +quiet=12000 || exit 1; \
 	    done'
 
-# Time the queue alone at 100 MHz, one seed per core
+# Time the queue alone at 100 MHz, one seed per core. A seed that does not
+# finish within the limit or misses 100 MHz fails the target.
+QUEUE_PNR_LIMIT ?= 1200
+
 ooc-queue:
 	@mkdir -p $(QUEUE_BUILD)/ooc
 	yosys -q -l $(QUEUE_BUILD)/ooc/synth.log -p "read_verilog $(QUEUE_RTL); \
 	    synth_ecp5 -nowidelut -top tt_queue -json $(QUEUE_BUILD)/ooc/tt_queue.json"
 	@for seed in $(QUEUE_SEEDS); do \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	        --freq 100 --seed $$seed --json $(QUEUE_BUILD)/ooc/tt_queue.json \
+	    rm -f $(QUEUE_BUILD)/ooc/pnr-$$seed.log; \
+	    timeout $(QUEUE_PNR_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+	        --placer static --freq 100 --seed $$seed --json $(QUEUE_BUILD)/ooc/tt_queue.json \
 	        --report $(QUEUE_BUILD)/ooc/report-$$seed.json -l $(QUEUE_BUILD)/ooc/pnr-$$seed.log \
 	        >/dev/null 2>&1 & \
 	done; wait
-	@for seed in $(QUEUE_SEEDS); do \
-	    printf "[ooc-queue] seed %s: " $$seed; \
-	    grep "Max frequency for clock 'clk'" $(QUEUE_BUILD)/ooc/pnr-$$seed.log | tail -n 1 | sed 's/^Info: //' \
-	        || echo "no result"; \
-	done
+	@fail=0; for seed in $(QUEUE_SEEDS); do \
+	    log=$(QUEUE_BUILD)/ooc/pnr-$$seed.log; \
+	    result=$$(grep "Max frequency for clock 'clk'" $$log 2>/dev/null | tail -n 1 | sed 's/^Info: //'); \
+	    if ! grep -q "Program finished normally" $$log 2>/dev/null; then \
+	        echo "[ooc-queue] seed $$seed: FAIL, did not finish (limit $(QUEUE_PNR_LIMIT) s)"; fail=1; \
+	    elif echo "$$result" | grep -q PASS; then \
+	        echo "[ooc-queue] seed $$seed: $$result"; \
+	    else \
+	        echo "[ooc-queue] seed $$seed: FAIL, $${result:-no figure}"; fail=1; \
+	    fi; \
+	done; exit $$fail
