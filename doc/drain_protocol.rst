@@ -25,7 +25,7 @@ The 16-bit slot of an entry is extended against S when it leaves the queue.
 The extension window runs from S - 55,535 to S + 10,000, which every entry
 stays inside for its whole life: a write more than 10,000 slots ahead of S is
 dropped, and a head more than 25,000 slots behind S is dropped as stale long
-before it could leave the window.
+before it could leave the window (see `Stale drops and the window`_).
 
 Close slot
 ----------
@@ -80,10 +80,12 @@ Drain
 
 In every cycle the drain looks at the ready heads of the four banks:
 
-1. A ready head more than 25,000 slots behind S is dropped and counted as
-   stale, lowest bank first, whether or not the packer is ready.
+1. Every ready head more than 25,000 slots behind S is dropped and counted
+   as stale, one per bank and all in the same cycle, whether or not the
+   packer is ready.
 2. Otherwise the lowest ready head at or below C is sent, ties going to the
-   lower bank, provided the output queue has room and no bank blocks.
+   lower bank, provided the output queue has room, no bank blocks and no
+   stale head was dropped in the cycle before.
 
 A bank blocks the drain when it holds entries, has no ready head, and the
 lowest slot that it can still hold (the slot it last gave up, or the slot
@@ -91,12 +93,43 @@ of the write that made it non-empty) is at or below C. A bank with no entry
 below C never blocks, so the drain only waits for a bank whose entry could
 come first.
 
-At most one bank gives up an entry per cycle, so the drain sends at most one
-entry per cycle. The stale drop keeps pace with the combined link rate, one
-entry per core cycle, and the 30,535 slots between the stale age and the
-edge of the extension window absorb about 9,000 cycles of excess. Writes
-well above the link rate through a long packer stall can age entries past
-that edge, and they are then read as slots in the future and held.
+The drain sends at most one entry per cycle. Several banks can give up an
+entry in one cycle only by stale drops, and the drain then waits one cycle,
+because the compare bits of the pick cover one pop per cycle (see `Cycle
+timing`_).
+
+Stale drops and the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank holds at most 4,096 entries, written in slot order, so every entry
+ahead of an entry is at least as old. When an entry turns stale, every
+entry ahead of it is stale too, and the bank drops them at one per cycle,
+or one per two cycles while a head register refills from the EBR. The entry
+therefore leaves within about 8,200 cycles (27,300 slots) of turning
+stale, at an age of at most about 52,300 slots, 3,200 slots inside the
+window. The bound holds at any write rate and through a packer stall of any
+length, because it depends only on the depth of one bank and on the binner
+writing its bank in slot order.
+
+An entry that left the window would extend to a slot 65,536 slots too new,
+and would be held as a future slot or sent out of order. ``queue-window``
+writes at 2.4 times the combined link rate through 9,000-cycle packer
+stalls, and the testbench follows the 48-bit slot of every stored entry and
+fails on a ready head or a leaving entry outside the window. In its runs
+at commit 0876c19 (seeds 1 and 2) the oldest entry to leave a bank is
+25,032 slots behind S. With the ``tt_queue.v`` of the commit before, which
+dropped one stale head per cycle over all four banks, the same testbench
+and traffic (seed 1) found entries up to 118,957 slots behind S, sent
+entries 86,932 slots old with a wrong slot and held others as future
+slots.
+
+``queue-overload`` (outside CI) runs the same traffic with a quiet end of
+only 6,000 cycles (20,000 slots) and still fails. The specification lets an
+entry wait until it is 25,000 slots old, and at 2.4 times the link rate the
+drain, one entry per cycle, cannot empty the banks sooner. The banks
+therefore still hold entries when it checks them, and its counters, read
+while stale drops go on, do not add up. No entry leaves the window and no
+entry is sent with a wrong slot in that run either.
 
 Flush and reset
 ---------------
@@ -136,9 +169,11 @@ and appears at ``out_valid`` two cycles after it is picked.
 The pick at cycle t uses bits registered at t - 1: for each bank whether its
 head is ready, at or below C and stale, whether it blocks, and for each pair
 of banks which head is lower. Those bits are computed for the heads of the
-next cycle, and at most one bank pops, so each pair is compared for the
-three cases (no pop, the first bank pops, the second bank pops) and the pop
-only selects. A head loaded from the EBR straight into an empty prefetch
+next cycle. Outside stale drops at most one bank pops, so each pair is
+compared for the three cases (no pop, the first bank pops, the second bank
+pops) and the pop only selects. Stale drops can pop several banks at once,
+which leaves the pair bits of the next cycle wrong, so the drain waits for
+one cycle after a stale drop. A head loaded from the EBR straight into an empty prefetch
 register has no compare bits yet and is ready one cycle later. Eligibility
 and the block use the C of the cycle before, which is at most the current C,
 because C never decreases.
@@ -219,7 +254,9 @@ Decisions
 * The block uses a lower bound of the bank's next entry instead of waiting
   for every non-empty bank, so that a bank whose next entry lies above C
   does not stall the drain.
-* Stale drops take priority over the drain, one per cycle.
+* Stale drops take priority over the drain, and each bank drops its own
+  stale head in the same cycle, so that no entry waits behind the stale
+  heads of other banks until it leaves the extension window.
 
 What the models leave out
 -------------------------
@@ -233,9 +270,14 @@ models do not cover the 16-bit extension window and its wrap, pointer
 arithmetic modulo 4,096, more than two banks or more than two entries per
 bank, a flush, the counter widths, or the output queue (the pipeline model
 takes the packer's ready as free in every cycle). The pipeline model has two
-prefetch registers against the RTL's three, has no lock events and no
-stale drops (the message model has both), and checks deadlock only as a
-quiet cycle that changes nothing, not as a cycle of several states. The
-message model takes every write at or below its same-cycle mark. The
-random and directed cases of ``queue-smoke`` cover the RTL beyond these
-limits.
+prefetch registers against the RTL's three, has no lock events and its
+stale drops are switched off in the checked size (the message model has
+both), and it checks deadlock only as a quiet cycle that changes nothing,
+not as a cycle of several states. The message model drops the stale head of
+each bank as a rule of its own, in any order, which includes several banks
+dropping in one cycle. Both models compare heads exactly, so the drain's
+wait after a stale drop, which exists only for the RTL's pair bits, is
+covered by the directed case ``stale_in_two_banks`` and by
+``queue-window``. The message model takes every write at or below its
+same-cycle mark. The random and directed cases of ``queue-smoke`` and the
+window check of ``queue-window`` cover the RTL beyond these limits.

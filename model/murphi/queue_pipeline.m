@@ -130,7 +130,7 @@ ruleset e: bank_t; kind: 0..3; s: slot_t; m: slot_t; step: boolean; take: boolea
     c_valid: boolean;
     pop: array [bank_t] of boolean;
     drained: boolean;
-    stale_pick: -1..BANKS-1;
+    stale_drop: boolean;
     pick: -1..BANKS-1;
     blocked: boolean;
     next_C: close_t;
@@ -149,10 +149,10 @@ ruleset e: bank_t; kind: 0..3; s: slot_t; m: slot_t; step: boolean; take: boolea
     c_valid := C >= 0;
 
     -- Pick from the registered compare
-    stale_pick := -1;
+    stale_drop := false;
     for k: bank_t do
-      if stale_pick = -1 & old[k].ready & old[k].stale then
-        stale_pick := k;
+      if old[k].ready & old[k].stale then
+        stale_drop := true;
       end;
     end;
     pick := -1;
@@ -176,8 +176,11 @@ ruleset e: bank_t; kind: 0..3; s: slot_t; m: slot_t; step: boolean; take: boolea
       pop[k] := false;
     end;
     drained := false;
-    if stale_pick != -1 then
-      pop[stale_pick] := true;
+    if stale_drop then
+      -- every bank drops its own stale head in the same cycle
+      for k: bank_t do
+        pop[k] := old[k].ready & old[k].stale;
+      end;
     elsif pick != -1 & take & !blocked then
       pop[pick] := true;
       drained := true;
