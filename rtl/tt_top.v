@@ -167,14 +167,21 @@ module tt_top (
     // Counter clears. A link that locks has missed the restart frame of any
     // earlier clear, so it gets a clear of its own chip, and S at that edge
     // becomes its offset. A global clear from the system block goes first.
-    reg [3:0] locked_before;
-    reg [3:0] relock_pending;
-    reg       global_pending;
-    integer   k;
+    // The link clear waits while the restart frame of the chip's latest clear
+    // can still arrive, and it is dropped when the lane takes a restart frame
+    // after the lock, because that already gives the chip a known count.
+    wire [3:0] link_restart_due;
+    wire [3:0] link_restart_taken;
+    reg  [3:0] locked_before;
+    reg  [3:0] relock_wanted;
+    reg  [3:0] relock_pending;
+    reg        global_pending;
+    integer    k;
 
     always @(posedge clk_core or posedge core_reset)
         if (core_reset) begin
             locked_before <= 4'd0;
+            relock_wanted <= 4'd0;
             relock_pending <= 4'd0;
             global_pending <= 1'b0;
             clear_request <= 1'b0;
@@ -187,8 +194,14 @@ module tt_top (
             if (sys_clear_request)
                 global_pending <= 1'b1;
             for (k = 0; k < 4; k = k + 1)
-                if (link_locked[k] && !locked_before[k])
+                if (!link_locked[k] || link_restart_taken[k]) begin
+                    relock_wanted[k] <= 1'b0;
+                end else if (!locked_before[k]) begin
+                    relock_wanted[k] <= 1'b1;
+                end else if (relock_wanted[k] && !link_restart_due[k]) begin
+                    relock_wanted[k] <= 1'b0;
                     relock_pending[k] <= 1'b1;
+                end
 
             if (clear_ready && !clear_request) begin
                 if (global_pending) begin
@@ -252,9 +265,11 @@ module tt_top (
             wire         clock_present;
             /* verilator lint_on UNUSEDSIGNAL */
 
+            wire         capture_restart;
+
             tt_link_capture #(.EDGE_CLOCK(lane % 2)) capture (
                 .clk_core        (clk_core),
-                .link_reset      (core_reset || sys_link_reset[lane]),
+                .link_reset      (core_reset || sys_link_reset[lane] || capture_restart),
                 .link_clk_pin    (link_clk[lane]),
                 .link_data_pin   (link_data[6*lane +: 6]),
                 .link_clk        (link_clock),
@@ -293,6 +308,9 @@ module tt_top (
                 .out_word           (link_word),
                 .locked             (link_locked[lane]),
                 .watermark          (link_watermark),
+                .restart_due        (link_restart_due[lane]),
+                .restart_taken      (link_restart_taken[lane]),
+                .capture_restart    (capture_restart),
                 .reg_sel            (reg_sel[1 + lane]),
                 .reg_write          (reg_write),
                 .reg_addr           (reg_addr),

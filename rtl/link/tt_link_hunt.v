@@ -267,8 +267,8 @@ module tt_link_hunt (
                     end
                 end
 
-                // Take the link down and hunt again. A stale watermark also
-                // slips, so a false lock is not taken again at once.
+                // Take the link down. The core then resets the link, which
+                // starts and counts the new hunt.
                 if (take_down) begin
                     locked     <= 1'b0;
                     good_count <= 3'd0;
@@ -276,11 +276,6 @@ module tt_link_hunt (
                     have_idle  <= 1'b0;
                     last_idle  <= 1'b0;
                     idle_pair  <= 1'b0;
-                    event_hunt <= 1'b1;
-                    if (aged) begin
-                        slip_epoch <= ~slip_epoch;
-                        offset     <= (offset == 8'd159) ? 8'd0 : offset + 8'd1;
-                    end
                 end
             end
         end

@@ -10,7 +10,7 @@ module tt_link_reader (
     input      [47:0]  slot_count,
     input              count_clear,
     input              count_clear_local,
-    input              aligned,
+    input              locked,
     output             out_valid,
     input              out_ready,
     output reg [1:0]   out_kind,
@@ -20,13 +20,15 @@ module tt_link_reader (
     output reg [47:0]  watermark,
     output reg         waiting_restart,
     output reg         restart_lost,
+    output             restart_due,
+    output reg         restart_taken,
     output reg         event_drop
 );
     localparam KIND_TOKEN   = 2'd0;
     localparam KIND_RESTART = 2'd3;
 
-    // Restart frame limit of 2 us in core cycles
-    localparam RESTART_LIMIT = 8'd150;
+    // Restart frame limit of 42 us in core cycles
+    localparam [11:0] RESTART_LIMIT = 12'd3150;
 
     reg out_full;
 
@@ -74,7 +76,10 @@ module tt_link_reader (
     wire [1:0]  item_kind    = is_head ? beat_kind : head_kind;
     wire [2:0]  item_channel = is_head ? beat[68:66] : head_channel;
     wire [19:0] item_coarse  = is_head ? beat[65:46] : head_coarse;
-    wire        item_keep    = !waiting_restart || (item_kind == KIND_RESTART);
+    reg  [1:0]  due;
+    wire        item_restart = (item_kind == KIND_RESTART);
+    wire        restart_last = (due[1] == 1'b0);
+    wire        item_keep    = locked && (item_restart ? waiting_restart && restart_last : !waiting_restart);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -149,42 +154,74 @@ module tt_link_reader (
                 out_word <= {word_high, beat[63:0]};
         end
 
-    // Discard items up to the restart frame, after a counter clear and after
-    // every link reset. The restart limit runs from a clear that finds the
-    // link aligned, because a hunting link cannot see its restart frame and
-    // gets a link clear when it locks.
-    reg [7:0] restart_timer;
-    reg       restart_timing;
+    // Restart frames. due counts the clears that found the lane locked and
+    // whose restart frames have not arrived. A lagging chip can still have
+    // the restart frame of an earlier clear on the wire, so only the last
+    // restart frame due ends the wait, and the ones before it are dropped.
+    // A link reset keeps the count, because those frames still arrive.
+    reg         watched;
+    reg  [11:0] age;
+    reg         answered;
+
+    wire        counted_clear = count_clear && locked;
+    wire        restart_read  = item_done && item_restart && !flush;
+    wire        restart_take  = restart_read && item_keep;
+    wire        restart_stray = restart_read && locked && !waiting_restart;
+    wire [1:0]  due_left      = (restart_read && due != 2'd0) ? due - 2'd1 : due;
+    wire        age_limit     = (age == RESTART_LIMIT - 12'd1);
+
+    // Let a link clear wait while the restart frame of the chip's latest
+    // clear can still arrive
+    assign restart_due = !answered && (age != RESTART_LIMIT);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             waiting_restart <= 1'b1;
-            restart_timing  <= 1'b0;
+            due             <= 2'd0;
+            watched         <= 1'b0;
+            age             <= RESTART_LIMIT;
+            answered        <= 1'b1;
             restart_lost    <= 1'b0;
-            restart_timer   <= 8'd0;
+            restart_taken   <= 1'b0;
             event_drop      <= 1'b0;
         end else begin
-            event_drop <= item_done && !item_keep && !flush;
-            if (flush) begin
+            event_drop    <= item_done && !item_keep && !flush;
+            restart_taken <= restart_take;
+
+            // Wait for a restart frame after every clear and link reset
+            if (flush || count_clear)
                 waiting_restart <= 1'b1;
-                restart_timing  <= 1'b0;
-                restart_lost    <= 1'b0;
-                restart_timer   <= 8'd0;
-            end else if (count_clear) begin
-                waiting_restart <= 1'b1;
-                restart_timing  <= aligned;
-                restart_timer   <= 8'd0;
-            end else if (waiting_restart) begin
-                if (item_done && item_kind == KIND_RESTART) begin
-                    waiting_restart <= 1'b0;
-                    restart_timing  <= 1'b0;
-                end
-                if (restart_timing) begin
-                    if (restart_timer == RESTART_LIMIT)
-                        restart_lost <= 1'b1;
-                    else
-                        restart_timer <= restart_timer + 8'd1;
-                end
+            else if (restart_take)
+                waiting_restart <= 1'b0;
+
+            // Count the restart frames due, and age the latest clear
+            if (counted_clear) begin
+                due <= (due_left == 2'd3) ? 2'd3 : due_left + 2'd1;
+                if (due_left == 2'd0)
+                    watched <= 1'b1;
+            end else if (age_limit) begin
+                due <= 2'd0;
+            end else begin
+                due <= due_left;
             end
+            if (flush)
+                watched <= 1'b0;
+
+            if (count_clear) begin
+                age      <= 12'd0;
+                answered <= 1'b0;
+            end else begin
+                if (age != RESTART_LIMIT)
+                    age <= age + 12'd1;
+                if (restart_take)
+                    answered <= 1'b1;
+            end
+
+            // A restart frame still due at the limit, on a lane that stayed in
+            // lock, or one that no clear asked for, takes the link down
+            if (flush)
+                restart_lost <= 1'b0;
+            else if ((age_limit && !counted_clear && due_left != 2'd0 && watched) || restart_stray)
+                restart_lost <= 1'b1;
         end
 endmodule

@@ -19,6 +19,9 @@ module tt_link_rx (
     output [127:0] out_word,
     output         locked,
     output [47:0]  watermark,
+    output         restart_due,
+    output         restart_taken,
+    output         capture_restart,
 
     input          reg_sel,
     input          reg_write,
@@ -27,13 +30,10 @@ module tt_link_rx (
     output         reg_ack,
     output [31:0]  reg_rdata
 );
-    // Clock monitor limit of 12 core cycles (160 ns). The activity bit
-    // changes every 32 ns, so the link is down within 250 ns of a stop.
-    localparam QUIET_LIMIT = 4'd12;
-
     wire enable;
     wire link_rst;
     wire run_done_seen;
+    wire link_down;
 
     // Link reset request, held until the link clock has run 16 cycles
     localparam HOLD_IDLE    = 2'd0;
@@ -44,7 +44,7 @@ module tt_link_rx (
     reg        hold;
     reg        hold_link;
     reg        hold_again;
-    wire       hold_wanted = link_reset_request || !enable;
+    wire       hold_wanted = link_reset_request || !enable || link_down;
 
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
@@ -90,7 +90,8 @@ module tt_link_rx (
     reg       hold_meta = 1'b0;
     reg       hold_seen = 1'b0;
     reg [4:0] run       = 5'd0;
-    reg [2:0] activity  = 3'd0;
+    reg [3:0] pace      = 4'd0;
+    reg [3:0] pace_gray = 4'd0;
     /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk_link) begin
@@ -118,9 +119,11 @@ module tt_link_rx (
 
     assign link_rst = link_rst_pipe[1];
 
-    // Link clock activity, free running
-    always @(posedge clk_link)
-        activity <= activity + 3'd1;
+    // Count link cycles for the core, free running, in Gray code from a flop
+    always @(posedge clk_link) begin
+        pace      <= pace + 4'd1;
+        pace_gray <= pace ^ (pace >> 1);
+    end
 
     // Alignment and frame checks
     wire [7:0]   offset;
@@ -200,6 +203,7 @@ module tt_link_rx (
     wire waiting_restart;
     wire restart_lost;
     wire event_drop;
+    reg  locked_core;
 
     tt_link_reader reader (
         .clk               (clk_core),
@@ -211,7 +215,7 @@ module tt_link_rx (
         .slot_count        (slot_count),
         .count_clear       (count_clear),
         .count_clear_local (count_clear_local),
-        .aligned           (aligned_seen),
+        .locked            (locked_core),
         .out_valid         (out_valid),
         .out_ready         (out_ready),
         .out_kind          (out_kind),
@@ -221,6 +225,8 @@ module tt_link_rx (
         .watermark         (watermark),
         .waiting_restart   (waiting_restart),
         .restart_lost      (restart_lost),
+        .restart_due       (restart_due),
+        .restart_taken     (restart_taken),
         .event_drop        (event_drop)
     );
 
@@ -251,48 +257,92 @@ module tt_link_rx (
     wire [4:0] core_events = hold ? 5'd0 : (event_toggle_seen ^ event_toggle_last);
 
     // Status bits and offset
-    wire activity_seen;
+    wire [3:0] pace_seen_gray;
     wire [7:0] offset_seen;
 
-    tt_link_sync #(.WIDTH(2)) status_sync (
-        .clk(clk_core), .rst(rst_core), .in({activity[2], aligned}),
-        .out({activity_seen, aligned_seen}));
+    tt_link_sync #(.WIDTH(1)) status_sync (
+        .clk(clk_core), .rst(rst_core), .in(aligned), .out(aligned_seen));
+
+    tt_link_sync #(.WIDTH(4)) pace_sync (
+        .clk(clk_core), .rst(rst_core), .in(pace_gray), .out(pace_seen_gray));
 
     tt_link_handshake #(.WIDTH(8)) offset_handshake (
         .src_clk(clk_link), .src_rst(link_rst), .src_data(offset),
         .dst_clk(clk_core), .dst_rst(rst_core), .dst_data(offset_seen));
 
-    // Clock loss, cleared when a link reset has completed
-    reg       activity_last;
-    reg [3:0] quiet;
-    reg       clock_lost;
-    reg       locked_core;
-    reg       locked_last;
+    // Clock check. The link clock makes exactly 5 cycles in every 3 core
+    // cycles, so the count seen at the end of each 3-cycle window, less 5
+    // per window, stays within one cycle of its value when the check was
+    // armed. Each reading can miss the cycle whose edge lies at the sampling
+    // instant, which is why one cycle is allowed. A drift of 2 or more
+    // cycles means that the chip's clock, and with it its count, slipped.
+    wire [3:0] pace_seen = {pace_seen_gray[3],
+                            ^pace_seen_gray[3:2],
+                            ^pace_seen_gray[3:1],
+                            ^pace_seen_gray[3:0]};
+    reg  [3:0] pace_last;
+    reg  [1:0] window;
+    reg        armed;
+    reg  [4:0] drift;
+    reg        clock_lost;
+    wire [3:0] pace_step   = pace_seen - pace_last;
+    wire       window_end  = (window == 2'd2);
+    wire [4:0] drift_sum   = drift + {1'b0, pace_step} - (window_end ? 5'd5 : 5'd0);
+    wire       drift_out   = (drift_sum != 5'd0) && (drift_sum != 5'd1) && (drift_sum != 5'd31);
+    wire       slip        = armed && window_end && drift_out && !hold;
 
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
-            activity_last <= 1'b0;
-            quiet         <= 4'd0;
-            clock_lost    <= 1'b0;
+            pace_last  <= 4'd0;
+            window     <= 2'd0;
+            armed      <= 1'b0;
+            drift      <= 5'd0;
+            clock_lost <= 1'b0;
         end else begin
-            activity_last <= activity_seen;
-            if (activity_seen != activity_last || hold)
-                quiet <= 4'd0;
-            else if (quiet != QUIET_LIMIT)
-                quiet <= quiet + 4'd1;
-            if (quiet == QUIET_LIMIT)
+            pace_last <= pace_seen;
+            window    <= window_end ? 2'd0 : window + 2'd1;
+
+            // Arm at the first window end out of the link reset
+            if (hold || slip) begin
+                armed <= 1'b0;
+                drift <= 5'd0;
+            end else if (!armed) begin
+                armed <= window_end;
+                drift <= 5'd0;
+            end else begin
+                drift <= drift_sum;
+            end
+
+            if (slip)
                 clock_lost <= 1'b1;
             else if (hold_state == HOLD_RELEASE)
                 clock_lost <= 1'b0;
         end
 
-    wire clock_lost_now = (quiet == QUIET_LIMIT) && !clock_lost;
+    // The link goes down for a take-down of its own, a clock slip or a lost
+    // restart frame, and every one of them resets it
+    reg aligned_last;
+    reg restart_lost_last;
+    reg restart_missed;
+    reg locked_last;
+
+    assign link_down = !hold && ((aligned_last && !aligned_seen) || slip ||
+                                 (restart_lost && !restart_lost_last));
 
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
-            locked_core <= 1'b0;
-            locked_last <= 1'b0;
+            aligned_last      <= 1'b0;
+            restart_lost_last <= 1'b0;
+            restart_missed    <= 1'b0;
+            locked_core       <= 1'b0;
+            locked_last       <= 1'b0;
         end else begin
+            aligned_last      <= aligned_seen && !hold;
+            restart_lost_last <= restart_lost;
+            if (restart_lost)
+                restart_missed <= 1'b1;
+            else if (hold_state == HOLD_RELEASE)
+                restart_missed <= 1'b0;
             locked_core <= aligned_seen && !hold && !clock_lost && !restart_lost;
             locked_last <= locked_core;
         end
@@ -302,10 +352,22 @@ module tt_link_rx (
     // Beats dropped by a link reset
     wire flush_event = (hold_state == HOLD_IDLE) && hold_wanted;
 
+    // Restart the capture cells with every link reset. The pulse drives an
+    // asynchronous reset, so it leaves a flop.
+    reg capture_pulse;
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core)
+            capture_pulse <= 1'b0;
+        else
+            capture_pulse <= flush_event;
+
+    assign capture_restart = capture_pulse;
+
     // Register block
-    wire [7:0] status = {2'd0, hold, restart_lost, waiting_restart,
+    wire [7:0] status = {2'd0, hold, restart_missed, waiting_restart,
                          clock_lost, aligned_seen, locked_core};
-    wire [7:0] events = {clock_lost_now, core_events[4], core_events[3],
+    wire [7:0] events = {slip, core_events[4], core_events[3],
                          locked_last && !locked_core, event_drop,
                          core_events[2], core_events[1], core_events[0]};
 

@@ -45,6 +45,9 @@ module tb_crc_hunt;
     wire [127:0] out_word;
     wire         locked;
     wire [47:0]  watermark;
+    wire         lane_restart_due;
+    wire         lane_restart_taken;
+    wire         capture_restart;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
 
@@ -55,7 +58,8 @@ module tb_crc_hunt;
         .link_reset_request(link_reset_request),
         .out_valid(out_valid), .out_ready(out_ready), .out_kind(out_kind),
         .out_coarse(out_coarse), .out_channel(out_channel), .out_word(out_word),
-        .locked(locked), .watermark(watermark),
+        .locked(locked), .watermark(watermark), .restart_due(lane_restart_due),
+        .restart_taken(lane_restart_taken), .capture_restart(capture_restart),
         .reg_sel(reg_sel), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata)
     );

@@ -26,13 +26,42 @@ module tb_link_smoke;
     integer errors;
     integer seed;
 
+    // Output checker state
+    integer   items = 0;
+    integer   restarts = 0;
+    integer   tokens = 0;
+    integer   skipped = 0;
+    reg [47:0] last_coarse = 48'd0;
+    time      last_item_time = 0;
+    time      longest_gap = 0;
+    reg       gap_watch = 1'b0;
+    reg       slip_watch = 1'b0;
+    integer   slipped_items = 0;
+
     // Clocks, the link clock can be stopped
     reg clk_link = 1'b0;
     reg clk_core = 1'b0;
     reg link_clock_on = 1'b1;
 
-    always #4000 if (link_clock_on) clk_link = ~clk_link; else clk_link = 1'b0;
-    always #6667 clk_core = ~clk_core;
+    // Five link cycles in every three core cycles, exactly. A stopped link
+    // clock also stops the chip's count, as a stopped sampler clock does.
+    integer missed_edges = 0;
+
+    always #4000
+        if (link_clock_on) begin
+            clk_link = ~clk_link;
+        end else begin
+            clk_link = 1'b0;
+            missed_edges = missed_edges + 1;
+        end
+    always begin
+        #6667 clk_core = 1'b1;
+        #6667 clk_core = 1'b0;
+        #6666 clk_core = 1'b1;
+        #6667 clk_core = 1'b0;
+        #6667 clk_core = 1'b1;
+        #6666 clk_core = 1'b0;
+    end
 
     // Device under test
     reg          rst_core = 1'b1;
@@ -53,6 +82,9 @@ module tb_link_smoke;
     wire [127:0] out_word;
     wire         locked;
     wire [47:0]  watermark;
+    wire         lane_restart_due;
+    wire         lane_restart_taken;
+    wire         capture_restart;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
 
@@ -73,6 +105,9 @@ module tb_link_smoke;
         .out_word           (out_word),
         .locked             (locked),
         .watermark          (watermark),
+        .restart_due        (lane_restart_due),
+        .restart_taken      (lane_restart_taken),
+        .capture_restart    (capture_restart),
         .reg_sel            (reg_sel),
         .reg_write          (reg_write),
         .reg_addr           (reg_addr),
@@ -89,6 +124,7 @@ module tb_link_smoke;
     reg        clear_at_chip = 1'b0;
     reg [47:0] link_offset = 48'd0;
     integer    clears = 0;
+    integer    restarts_at_clear = 0;
     reg        slot_jump = 1'b0;
     integer    jump_wait;
 
@@ -98,6 +134,7 @@ module tb_link_smoke;
         phase <= (phase == 2) ? 0 : phase + 1;
         if (phase == 2) begin
             if (clear_request) begin
+                restarts_at_clear = restarts;
                 count_clear       <= 1'b1;
                 count_clear_local <= clear_local;
                 clear_request     <= 1'b0;
@@ -134,6 +171,7 @@ module tb_link_smoke;
     reg [2:0]   expect_channel [0:8191];
     reg [127:0] expect_word    [0:8191];
     reg         expect_damaged [0:8191];
+    reg         expect_slipped [0:8191];
     integer     expect_head = 0;
     integer     expect_tail = 0;
     integer     strict_from = 0;
@@ -153,6 +191,9 @@ module tb_link_smoke;
     reg  [63:0]  frozen_count = 64'd0;
     reg          restart_due = 1'b0;
     reg          miss_clear = 1'b0;
+    integer      missed_at_clear = 0;
+    reg          chip_slipped = 1'b0;
+    reg  [47:0]  slip_from = 48'd0;
     integer      frames_sent = 0;
     integer      hits_sent = 0;
 
@@ -167,11 +208,20 @@ module tb_link_smoke;
                 clear_at_chip = 1'b0;
                 miss_clear    = 1'b0;
             end else if (clear_at_chip) begin
-                count_base    = stream_position;
-                clear_at_chip = 1'b0;
-                restart_due   = 1'b1;
+                count_base      = stream_position;
+                clear_at_chip   = 1'b0;
+                restart_due     = 1'b1;
+                missed_at_clear = missed_edges;
+                chip_slipped    = 1'b0;
             end
             chip_count = (stream_position - count_base) / 12;
+
+            // Note the first frame whose count fell behind since the clear
+            if (missed_edges != missed_at_clear && !chip_slipped) begin
+                chip_slipped = 1'b1;
+                slip_from    = link_offset + chip_count[47:0];
+                slip_watch   = 1'b1;
+            end
             if (freeze)
                 chip_count = frozen_count;
             else
@@ -210,6 +260,7 @@ module tb_link_smoke;
                 expect_channel[expect_tail % 8192] = channel;
                 expect_word[expect_tail % 8192]    = word;
                 expect_damaged[expect_tail % 8192] = damaged;
+                expect_slipped[expect_tail % 8192] = chip_slipped;
                 expect_tail = expect_tail + 1;
                 if (kind != KIND_RESTART)
                     hits_sent = hits_sent + 1;
@@ -238,14 +289,6 @@ module tb_link_smoke;
     end
 
     // Output checker
-    integer   items = 0;
-    integer   restarts = 0;
-    integer   tokens = 0;
-    integer   skipped = 0;
-    reg [47:0] last_coarse = 48'd0;
-    time      last_item_time = 0;
-    time      longest_gap = 0;
-    reg       gap_watch = 1'b0;
 
     task check_item;
         integer  found;
@@ -261,6 +304,12 @@ module tb_link_smoke;
                          $time, out_kind, out_coarse, out_channel, out_word);
                 errors = errors + 1;
             end else begin
+                if (expect_slipped[found % 8192]) begin
+                    $display("ERROR %0t: item kind %0d coarse %0d sent after the chip's count slipped was delivered",
+                             $time, out_kind, out_coarse);
+                    errors = errors + 1;
+                    slipped_items = slipped_items + 1;
+                end
                 for (k = expect_head; k < found; k = k + 1)
                     if (!allow_skip && k >= strict_from && !expect_damaged[k % 8192]) begin
                         $display("ERROR %0t: item %0d (coarse %0d) lost", $time, k, expect_coarse[k % 8192]);
@@ -277,6 +326,15 @@ module tb_link_smoke;
             items = items + 1;
             if (out_kind == KIND_TOKEN) begin
                 tokens = tokens + 1;
+
+                // A token from an idle frame sent after the slip, before the
+                // next restart frame, carries a count that is behind
+                if (slip_watch && out_coarse >= slip_from + 48'd14) begin
+                    $display("ERROR %0t: token coarse %0d sent after the chip's count slipped at %0d was delivered",
+                             $time, out_coarse, slip_from);
+                    errors = errors + 1;
+                    slipped_items = slipped_items + 1;
+                end
                 if (out_coarse > link_offset + chip_count ||
                     (gap_watch && out_coarse + 48'd400 < link_offset + chip_count)) begin
                     $display("ERROR %0t: token coarse %0d against chip count %0d", $time, out_coarse,
@@ -285,8 +343,10 @@ module tb_link_smoke;
                 end
             end else begin
                 check_item;
-                if (out_kind == KIND_RESTART)
+                if (out_kind == KIND_RESTART) begin
                     restarts = restarts + 1;
+                    slip_watch = 1'b0;
+                end
             end
             if (out_kind != KIND_RESTART && out_coarse < last_coarse) begin
                 $display("ERROR %0t: coarse went back from %0d to %0d", $time, last_coarse, out_coarse);
@@ -317,20 +377,17 @@ module tb_link_smoke;
             errors = errors + 1;
         end
 
-    // Act as the core: request a link reset when the link goes down
+    // Act as the core: a link clear at every lock. The receiver resets the
+    // link itself when it goes down.
     reg locked_last = 1'b0;
-    reg auto_reset = 1'b1;
     reg manual_reset = 1'b0;
     integer downs_seen = 0;
 
     always @(posedge clk_core) begin
         locked_last        <= locked;
         link_reset_request <= manual_reset;
-        if (locked_last && !locked) begin
+        if (locked_last && !locked)
             downs_seen = downs_seen + 1;
-            if (auto_reset)
-                link_reset_request <= 1'b1;
-        end
         if (!locked_last && locked) begin
             clear_local   <= 1'b1;
             clear_request <= 1'b1;
@@ -426,16 +483,17 @@ module tb_link_smoke;
         end
     endtask
 
-    // Wait for the restart item of the link clear after a lock
+    // Wait for the restart item of the latest clear, the link clear after a
+    // lock included
     task wait_restart;
         input [511:0] what;
-        integer before;
         time    start;
         begin
-            before = restarts;
             start = $time;
-            while (restarts == before && $time - start < 10_000_000) @(posedge clk_core);
-            if (restarts == before) begin
+            @(posedge clk_core);
+            while (clear_request && $time - start < 1_000_000) @(posedge clk_core);
+            while (restarts == restarts_at_clear && $time - start < 10_000_000) @(posedge clk_core);
+            if (restarts == restarts_at_clear) begin
                 $display("ERROR %0t: no restart item (%0s)", $time, what);
                 errors = errors + 1;
             end
@@ -466,6 +524,39 @@ module tb_link_smoke;
     reg [31:0] value;
     reg [31:0] before;
     time       hunt_start;
+
+    // Stop the link clock for whole link cycles, from just after a rising
+    // edge to just before the rising edge that follows the stop. The link
+    // must go down and relock, and no item with the slipped count may reach
+    // the lane.
+    task short_stop;
+        input integer cycles;
+        integer downs_before;
+        begin
+            allow_skip = 1'b1;
+            hit_percent = 30;
+            run_for(1000);
+            downs_before = downs_seen;
+            @(posedge clk_link);
+            #1;
+            link_clock_on = 1'b0;
+            hunt_start = $time;
+            #(cycles * 8000 + 4000);
+            link_clock_on = 1'b1;
+            while (locked && $time - hunt_start < 2_000_000) @(posedge clk_core);
+            if (cycles == 12)
+                expect_range("96 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 120);
+            else
+                expect_range("24 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 120);
+            wait_lock("after a short stop");
+            wait_restart("after a short stop");
+            go_strict;
+            run_for(3000);
+            hit_percent = 0;
+            drain;
+            expect_equal("downs for one short stop", downs_seen - downs_before, 32'd1);
+        end
+    endtask
 
     initial begin
         errors = 0;
@@ -574,15 +665,15 @@ module tb_link_smoke;
         expect_equal("waiting for restart", (value >> 3) & 32'h3, 32'd0);
 
         // A chip that misses a link clear sends no restart frame, and the
-        // link goes down 2 us after the clear
+        // link goes down 42 us after the clear
         allow_skip = 1'b1;
         hit_percent = 30;
         miss_clear = 1'b1;
         hunt_start = $time;
         clear_local   <= 1'b1;
         clear_request <= 1'b1;
-        while (locked && $time - hunt_start < 5_000_000) @(posedge clk_core);
-        expect_range("clear to down without restart (ns)", ($time - hunt_start) / 1000, 2000, 2200);
+        while (locked && $time - hunt_start < 50_000_000) @(posedge clk_core);
+        expect_range("clear to down without restart (ns)", ($time - hunt_start) / 1000, 42000, 42200);
         wait_lock("after a missed clear");
         wait_restart("after a missed clear");
         go_strict;
@@ -646,7 +737,7 @@ module tb_link_smoke;
         link_clock_on = 1'b0;
         hunt_start = $time;
         while (locked) @(posedge clk_core);
-        expect_range("clock stop to link down (ns)", ($time - hunt_start) / 1000, 1, 250);
+        expect_range("clock stop to link down (ns)", ($time - hunt_start) / 1000, 1, 120);
         run_for(2000);
         reg_read(REG_STATUS, value);
         expect_equal("clock lost flag", (value >> 2) & 32'h1, 32'd1);
@@ -659,6 +750,13 @@ module tb_link_smoke;
         run_for(3000);
         hit_percent = 0;
         drain;
+
+        // Short stops of 12 link cycles (96 ns) and of 3 (24 ns), which leave
+        // the chip's count behind without a bad frame
+        short_stop(12);
+        short_stop(3);
+        reg_read(REG_CLOCK_LOSSES, value);
+        expect_equal("clock losses after the short stops", value, 32'd3);
 
         // Link reset request in mid-traffic
         reg_clear(REG_FLUSHED);
@@ -725,7 +823,7 @@ module tb_link_smoke;
         drain;
         reg_read(REG_COARSE_ERRORS, value);
         expect_equal("coarse errors after a forward jump", value, 32'd1);
-        expect_equal("downs before the stale test", downs_seen, 32'd6);
+        expect_equal("downs before the stale test", downs_seen, 32'd8);
 
         // Hits with a frozen count: the watermark goes stale, the link goes
         // down, slips and finds the true offset again
@@ -749,8 +847,8 @@ module tb_link_smoke;
         run_for(3000);
         hit_percent = 0;
         drain;
-        $display("[smoke] %0d frames sent, %0d hits, %0d items received, %0d skipped",
-                 frames_sent, hits_sent, items, skipped);
+        $display("[smoke] %0d frames sent, %0d hits, %0d items received, %0d skipped, %0d with a slipped count",
+                 frames_sent, hits_sent, items, skipped, slipped_items);
         if (errors == 0) begin
             $display("PASS link smoke");
             $finish;
