@@ -137,6 +137,7 @@ class Timeline:
         self.clears = []
         self.spans = [[] for _ in range(4)]
         self.eth_zones = []
+        self.eth_holds = {}
         self.core_resets = []
         self.restarts = [[(n, frame[0]) for n, frame in enumerate(frames) if frame[5] == "R"] for frames in run.frames]
         self._global_clears(run)
@@ -265,6 +266,12 @@ class Timeline:
 
         # Lossy fault windows of the scenario, in time after the traffic clear
         origin = self.clears[0]["time"] if self.clears else 0.0
+
+        # eth_tx held in reset by the testbench: one zone as long as the hold
+        for hold in run.scenario.get("holds", []):
+            start = origin + hold["start_us"] * 1e6
+            self.eth_zones.append(start)
+            self.eth_holds[start] = hold["length_us"] * 1e6
         for fault in run.scenario["faults"]:
             if not fault["lossy"]:
                 continue
@@ -669,10 +676,11 @@ def mark_eth_zones(results, timeline):
     for time_ps in timeline.eth_zones:
         epoch = timeline.epoch_at(time_ps)
         now = int((time_ps - timeline.clears[epoch]["time"]) // SLOT_PS)
+        after = now + ETH_AFTER_SLOTS + int(timeline.eth_holds.get(time_ps, 0) // SLOT_PS)
         for result in results:
             for record in result.records:
                 if record[0] == epoch and record[3] is None and \
-                        now - ETH_BEFORE_SLOTS <= signed(record[1][0]) <= now + ETH_AFTER_SLOTS:
+                        now - ETH_BEFORE_SLOTS <= signed(record[1][0]) <= after:
                     record[2], record[3] = {record[1]}, "eth_tx reset"
                     record.append(time_ps)
 
