@@ -159,16 +159,16 @@ module tt_link_reader (
     // the restart frame of an earlier clear on the wire, so only the last
     // restart frame due ends the wait, and the ones before it are dropped.
     // A link reset keeps the count, because those frames still arrive.
+    reg         counted;
     reg         watched;
     reg  [11:0] age;
     reg         answered;
 
-    wire        counted_clear = count_clear && locked;
     wire        restart_read  = item_done && item_restart && !flush;
     wire        restart_take  = restart_read && item_keep;
     wire        restart_stray = restart_read && locked && !waiting_restart;
     wire [1:0]  due_left      = (restart_read && due != 2'd0) ? due - 2'd1 : due;
-    wire        age_limit     = (age == RESTART_LIMIT - 12'd1);
+    wire        age_limit     = (age == RESTART_LIMIT - 12'd1) && !count_clear;
 
     // Let a link clear wait while the restart frame of the chip's latest
     // clear can still arrive
@@ -178,6 +178,7 @@ module tt_link_reader (
         if (rst) begin
             waiting_restart <= 1'b1;
             due             <= 2'd0;
+            counted         <= 1'b0;
             watched         <= 1'b0;
             age             <= RESTART_LIMIT;
             answered        <= 1'b1;
@@ -195,19 +196,15 @@ module tt_link_reader (
                 waiting_restart <= 1'b0;
 
             // Count the restart frames due, and age the latest clear
-            if (counted_clear) begin
+            if (count_clear && locked)
                 due <= (due_left == 2'd3) ? 2'd3 : due_left + 2'd1;
-                if (due_left == 2'd0)
-                    watched <= 1'b1;
-            end else if (age_limit) begin
+            else if (age_limit)
                 due <= 2'd0;
-            end else begin
+            else
                 due <= due_left;
-            end
-            if (flush)
-                watched <= 1'b0;
 
             if (count_clear) begin
+                counted  <= locked;
                 age      <= 12'd0;
                 answered <= 1'b0;
             end else begin
@@ -217,11 +214,17 @@ module tt_link_reader (
                     answered <= 1'b1;
             end
 
-            // A restart frame still due at the limit, on a lane that stayed in
-            // lock, or one that no clear asked for, takes the link down
+            if (flush)
+                watched <= 1'b0;
+            else if (count_clear)
+                watched <= 1'b1;
+
+            // A clear that found the lane locked and was not answered by the
+            // limit, with no link reset since, takes the link down, and so
+            // does a restart frame that no clear asked for
             if (flush)
                 restart_lost <= 1'b0;
-            else if ((age_limit && !counted_clear && due_left != 2'd0 && watched) || restart_stray)
+            else if ((age_limit && waiting_restart && counted && watched) || restart_stray)
                 restart_lost <= 1'b1;
         end
 endmodule

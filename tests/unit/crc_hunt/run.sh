@@ -21,7 +21,7 @@ verilator --binary --timing -j 4 -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDS
     --top-module tb_crc_hunt -Mdir "$out/obj" "$here/tb_crc_hunt.v" "$top"/rtl/link/*.v \
     >"$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; echo "FAIL: build"; exit 1; }
 
-echo "[unit-crc-hunt] running 320 hunts, bursts and restart distances"
+echo "[unit-crc-hunt] running 320 hunts, bursts, restart distances and late restart frames"
 "$out/obj/Vtb_crc_hunt" $frames >"$out/run.log" 2>&1
 rc=$?
 grep -E '^\[tb_crc_hunt\]|^FAIL|^PASS' "$out/run.log"

@@ -95,6 +95,15 @@ module tb_crc_hunt;
     integer    delta_high = 160;
     integer    delta_bits;
 
+    // Clears on their way to the chip. A chip whose output lags by chip_lag
+    // acts on each clear that much later, so its restart frame and the
+    // counts after it arrive late, as on a delayed link.
+    reg [63:0] chip_lag = 64'd0;
+    reg [63:0] pending_time [0:3];
+    reg [47:0] pending_offset [0:3];
+    integer    pending_in = 0;
+    integer    pending_out = 0;
+
     // Hold a clear until the chip's next frame boundary lies a chosen number
     // of bits after the clear edge
     always @(posedge clk_core) begin
@@ -112,6 +121,9 @@ module tb_crc_hunt;
                 clear_done <= 1'b1;
                 clear_time <= $time;
                 clear_delta <= delta_bits;
+                pending_time[pending_in % 4] = $time;
+                pending_offset[pending_in % 4] = clear_local ? slot_count + 48'd10 : 48'd0;
+                pending_in = pending_in + 1;
             end else begin
                 slot_count <= slot_count + 48'd10;
             end
@@ -139,6 +151,8 @@ module tb_crc_hunt;
     reg  [159:0] frame = 160'd0;
     reg  [63:0]  free_base = 64'd0;
     reg  [63:0]  clear_position = 64'd0;
+    reg  [47:0]  chip_offset = 48'd0;
+    reg          restart_owed = 1'b0;
     reg          cleared = 1'b0;
     reg          restart_due = 1'b0;
     reg  [63:0]  last_count = 64'd0;
@@ -178,12 +192,12 @@ module tb_crc_hunt;
         begin
             if (expecting) begin
                 expect_kind[expect_tail % 4096] = kind;
-                expect_coarse[expect_tail % 4096] = link_offset + count;
+                expect_coarse[expect_tail % 4096] = chip_offset + count;
                 expect_channel[expect_tail % 4096] = channel;
                 expect_word[expect_tail % 4096] = word;
                 expect_tail = expect_tail + 1;
                 if (trace) $display("[trace] sent kind %0d coarse %0d channel %0d word %h at %0t",
-                                    kind, link_offset + count, channel, word, $time);
+                                    kind, chip_offset + count, channel, word, $time);
             end
         end
     endtask
@@ -196,14 +210,20 @@ module tb_crc_hunt;
         reg [1:0]   kind;
         integer     n, bit_at;
         begin
-            // Take a clear at the first frame boundary after its edge
-            if (clear_done && !cleared_seen) begin
+            // Take a clear at the first frame boundary after its edge, or
+            // chip_lag later. Frames are expected from the latest clear on.
+            if (pending_out != pending_in && $time >= pending_time[pending_out % 4] + chip_lag) begin
                 cleared = 1'b1;
-                clear_position = clear_time * 3 / 1000;
+                clear_position = (pending_time[pending_out % 4] + chip_lag) * 3 / 1000;
+                chip_offset = pending_offset[pending_out % 4];
                 restart_due = 1'b1;
-                cleared_seen = 1'b1;
-                expecting = 1'b1;
+                restart_owed = 1'b1;
                 last_count = 64'd0;
+                pending_out = pending_out + 1;
+                if (pending_out == pending_in) begin
+                    cleared_seen = 1'b1;
+                    expecting = 1'b1;
+                end
             end
             count = chip_count(frame_start);
             word = 128'd0;
@@ -297,11 +317,16 @@ module tb_crc_hunt;
     function [47:0] true_count;
         input dummy;
         begin
-            true_count = link_offset + (cleared ? ($time * 3 / 1000 - clear_position) / 12 : 64'd0);
+            true_count = chip_offset + (cleared ? ($time * 3 / 1000 - clear_position) / 12 : 64'd0);
         end
     endfunction
 
     always @(posedge clk_core) begin
+        // The watermark keeps the old time base until the restart item has
+        // passed, and it follows an item one cycle after the item leaves
+        if (!rst_core && locked && cleared && !restart_owed && watermark > true_count(0))
+            fail("watermark ahead of the chip");
+
         if (!rst_core && out_valid && out_ready) begin
             delivered = delivered + 1;
             if (trace) $display("[trace] got kind %0d coarse %0d channel %0d word %h at %0t, S %0d",
@@ -345,12 +370,18 @@ module tb_crc_hunt;
             end
             if (out_coarse < last_coarse && out_kind != RESTART)
                 fail("delivered count went back");
+
+            // Nothing may leave while the chip still owes the restart frame of
+            // the latest clear, once the frames from before it have passed
+            if (pending_out != pending_in && $time > pending_time[(pending_in - 1) % 4] + 64'd1000000)
+                fail("item delivered before the restart frame of the latest clear");
             if (cleared && out_coarse > true_count(0))
                 fail("delivered count ahead of the chip");
             last_coarse = out_coarse;
+            if (out_kind == RESTART)
+                restart_owed = 1'b0;
         end
-        if (!rst_core && locked && cleared && watermark > true_count(0))
-            fail("watermark ahead of the chip");
+
     end
 
     // Register access on the falling edge, held until the acknowledge
@@ -419,11 +450,95 @@ module tb_crc_hunt;
             clear_local = local_clear;
             clear_done = 1'b0;
             cleared_seen = 1'b0;
+            strict = 1'b0;
+            expecting = 1'b0;
             expect_head = 0;
             expect_tail = 0;
             clear_request = 1'b1;
             while (!cleared_seen) @(negedge clk_core);
             strict = 1'b1;
+        end
+    endtask
+
+    // Request a clear and return once it has left the time base
+    task send_clear;
+        input local_clear;
+        begin
+            @(negedge clk_core);
+            delta_low = 0;
+            delta_high = 160;
+            clear_local = local_clear;
+            cleared_seen = 1'b0;
+            strict = 1'b0;
+            expecting = 1'b0;
+            expect_head = 0;
+            expect_tail = 0;
+            clear_request = 1'b1;
+            while (clear_request) @(negedge clk_core);
+        end
+    endtask
+
+    // A link clear on a chip whose output lags: the lane waits for the late
+    // restart frame, stays locked and then passes every frame
+    reg [31:0] downs_before;
+    reg [31:0] downs_after;
+
+    task lagging_clear;
+        input [63:0] lag;
+        begin
+            read_reg(REG_DOWNS, downs_before);
+            chip_lag = lag;
+            send_clear(1'b1);
+            while (!cleared_seen) @(negedge clk_core);
+            strict = 1'b1;
+            run_traffic(60);
+            read_reg(REG_DOWNS, downs_after);
+            if (downs_after != downs_before || !locked) fail("link down while a late restart frame was due");
+            $display("[tb_crc_hunt] link clear answered %0d us late: %0d downs, %0d items checked",
+                     lag / 1000000, downs_after - downs_before, delivered);
+            chip_lag = 64'd0;
+        end
+    endtask
+
+    // A global clear 5 us after a link clear, both answered 20 us late. The
+    // restart frame of the link clear is dropped, and only the second one
+    // ends the wait.
+    task lagging_pair;
+        begin
+            read_reg(REG_DOWNS, downs_before);
+            chip_lag = 64'd20000000;
+            send_clear(1'b1);
+            #5000000;
+            send_clear(1'b0);
+            while (!cleared_seen) @(negedge clk_core);
+            strict = 1'b1;
+            run_traffic(60);
+            read_reg(REG_DOWNS, downs_after);
+            if (downs_after != downs_before || !locked) fail("link down while two late restart frames were due");
+            $display("[tb_crc_hunt] link clear and global clear 5 us apart, both answered 20 us late: %0d downs, %0d items checked",
+                     downs_after - downs_before, delivered);
+            chip_lag = 64'd0;
+        end
+    endtask
+
+    // A restart frame 45 us late misses the 42 us limit, so the link goes
+    // down, relocks and is cleared again
+    task late_restart;
+        reg [63:0] start;
+        reg [63:0] took;
+        begin
+            chip_lag = 64'd45000000;
+            send_clear(1'b1);
+            start = clear_time;
+            while (locked && $time - start < 64'd50000000) @(posedge clk_core);
+            if ($time - start < 64'd42000000 || $time - start > 64'd42300000)
+                fail("a restart frame 45 us late did not take the link down 42 us after the clear");
+            $display("[tb_crc_hunt] restart frame 45 us late: link down %0d ns after the clear", ($time - start) / 1000);
+            chip_lag = 64'd0;
+            wait_lock(REALIGN_PS, took);
+            clear_link(1'b1, 0);
+            run_traffic(60);
+            if (!locked) fail("link down after the traffic");
         end
     endtask
 
@@ -494,6 +609,9 @@ module tb_crc_hunt;
             cleared_seen = 1'b1;
             clear_done = 1'b0;
             link_offset = 48'd0;
+            chip_offset = 48'd0;
+            chip_lag = 64'd0;
+            pending_out = pending_in;
             free_base = count_base - position / 12;
             origin = position - position % 120;
             restart_at = origin + 240 + start_offset;
@@ -654,6 +772,15 @@ module tb_crc_hunt;
         $display("[tb_crc_hunt] restart frames at every distance from the clear");
         for (n = 0; n < 4; n = n + 1)
             hunt_from(17 * n, 64'h2000, 0, 40 * n);
+
+        // Restart frames of a chip whose output lags by 20 and 40 us, two
+        // clears answered late, and one answered past the limit
+        $display("[tb_crc_hunt] restart frames of a lagging chip");
+        hunt_from(23, 64'h4000, 0, 0);
+        lagging_clear(64'd20000000);
+        lagging_clear(64'd40000000);
+        lagging_pair;
+        late_restart;
 
         $display("[tb_crc_hunt] %0d chance passes, %0d of them jumping forward, %0d items delivered, longest run of uncrossed idle frames %0d",
                  chance_passes, forward_jumps, delivered, longest_skip);
