@@ -17,7 +17,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "top"
 BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")) / "top"
 CELLS = pathlib.Path("/usr/local/share/yosys/ecp5")
-HARNESS = ["tb_main.cpp", "tb_chip.cpp", "tb_chip.h", "tb_rgmii.cpp", "tb_rgmii.h", "tb_host.cpp", "tb_host.h"]
+HARNESS = ["tb_main.cpp", "tb_chip.cpp", "tb_chip.h", "tb_rgmii.cpp", "tb_rgmii.h", "tb_host.cpp", "tb_host.h",
+           "tb_top.vlt"]
 
 KEEP_BUILDS = 6
 
@@ -34,6 +35,10 @@ ZERO_COUNTS = ["preamble_errors", "runt_frames", "fcs_errors", "ip_checksum_erro
 
 # A reset that reaches eth_tx may cut the frame on the wire, which then ends with TX_ER and a bad FCS or as a runt
 CUT_COUNTS = ["transmit_errors", "fcs_errors", "runt_frames"]
+
+# The host's first nibble starts this long before the RXC edge that samples it
+NIBBLE_LEAD_PS = 2_000
+RX_PERIOD_PS = 8_000
 
 # System CONTROL and its request bits
 CONTROL_ADDRESS = 0x0008
@@ -94,6 +99,9 @@ def build(args):
         flags += ["--threads", str(args.threads)]
     if args.wave:
         flags += ["--trace-fst", "-CFLAGS", "-DTB_WAVE"]
+    # Make the domain resets of tt_top visible to the testbench; a stand-in or netlist has other names
+    if not args.standin and not args.netlist:
+        flags += [str(HERE / "tb_top.vlt"), "-CFLAGS", "-DTB_PROBES"]
     for name in library:
         flags += ["-v", name]
 
@@ -179,6 +187,10 @@ def write_config(outdir, scenario, chips, host_entries=None):
         start = int(round(fault["start_us"] * 1e6))
         length = int(round(fault["length_us"] * 1e6))
         lines.append(f"fault {fault['link']} {fault['kind']} {start} {length}")
+    for hold in scenario.get("holds", []):
+        if hold.get("domain") != "eth_tx" or hold.get("start_us", -1) < 0 or hold.get("length_us", 0) <= 0:
+            fail(f"hold {hold}: only eth_tx can be held, from start_us >= 0 for length_us > 0")
+        lines.append(f"hold eth_tx {int(round(hold['start_us'] * 1e6))} {int(round(hold['length_us'] * 1e6))}")
     (outdir / "harness.cfg").write_text("\n".join(lines) + "\n")
 
 
@@ -197,10 +209,10 @@ def run_model(binary, outdir, seed, plusargs):
     return time.time() - started
 
 
-def planned_resets(host_entries):
-    """What the host's timed resets allow: links that may lose lock, links that may be cleared again, frames cut
-    on the wire and packet numbers skipped."""
-    allowed = {"down": set(), "cleared": set(), "cuts": 0, "gaps": 0}
+def planned_resets(host_entries, holds=()):
+    """What the host's timed resets and the held resets allow: links that may lose lock, links that may be cleared
+    again, frames cut on the wire, packet numbers skipped and tags late after a hold."""
+    allowed = {"down": set(), "cleared": set(), "cuts": len(holds), "gaps": len(holds), "late": bool(holds)}
     for entry in host_entries or []:
         if entry["phase"] != "timed":
             continue
@@ -230,6 +242,9 @@ def check_summary(outdir, faulty_links=(), allowed=None):
     problems = []
     for key in ZERO_COUNTS:
         limit = allowed["cuts"] if key in CUT_COUNTS else allowed["gaps"] if key == "sequence_gaps" else 0
+        # A held eth_tx lets the tags that outlast it wait longer than the latency limit
+        if key == "late_tags" and allowed["late"]:
+            limit = summary[key]
         if summary[key] > limit:
             problems.append(f"{key} = {summary[key]}" + (f", more than the {limit} that the resets allow" if limit else ""))
         elif summary[key]:
@@ -258,6 +273,38 @@ def check_summary(outdir, faulty_links=(), allowed=None):
     for problem in problems:
         say(f"receiver check: {problem}")
     return summary, problems
+
+
+def check_first_cycle(outdir, scenario, host_entries, summary):
+    """Each action in the scenario's first_cycle list must send its first frame on the first RXC edge after the end
+    of the named domain reset."""
+    problems = []
+    wanted = scenario.get("first_cycle", [])
+    if not wanted:
+        return problems
+    sent = [int(line.split()[0]) for line in (outdir / "host.sent").read_text().splitlines()]
+    frames = [entry for entry in host_entries if entry["kind"] != "reset"]
+    spans = summary.get("domain_resets")
+    if not spans:
+        return ["rx.summary.json lists no domain reset, so no first-cycle access can be checked"]
+    for item in wanted:
+        action, domain = item["action"], item["domain"]
+        index = next((n for n, entry in enumerate(frames) if entry["label"].startswith(f"host[{action}] ")), None)
+        if index is None or index >= len(sent):
+            problems.append(f"host[{action}] sent no frame")
+            continue
+        sampled = sent[index] + NIBBLE_LEAD_PS
+        ends = [span["end_ps"] for span in spans if span["domain"] == domain and span["end_ps"] < sampled]
+        if not ends:
+            problems.append(f"host[{action}]: no {domain} reset ends before its frame")
+            continue
+        gap = sampled - max(ends)
+        say(f"host[{action}]: first nibble sampled {gap / 1000:.1f} ns after the {domain} reset ends at "
+            f"{max(ends) / 1e6:.3f} us")
+        if gap > RX_PERIOD_PS:
+            problems.append(f"host[{action}] starts {gap / 1000:.1f} ns after the {domain} reset ends, not on the "
+                            f"first RXC edge")
+    return problems
 
 
 def main():
@@ -312,7 +359,10 @@ def main():
         plusargs.append("+tb_dump_raw")
     plusargs += args.plusarg
     wall = run_model(binary, outdir, args.seed, plusargs)
-    summary, problems = check_summary(outdir, {fault["link"] for fault in chips["faults"]}, planned_resets(host_entries))
+    allowed = planned_resets(host_entries, scenario.get("holds", []))
+    summary, problems = check_summary(outdir, {fault["link"] for fault in chips["faults"]}, allowed)
+    if host_entries is not None:
+        problems += check_first_cycle(outdir, scenario, host_entries, summary)
     simulated_us = summary["end_ps"] / 1e6
     say(f"simulated {simulated_us:.1f} us in {wall:.1f} s, {wall / max(simulated_us, 1e-9):.3f} s per us")
 

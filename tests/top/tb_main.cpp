@@ -15,6 +15,9 @@
 #include "tb_host.h"
 #include "tb_rgmii.h"
 #include "verilated.h"
+#ifdef TB_PROBES
+#include "Vdut___024root.h"
+#endif
 #ifdef TB_WAVE
 #include "verilated_fst_c.h"
 #endif
@@ -27,6 +30,22 @@ const uint64_t RX_HALF_PS = 4000;
 // Every chip sees a global clear at the same reference edge, and link clears come a period or more apart
 const uint64_t GLOBAL_SPREAD_PS = 20000;
 
+// A reset held by the testbench, timed from the traffic clear
+struct Hold {
+    std::string domain;
+    uint64_t start_ps;
+    uint64_t length_ps;
+};
+
+// A domain reset inside the design and the spans in which it was asserted
+struct DomainReset {
+    std::string name;
+    const CData *level;
+    bool asserted;
+    uint64_t since;
+    std::vector<std::pair<uint64_t, uint64_t>> spans;
+};
+
 struct Config {
     uint64_t reset_ps = 2000000;
     uint64_t min_ps = 0;
@@ -38,6 +57,7 @@ struct Config {
     bool hold_hits = false;
     std::string host_schedule;
     uint64_t reply_timeout_ps = 300000000;
+    std::vector<Hold> holds;
     ChipSettings chips;
 };
 
@@ -77,6 +97,10 @@ bool read_config(const std::string &path, Config &config, std::string &error) {
             ok = static_cast<bool>(fields >> config.reply_timeout_ps);
         } else if (key == "progress_ps") {
             ok = static_cast<bool>(fields >> config.progress_ps);
+        } else if (key == "hold") {
+            Hold hold;
+            ok = static_cast<bool>(fields >> hold.domain >> hold.start_ps >> hold.length_ps) && hold.domain == "eth_tx";
+            config.holds.push_back(hold);
         } else {
             ok = parse_chip_line(key, fields, config.chips) == ChipLine::OK;
         }
@@ -93,8 +117,8 @@ bool read_config(const std::string &path, Config &config, std::string &error) {
 }
 
 void write_summary(const std::string &path, const RgmiiReceiver &rx, const std::vector<std::unique_ptr<Chip>> &chips,
-                   const Host *host, const uint64_t *lock_losses, uint64_t end_ps, const char *stop_reason,
-                   double wall_seconds) {
+                   const Host *host, const uint64_t *lock_losses, const std::vector<DomainReset> &resets,
+                   uint64_t end_ps, const char *stop_reason, double wall_seconds) {
     FILE *file = fopen(path.c_str(), "w");
     if (!file)
         return;
@@ -163,6 +187,15 @@ void write_summary(const std::string &path, const RgmiiReceiver &rx, const std::
         for (const FaultWindow &window : chip->windows) {
             fprintf(file, "%s\n    {\"link\": %d, \"kind\": \"%s\", \"start_ps\": %" PRIu64 ", \"end_ps\": %" PRIu64 "}",
                     separator, window.link, window.kind.c_str(), window.start_ps, window.end_ps);
+            separator = ",";
+        }
+    fprintf(file, "\n  ],\n");
+    fprintf(file, "  \"domain_resets\": [");
+    separator = "";
+    for (const DomainReset &reset : resets)
+        for (const auto &span : reset.spans) {
+            fprintf(file, "%s\n    {\"domain\": \"%s\", \"start_ps\": %" PRIu64 ", \"end_ps\": %" PRIu64 "}", separator,
+                    reset.name.c_str(), span.first, span.second);
             separator = ",";
         }
     fprintf(file, "\n  ],\n");
@@ -248,6 +281,20 @@ int main(int argc, char **argv) {
     context->timeprecision(-12);
     auto top = std::make_unique<Vdut>(context.get(), "top");
 
+    // Watch the domain resets and reach the eth_tx request, where tb_top.vlt makes them public
+    std::vector<DomainReset> domain_resets;
+#ifdef TB_PROBES
+    auto *root = top->rootp;
+    domain_resets.push_back({"core", &root->tt_top__DOT__resets__DOT__core_reset, true, 0, {}});
+    domain_resets.push_back({"eth_tx", &root->tt_top__DOT__resets__DOT__eth_tx_reset, true, 0, {}});
+    domain_resets.push_back({"eth_rx", &root->tt_top__DOT__resets__DOT__eth_rx_reset, true, 0, {}});
+#else
+    if (!config.holds.empty()) {
+        fprintf(stderr, "[top] error: a held reset needs the probes of tb_top.vlt, which only tt_top has\n");
+        return 2;
+    }
+#endif
+
     uint8_t link_clock[LINKS] = {0, 0, 0, 0};
     uint8_t link_data[LINKS][6] = {};
     uint8_t clock_25m = 0;
@@ -294,6 +341,7 @@ int main(int argc, char **argv) {
     bool clear_waiting[LINKS] = {};
     uint64_t clear_edge[LINKS] = {};
     uint64_t global_clear_ps = 0;
+    uint64_t traffic_clear_ps = 0;
     uint64_t replies_seen = 0;
     const char *stop_reason = "max_ps reached";
     auto wall_start = std::chrono::steady_clock::now();
@@ -314,6 +362,10 @@ int main(int argc, char **argv) {
             next = std::min(next, chip->next_time());
         if (host)
             next = std::min(next, host->next_time());
+        for (const Hold &hold : config.holds)
+            for (uint64_t edge : {traffic_clear_ps + hold.start_ps, traffic_clear_ps + hold.start_ps + hold.length_ps})
+                if (traffic_clear_ps && edge > now)
+                    next = std::min(next, edge);
         if (next > config.max_ps)
             break;
         now = next;
@@ -340,6 +392,17 @@ int main(int argc, char **argv) {
                     chip->release();
         }
         bool board_reset = now < config.reset_ps || (host && host->reset_low());
+#ifdef TB_PROBES
+        // Force the eth_tx reset request high through each hold of the scenario
+        bool holding = false;
+        for (const Hold &hold : config.holds)
+            holding = holding || (traffic_clear_ps && now >= traffic_clear_ps + hold.start_ps &&
+                                  now < traffic_clear_ps + hold.start_ps + hold.length_ps);
+        if (holding != static_cast<bool>(root->tt_top__DOT__resets__DOT__eth_tx_soft_reset__VforceEn))
+            printf("[top] %9.3f us: eth_tx reset request %s by the testbench\n", now / 1e6, holding ? "held" : "let go");
+        root->tt_top__DOT__resets__DOT__eth_tx_soft_reset__VforceEn = holding;
+        root->tt_top__DOT__resets__DOT__eth_tx_soft_reset__VforceVal = holding;
+#endif
         top->rst_n = !board_reset;
         if (board_reset)
             rx.disarm();
@@ -400,6 +463,21 @@ int main(int argc, char **argv) {
             printf("[top] %9.3f us: global clear at every chip\n", latest / 1e6);
         }
 
+        // Log every domain reset once it ends
+        for (DomainReset &reset : domain_resets) {
+            bool asserted = *reset.level;
+            if (asserted == reset.asserted)
+                continue;
+            reset.asserted = asserted;
+            if (asserted) {
+                reset.since = now;
+                continue;
+            }
+            reset.spans.push_back({reset.since, now});
+            printf("[top] %9.3f us: %s reset ends after %.3f us\n", now / 1e6, reset.name.c_str(),
+                   (now - reset.since) / 1e6);
+        }
+
         // Count lock losses (LED bit k) once the link has sent its first hit
         uint8_t led = top->led;
         if (led != last_led && top->rst_n)
@@ -426,6 +504,8 @@ int main(int argc, char **argv) {
             }
             if (cleared)
                 host->cleared(clear_ps);
+            if (cleared && !traffic_clear_ps)
+                traffic_clear_ps = clear_ps;
             for (; replies_seen < rx.reply_frames; replies_seen++)
                 host->reply_seen(now);
         }
@@ -498,7 +578,8 @@ int main(int argc, char **argv) {
     rx.close();
     if (host)
         host->close_log();
-    write_summary(folder + "/rx.summary.json", rx, chips, host.get(), lock_losses, now, stop_reason, wall);
+    write_summary(folder + "/rx.summary.json", rx, chips, host.get(), lock_losses, domain_resets, now, stop_reason,
+                  wall);
     printf("[top] stopped at %.1f us (%s) after %.1f s, %" PRIu64 " evaluations: %" PRIu64 " packets, %" PRIu64
            " tags, %" PRIu64 " FCS errors\n",
            now / 1e6, stop_reason, wall, evaluations, rx.data_packets, rx.tags, rx.fcs_errors);

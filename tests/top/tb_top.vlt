@@ -1,0 +1,9 @@
+`verilator_config
+
+// Domain resets that the testbench logs
+public_flat_rd -module "tt_resets" -var "core_reset"
+public_flat_rd -module "tt_resets" -var "eth_tx_reset"
+public_flat_rd -module "tt_resets" -var "eth_rx_reset"
+
+// Request that the testbench can hold to keep eth_tx in reset
+forceable -module "tt_resets" -var "eth_tx_soft_reset"
