@@ -38,7 +38,7 @@ BAD_FRAMES = {"bad_fcs": "packer.FCS_ERRORS", "runt": "packer.FCS_ERRORS", "magi
               "length": "packer.MALFORMED", "other_mac": "packer.RX_DROPS", "other_port": "packer.RX_DROPS",
               "ip_checksum": "packer.RX_DROPS"}
 
-ACTION_KEYS = {"at_us", "sweep", "write", "restore", "read", "arp", "frame", "reset", "board_reset_us"}
+ACTION_KEYS = {"at_us", "sweep", "write", "restore", "read", "arp", "frame", "reset", "board_reset_us", "dropped"}
 
 
 class PlanError(ValueError):
@@ -233,6 +233,7 @@ class Planner:
         self.warnings = []
         self.anchor = ("lock", LOCK_SETTLE_PS)
         self.phase = "setup"
+        self.dropping = None
 
     # Entries
 
@@ -267,7 +268,18 @@ class Planner:
         frame = packets.udp_frame(packets.words_to_bytes(words), mac_bytes(HOST_MAC), mac_bytes(to["mac"]),
                                   ip_bytes(HOST_IP), ip_bytes(to["ip"]), HOST_PORT, to["port"], identification=index)
         before = self.snapshot()
-        self.unit.count("packer.COMMANDS", len(packet))
+
+        # A command that a reset must drop runs nothing, and a reply that it must drop comes after the command ran
+        if self.dropping and packet.unmapped:
+            raise PlanError(f"{label}: a dropped packet counts no unmapped access, so read registers only")
+        if self.dropping == "command":
+            reply = "no"
+            self.unit.count("packer.COMMAND_DROPS", 1)
+        else:
+            self.unit.count("packer.COMMANDS", len(packet))
+        if self.dropping == "reply":
+            reply = "no"
+            self.unit.count("packer.REPLY_DROPS", 1)
         entry = self.add(kind, reply, PREAMBLE + frame,
                          {"type": "command", "label": label, "tag": tag, "word0": words[0],
                           "operations": packet.operations, "reply_from": self.unit.address(), "final": final})
@@ -375,6 +387,11 @@ class Planner:
                 raise PlanError(f"{where}: needs at_us, unknown keys {sorted(unknown)}")
             self.anchor = ("clear", float(action["at_us"]) * US)
             label = f"{where} at {action['at_us']} us"
+            self.dropping = action.get("dropped")
+            if self.dropping not in (None, "command", "reply"):
+                raise PlanError(f"{where}: dropped must be command or reply")
+            if self.dropping and (set(action) - {"at_us", "read", "dropped"} or not isinstance(action.get("read"), list)):
+                raise PlanError(f"{where}: dropped goes with a read list alone, whose reply is never seen")
             if action.get("sweep"):
                 self.sweep(label)
             if "write" in action:
@@ -507,6 +524,7 @@ class Planner:
 
     def final(self):
         self.phase = "final"
+        self.dropping = None
         self.anchor = ("drain", 0)
         self.reads([(register.name, None) for register in registers.TABLE], "final read", final=True)
 
