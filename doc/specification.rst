@@ -111,7 +111,11 @@ A link clear clears one chip alone. S is not cleared. The core stores the
 value of S at that chip's clear edge as the link's offset, and the
 extension below uses it. The core issues a link clear every time a link
 locks, because a chip whose sampler clock stopped returns with a count
-that is behind by the length of the stop. A pending global clear goes
+that is behind by the length of the stop. The link clear waits while the
+restart frame of the chip's latest clear can still arrive, which is until
+that frame has reached the lane or the restart limit below has passed. It
+is dropped when the lane takes a restart frame after the lock, because
+the chip then has a count that the lane knows. A pending global clear goes
 before the link clears, and link clears of several chips run one after
 the other in chip order.
 
@@ -122,9 +126,26 @@ the falling edge of the clear pulse.
 After a clear the chip sends a restart frame (an idle frame with the
 reference flag set, count 0) before anything else. The lane discards every
 item from the clear to the restart frame, and the restart item flushes the
-lane's binner. A lane that sees no restart frame within 2 us of the clear
-treats the link as down. After a link reset the lane also discards every
-item until the restart frame of the link clear that follows the relock.
+lane's binner. After a link reset the lane also discards every item until
+a restart frame arrives, normally that of the link clear that follows the
+relock. A link that is not locked passes no item to its lane.
+
+A chip's frames may lag S - offset by up to 40 us, the liveness limit of
+the close slot and twice the 20 us skew of the requirements. Its restart
+frame then reaches the pins up to 40 us after the clear edge. The frame
+leaves within one frame period of the edge, and the link and the crossing
+add less than 0.2 us, so the restart limit is 42 us (3,150 core cycles).
+While a lagging chip works through a clear, the restart frame of an
+earlier clear can still be on its way. The lane therefore counts the
+clears that found it locked and whose restart frames have not arrived,
+drops every restart frame but the last one due, and takes the last one as
+the end of the wait. A link reset keeps this count, because those frames
+still arrive, and the count is cleared at the restart limit of the latest
+clear. The link goes down when the lane is still waiting at the restart
+limit of a clear that found it locked, with no link reset since that
+clear, and when a restart frame arrives that no clear asked for. A lagging
+chip keeps sending idle frames of its old count until its restart frame,
+so its watermark stays fresh and the stale rule below does not fire.
 
 What a clear loses
 ~~~~~~~~~~~~~~~~~~
@@ -176,7 +197,10 @@ Chip behaviour
 
 The chip sends one 160-bit frame per 53.33 ns frame period on six data
 pairs at 500 Mb/s with a forwarded, centre-aligned 250 MHz clock. The frame
-layout is in ``interface.rst``. The link always runs full.
+layout is in ``interface.rst``. The link always runs full. The forwarded
+clock is the sampler clock, so the chip counts one slot per forwarded clock
+period, and a chip whose sampler clock stops falls behind by exactly the
+periods that its forwarded clock misses.
 
 * A hit is eligible for sending once the chip's count has passed its own
   count by 4 slots.
@@ -244,25 +268,30 @@ rate carries no idle frames, so its lock waits at the true offset for the
 end of the peak, at most 20 us.
 
 After lock a bad frame is dropped and counted as a CRC or coarse error.
-The link goes down and hunts again when any of these happens:
+The link goes down when any of these happens:
 
 * 4 bad frames among the last 16 (a CRC burst is caught after 213 ns),
 * a watermark that has not advanced for 1 us,
-* the forwarded clock stops (the link is down within 250 ns, and a stop
-  shorter than 160 ns is not seen),
-* no restart frame within 2 us of a clear.
+* the link clock slips by 2 or more cycles against the core clock (see
+  `Clock check`_),
+* a restart frame that is missing at the restart limit, or one that no
+  clear asked for (see `Counter clears`_).
 
-A link that goes down for a stale watermark slips one offset before it
-hunts again, so a false lock is not taken again at once. ``link-smoke``
-checks the forward bound, the slip after a stale watermark and the time
-from a clock stop to the link going down.
+Every link that goes down is reset by the core (see `Resets`_). The reset
+drops the contents of the crossing FIFO, restarts the capture cells and
+starts a new hunt, and the link gets a link clear and a new offset when it
+locks again. ``link-smoke`` checks the forward bound, the reset and relock
+after each of these causes, and the time from a clock stop to the link
+going down.
 
 A full hunt over 160 offsets takes at most 160 × 8 frames × 53.3 ns =
 68 us, and at most 20 us more when a peak hides the idle frames.
 ``unit-crc-hunt`` hunts an all-idle link from every start offset, inside
-and outside coarse[19:16] = 0xA, within that bound. With the link reset
-(16 link cycles), the link clear and its restart frame, a link realigns
-well inside the 1 ms limit.
+and outside coarse[19:16] = 0xA, within that bound. A link realigns after
+the link reset (16 link cycles), the hunt, a wait of at most 42 us for the
+restart frame of an earlier clear, the link clear and its restart frame,
+which together take at most 88 + 42 + 43 = 173 us, well inside the 1 ms
+limit.
 
 The bound on forward steps is needed because a corrupted frame passes the
 CRC by chance about once in 256 corrupted frames (``test_chance_pass_burst``
@@ -270,6 +299,35 @@ in ``model-unit``). Most such frames keep a valid count, but some carry a
 count thousands of slots ahead, which the non-decreasing rule cannot catch.
 Idle frames advance by at most 14 slots per period and hits are never newer
 than the idle frames around them, so the bound passes every real frame.
+
+Clock check
+~~~~~~~~~~~
+
+The link clock runs at 125 MHz, one cycle per two slots, and it is
+frequency-locked to the core clock with exactly 5 link cycles in every 3
+core cycles. The receiver counts link cycles in a free-running Gray-coded
+counter, which the core reads through a two-flop synchronizer. From the
+first window of three core cycles that ends after a link reset, the core
+adds the cycles read in each window and subtracts 5 at its end. A reading
+can miss the one link cycle whose edge lies at the sampling instant, so
+the sum stays within ±1 while the phase of the link clock against the core
+clock wanders by less than ±3.5 ns, which holds for a chip locked to its
+reference. When the sum reaches ±2 at the end of a window, the link goes
+down and STATUS.clock lost is set until the link reset ends.
+
+A sampler stop of n periods takes n/2 link cycles, rounded up or down by
+the divider, and the chip's count falls n slots behind. Every stop of 6 or
+more sampler periods (24 ns, 6 slots) takes at least 3 link cycles and is
+always caught, so a 100 ns stop (25 slots) is caught. A stop of 1 to 5
+periods can take 2 link cycles or fewer, which is caught only when the sum
+already stood at the far end of its ±1 band. Such a slip cannot be told
+reliably from the uncertainty of the readings, so a slip of up to 5 slots
+(20 ns) can pass unseen, and the link's later tags are then early by that
+much. A tighter check would need the phase of the link clock against the
+core clock to better than one link cycle, which a synchronizer does not
+give. A clock that stops for good is caught at the second window end.
+``link-smoke`` requires the link to go down within 120 ns of the stop, for
+a long stop and for stops of 24 ns and 96 ns.
 
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -515,9 +573,10 @@ core         board reset, core reset         stops the four lanes and the drain,
                                              and counted), then issues a global clear and
                                              restarts the stream with a new stream sequence
 link k       the core when the link goes     drops the contents of the link's crossing FIFO and
-             down or is disabled, the link   counts the beats, hunts again, and is held until the
-             reset request bits              link clock has run for 16 cycles. The other links and
-                                             the drain go on, and C is set by the other links
+             down or is disabled, the link   counts the beats, restarts the capture cells, hunts
+             reset request bits              again, and is held until the link clock has run for
+                                             16 cycles. The other links and the drain go on, and
+                                             C is set by the other links
 eth_tx       eth_tx reset request            ends the frame in flight with TX_ER, drops and counts
                                              the queued data packets and replies and the packet
                                              being written. The packet sequence still advances,
@@ -725,8 +784,8 @@ Requirements met by the rules above
   capped at S - 5,750, and the slowest link stops counting within 1 us of
   its failure, so the drain keeps advancing on the other links within
   2 us.
-* A failed link realigns in at most 88 us of hunting plus its link clear,
-  inside the 1 ms limit. Without the idle-pair and repeated-count rules of
+* A failed link realigns in at most 173 us (`Hunting and lock`_), inside
+  the 1 ms limit. Without the idle-pair and repeated-count rules of
   `Hunting and lock`_, a link that drops while coarse[19:16] = 0xA locks
   falsely or waits at the false offset for up to 262 us.
 
