@@ -117,10 +117,12 @@ def stall_estimate(result):
     slack = float("inf")
     swaps = sorted(result.swap_times)
     requests = sorted(result.requests)
-    delay = 0.0
+    resume = float("-inf")
     events = sorted([(t, 0, c) for t, c in requests] + [(t, 1, c) for t, c in swaps])
     for time_ps, what, channel in events:
-        time_ps += delay
+        # Take a hit sent during a stall when the lane resumes. Shifting every later hit by the stall
+        # would be wrong, because the lane catches up with its link once the queued items have passed.
+        time_ps = max(time_ps, resume)
         if what == 0:
             start = max(time_ps, free)
             free = start + REBUILD_CYCLES * CORE_PS
@@ -130,7 +132,7 @@ def stall_estimate(result):
             slack = min(slack, -wait)
             if wait > 0:
                 stall += wait
-                delay += wait * CORE_PS
+                resume = time_ps + wait * CORE_PS
     return int(round(stall)), slack
 
 

@@ -7,10 +7,11 @@ import random
 import re
 import shutil
 import tempfile
+import types
 import unittest
 from contextlib import redirect_stdout
 
-from model import check, files, gen, loopback, packets, scenario as scenario_module
+from model import check, files, gen, loopback, losses, packets, scenario as scenario_module
 
 BUSY = {
     "duration_us": 160,
@@ -186,6 +187,15 @@ class LossTest(unittest.TestCase):
         self.assertEqual(status, 0, output)
         with open(os.path.join(self.root, "delay", "chips.json")) as handle:
             self.assertEqual(json.load(handle)["chips"][3]["send_delay_us"], 20.0)
+
+    def test_stall_behind_a_stall(self):
+        # channel 1 requests while the lane waits for channel 0, so its rebuild starts when the lane resumes
+        cycle = losses.CORE_PS
+        lane = types.SimpleNamespace(requests=[(0.0, 0), (300 * cycle, 1)],
+                                     swap_times=[(100 * cycle, 0), (700 * cycle, 1)])
+        stall, slack = losses.stall_estimate(lane)
+        self.assertEqual(stall, (519 - 100) + (2 * 519 - 700))
+        self.assertEqual(round(slack), -(519 - 100))
 
 
 if __name__ == "__main__":

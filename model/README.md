@@ -125,7 +125,7 @@ After the comparison, every optional tag that did not arrive and every photon lo
 | relocks | `link.DOWNS_k` at least the link's relock clears |
 | calibration | `calibration.REBUILDS_k`, `SWAPS_k` and `DECODE_ERRORS_k` within the model's range over the remaining histories; `STALL_CYCLES_k` 0 when every swap comes 100 cycles or more after its rebuild ends, else within 16 cycles per swap of the estimate |
 
-The stall estimate runs one rebuild engine per lane at 519 cycles per rebuild, in request order, from the send times of hit N and hit N + G + 1. The checker also matches `link{k}.hits` with the sent frames: a hit never sent must lie within 25 us (plus the link's send delay) before one of its chip's clears or inside a sampler stop, and the chip's `dropped_at_clear` in `rx.summary.json` must cover the rest.
+The stall estimate runs one rebuild engine per lane at 519 cycles per rebuild, in request order, from the send times of hit N and hit N + G + 1. A hit sent while the lane waits counts from the end of the wait, because the lane catches up with its link afterwards. The checker also matches `link{k}.hits` with the sent frames: a hit never sent must lie within 25 us (plus the link's send delay) before one of its chip's clears or inside a sampler stop, and the chip's `dropped_at_clear` in `rx.summary.json` must cover the rest.
 
 `registers.json` may be missing only when no tag was lost, no clear came after the first and `host.sent` is absent. A missing counter name fails the check.
 
