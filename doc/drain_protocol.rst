@@ -273,7 +273,10 @@ takes the packer's ready as free in every cycle). The pipeline model has two
 prefetch registers against the RTL's three, has no lock events and its
 stale drops are switched off in the checked size (the message model has
 both), and it checks deadlock only as a quiet cycle that changes nothing,
-not as a cycle of several states. The message model drops the stale head of
+not as a cycle of several states. With ``STALE_DROPS`` set to true, the
+pipeline model of commit 6c29ad3 was checked once by hand on four threads:
+8,520,525 states, 66,391,265 rules fired, no error, in 606 s, which is over
+the five-minute limit of ``make murphi``. The message model drops the stale head of
 each bank as a rule of its own, in any order, which includes several banks
 dropping in one cycle. Both models compare heads exactly, so the drain's
 wait after a stale drop, which exists only for the RTL's pair bits, is
