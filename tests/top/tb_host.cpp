@@ -229,7 +229,7 @@ void Host::step(uint64_t now) {
         return;
     }
 
-    // Drive one nibble: the low one with TX_EN for the rising edge, the high one with TX_EN xor TX_ER after it
+    // Drive one nibble, the low one with RX_DV for the rising edge and the high one with RX_DV xor RX_ER
     size_t byte = position_ / 2;
     if (byte >= current_->bytes.size()) {
         finish(now);
