@@ -191,6 +191,7 @@ module tb_link_smoke;
     reg  [63:0]  frozen_count = 64'd0;
     reg          restart_due = 1'b0;
     reg          miss_clear = 1'b0;
+    reg          stray_restart = 1'b0;
     integer      missed_at_clear = 0;
     reg          chip_slipped = 1'b0;
     reg  [47:0]  slip_from = 48'd0;
@@ -207,7 +208,8 @@ module tb_link_smoke;
             if (clear_at_chip && miss_clear) begin
                 clear_at_chip = 1'b0;
                 miss_clear    = 1'b0;
-            end else if (clear_at_chip) begin
+            end else if (clear_at_chip || stray_restart) begin
+                stray_restart   = 1'b0;
                 count_base      = stream_position;
                 clear_at_chip   = 1'b0;
                 restart_due     = 1'b1;
@@ -823,7 +825,21 @@ module tb_link_smoke;
         drain;
         reg_read(REG_COARSE_ERRORS, value);
         expect_equal("coarse errors after a forward jump", value, 32'd1);
-        expect_equal("downs before the stale test", downs_seen, 32'd8);
+        // A restart frame that no clear asked for takes the link down
+        allow_skip = 1'b1;
+        hit_percent = 30;
+        run_for(1000);
+        stray_restart = 1'b1;
+        hunt_start = $time;
+        while (locked && $time - hunt_start < 2_000_000) @(posedge clk_core);
+        expect_range("unasked restart to link down (ns)", ($time - hunt_start) / 1000, 1, 500);
+        wait_lock("after an unasked restart");
+        wait_restart("after an unasked restart");
+        go_strict;
+        run_for(3000);
+        hit_percent = 0;
+        drain;
+        expect_equal("downs before the stale test", downs_seen, 32'd9);
 
         // Hits with a frozen count: the watermark goes stale, the link goes
         // down, slips and finds the true offset again
