@@ -103,6 +103,8 @@ Each event below opens a span on a link. The receiver takes a prefix of the span
 | lossy fault window | 2 us before the window to the relock clear, or the window and its recovery time when no relock follows | the relock clear |
 | link not locked at the traffic clear (`sim.log`) | the traffic clear to the first relock clear | the traffic clear |
 
+The scenario's `holds` (eth_tx held in reset by the testbench, see `tests/top/README.rst`) widen the eth_tx zone below by the length of the hold.
+
 A relock clear without one of these events fails the check, and so does a fault that the specification says takes the link down (a stop of 160 ns or more, four bad frames, a quiet or noisy window) with no relock clear after it.
 
 At the end of every epoch the tags of the last 25,000 slots (100 us) are optional too, because a clear or core reset empties the queue. The tags of that tail that did arrive must be a slot-order prefix of the tail, so a missing tag below the highest one that arrived is a gap, and no tag above S - 5,750 at the clear may arrive. A tag that the binner still held at a restart frame is optional when its frame came within 2 us of the event. Around an eth_tx reset the tags from 31,000 slots before to 2,500 slots after S are optional, and those that are lost must be one run in slot order.
