@@ -236,6 +236,15 @@ marked free and must check every other one.
    * - link enable cleared, or a link reset request, while the link runs
      - The link is taken down and held in reset. A request that arrives
        during a link reset starts another one after it.
+   * - a clear of a chip while the restart frame of an earlier clear of it
+       is still due
+     - The lane drops the restart frames of the earlier clears that found
+       it locked and ends its wait at the last one. A relock's link clear
+       waits until no restart frame of an earlier clear can arrive, and it
+       is dropped when the lane takes a restart frame after the lock.
+   * - a link going down while a link reset request or a disable arrives
+     - One link reset. A request that arrives after the reset has started
+       starts another one after it.
    * - register request at a core reset
      - A request in flight gets no response. ``req_ready`` is low during
        the reset, and a request in the first cycle after the reset is
