@@ -243,8 +243,8 @@ marked free and must check every other one.
        waits until no restart frame of an earlier clear can arrive, and it
        is dropped when the lane takes a restart frame after the lock.
    * - a link going down while a link reset request or a disable arrives
-     - One link reset. A request that arrives after the reset has started
-       starts another one after it.
+     - They give one link reset. A request that arrives while the link is
+       still held is served by that reset.
    * - register request at a core reset
      - A request in flight gets no response. ``req_ready`` is low during
        the reset, and a request in the first cycle after the reset is
