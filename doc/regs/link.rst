@@ -30,7 +30,7 @@ offset  name            access  reset     fields                                
 0x30    DOWNS           RW      0         [31:0] falling edges of locked                 a write of any value clears it
 0x34    HUNTS           RW      0         [31:0] hunts started                           a write of any value clears it
 0x38    FIFO_DROPS      RW      0         [31:0] frames refused by a full FIFO           a write of any value clears it
-0x3C    CLOCK_LOSSES    RW      0         [31:0] stops of the forwarded clock            a write of any value clears it
+0x3C    CLOCK_LOSSES    RW      0         [31:0] slips of the link clock                 a write of any value clears it
 0x40    FLUSHED         RW      0         [31:0] FIFO beats discarded by link resets     a write of any value clears it
 ======  ==============  ======  ========  =============================================  ==============================================
 
@@ -43,15 +43,18 @@ Status and alignment
 
 STATUS.aligned is the link-side lock, taken over from the link clock
 domain. STATUS.locked is the ``locked`` output to the core. It is aligned
-with the link out of reset, its clock running and no restart frame
+with the link out of reset, its clock in step and no restart frame
 missing. STATUS.in reset is 1 while the link is held in reset, which is
 the case after a core reset until the link clock has run 16 cycles, while
-CONTROL.enable is 0, and after every link reset request. STATUS.waiting
-for restart is 1 from a counter clear or a link reset until the restart
-frame arrives, and the lane discards every other item in that time.
-STATUS.restart lost is set when a counter clear that found the link
-aligned is not followed by its restart frame within 2 us. It takes the
-link down until the next link reset.
+CONTROL.enable is 0, and after every link reset request and every
+take-down. STATUS.waiting for restart is 1 from a counter clear or a link
+reset until the restart frame arrives, and the lane discards every other
+item in that time. STATUS.clock lost is set when the link clock slips by 2
+or more cycles against the core clock, and STATUS.restart lost when a
+clear that found the link locked is still waiting for its restart frame
+after 42 us, or when a restart frame arrives that no clear asked for. Each
+of the two takes the link down and resets it, and stays set until that
+link reset ends.
 
 OFFSET counts the one-bit slips of the hunt since the last link reset,
 modulo 160. It is valid while STATUS.aligned is 1. Its value depends on
@@ -79,15 +82,17 @@ CRC_ERRORS              frames dropped while locked because their CRC failed
 COARSE_ERRORS           frames with a good CRC dropped while locked because their
                         count broke a count rule
 DROPS                   items discarded by the lane while it waits for a restart
-                        frame
+                        frame or while the link is not locked, restart frames of
+                        earlier clears included
 DOWNS                   falling edges of ``locked``, for any reason, including a
                         link reset request and CONTROL.enable = 0
-HUNTS                   hunts started, one at every release of the link reset and
-                        one at every take-down by the link itself
+HUNTS                   hunts started, one at every release of the link reset,
+                        which follows every take-down
 FIFO_DROPS              frames that found the crossing FIFO without room, whole
                         frames only
-CLOCK_LOSSES            stops of the forwarded clock longer than 160 ns outside a
-                        link reset
+CLOCK_LOSSES            slips of the link clock by 2 or more cycles against the
+                        core clock outside a link reset, each stop of 24 ns or
+                        more among them
 FLUSHED                 beats waiting in the crossing FIFO when a link reset
                         started
 ======================  ==========================================================
