@@ -54,7 +54,9 @@ A clear request is taken only while no clear is pending or under way. A
 reference request that arrives while a clear is pending or under way is held
 and sent in the first phase-0 cycle after the clear pulse. A link that
 locks asks for a clear of its own chip, because it has missed the restart
-frame of any earlier clear.
+frame of any earlier clear. The request waits while the receiver's
+``restart_due`` is high, and it is dropped at ``restart_taken``, the pulse
+with which the lane takes a restart frame.
 
 After a clear a chip drops every hit still queued in it and sends a restart
 frame (an idle frame with the reference flag set) as its first frame.
@@ -67,6 +69,32 @@ Extension of the 20-bit coarse count of link k::
 
 ``offset[k]`` is 0 after a global clear. A clear of one link alone stores S
 at its clear edge in ``offset[k]``.
+
+Link receiver
+-------------
+
+The clock check counts link cycles in a 4-bit counter ``pace`` and sends
+its Gray code from a flop through a two-flop synchronizer. The core keeps
+a window count ``window`` (0, 1, 2), free running from the core reset, and
+a 5-bit signed ``drift``::
+
+    step  = binary(pace seen) - binary(pace seen one cycle before)   (mod 16)
+    sum   = drift + step - (window == 2 ? 5 : 0)
+
+The check arms at the first ``window == 2`` cycle after the link reset,
+with ``drift`` = 0, and from then on ``drift`` takes ``sum`` every cycle.
+At every ``window == 2`` cycle the link goes down unless ``sum`` is -1, 0
+or 1.
+
+The reader keeps a 2-bit count ``due`` of clears that found the lane
+locked and whose restart frames have not arrived. A clear adds one and
+every restart frame read takes one. A restart frame ends the wait only if
+``due`` is 0 or 1 before it, and one read while the lane is not waiting
+takes the link down. ``age`` counts core cycles from the latest clear up to
+3,150 (42 us). At 3,150 ``due`` is cleared, and the link goes down if the
+lane still waits, the latest clear found it locked and no link reset came
+after that clear. ``restart_due`` is high from a clear until the lane takes
+a restart frame or ``age`` reaches 3,150.
 
 Link frame on the wire
 ----------------------
