@@ -19,6 +19,23 @@ in 302 s.
 | `top-crc-burst-hits` | `top-crc-burst` with the hits of link 3 kept in its window | 1 | 4,261 / 43 / 41 / 4,267 | none: all 41 were lost while link 3 hunted | pass |
 | `top-small-k` | k = 8, G = 1,040, 28 M hits/s for 4.7 ms, three rounds on every channel | 1 | 129,255 / 0 / 0 / 129,255 | | pass |
 
+A second set ran from a clean clone of commit c698163, which holds the
+reset scenarios under the names `top-reset-*`. Commit 92d0840 renamed them
+`top-losses-*` without other change. The RTL of c698163 resets a link
+whenever it goes down and waits up to 42 us for a restart frame, and every
+link's DROPS now reads about 70 in a run that loses no tag.
+
+| scenario | what it does | streams | tags expected / optional / lost / received | counted | result |
+| --- | --- | --- | --- | --- | --- |
+| `top-losses-core` | core reset at 100 us, 24 M hits/s | 2 | 1,850 / 2,354 / 1,944 / 3,276 | queue FLUSHED 571, which the reset keeps; the rest was lost at the reset, whose counters it clears | pass |
+| `top-losses-link` | reset of link 1 at 100 us | 1 | 5,181 / 40 / 19 / 5,202 | none: all 19 were lost while link 1 hunted | pass |
+| `top-losses-eth-tx` | eth_tx reset at 100 us | 1 | 2,659 / 2,562 / 326 / 4,895 | packer RECORDS less the tags received, 326; TX_DROPS 1 with one packet number skipped | pass |
+| `top-drift-ramp` | drift tracker on, g = 3, references every 64 us, 300 ps ramp over 400 us | 1 | 7,840 / 0 / 0 / 7,840 | | pass |
+
+`top-losses-eth-rx` (eth_rx reset at 100 us) ran from a clean clone of
+commit 78d0fa7: 5,221 tags expected and received, none optional and none
+lost, which passes.
+
 The lost tags of `top-crc-burst-hits` are the 37 optional tags that did
 not arrive and 4 corrupted photons. The link's LED was low for every one
 of them, and the specification does not count frames that arrive while a
@@ -57,9 +74,11 @@ item would have to be dropped and counted as flushed.
 - The stall estimate was compared only where it is zero. A scenario with
   stalls (G below 1,032 at the full lane rate) has not been run at the top
   level.
-- No run has a core reset, a link reset, an eth_tx reset or a board reset
-  in mid-traffic, and none has a lost tag counted by LATE, STALE or
-  TX_DROPS. Those rules are tried only on the loopback (`model-unit`).
+- No run here has a board reset, and none loses a tag that LATE or STALE
+  counts. Those rules are tried only on the loopback (`model-unit`).
+- Planted into copies of the run folders, TX_DROPS set to 0 in
+  `top-losses-eth-tx` and FLUSHED_2 raised by 400 in `top-losses-core` each
+  failed the check. The unit tests plant more faults on the loopback.
 - The binner's drops at a restart item have no register, so the checker
   bounds them by the tags that the model's binner held, and the link's
   DROPS count items of every kind. The per-link accounting therefore has a
