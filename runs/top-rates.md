@@ -140,3 +140,40 @@ frames-per-pulse checks failed on the real runs above.
   link lags by about 20.5 us, so its freeze cannot hold C below the cap.
 * A link that lags by 40 us (98.7 us in the budget) and register traffic
   during a peak were not run.
+
+## Rerun at 05131f7 with one trigger per request
+
+Commit dc30ae6 takes each reference request once, so a tracker pulse is
+one trigger pulse. `make top-peak top-sustained` was run again from a
+clean export of commit 05131f7 (committed Mon Dec 21 16:57 2026), side by
+side. Both targets pass, and every tag matched the model (4,493 and
+20,254).
+
+    [rates] link 0: 144 reference frames (18 to 18 per channel), 0.659 % of 1165.8 us
+    [rates] link 2: 136 reference frames (17 to 17 per channel), 0.622 % of 1165.8 us
+
+| figure | run | at e72a6d5 | at 05131f7 |
+| --- | --- | --- | --- |
+| reference frames per pulse | both | 16 | 8 |
+| reference frames, links 0 to 3 | top-sustained | 288, 288, 272, 272 | 144, 144, 136, 136 |
+| PULSES, chips 0 to 3 | top-sustained | 17, 17, 17, 17 | 17, 17, 17, 17 |
+| reference share | top-sustained | 1.244 to 1.318 % | 0.622 to 0.659 % |
+| reference frames, links 0 to 3 | top-peak | | 40, 32, 32, 32 |
+| reference share of 315.8 us | top-peak | | 0.540 to 0.675 % |
+| WITHHELD | both | 0 | 0 |
+| largest latency from frame / from slot | top-peak | 71.35 / 71.47 us | 71.35 / 71.47 us |
+| records ahead of the worst tag at its hold end | top-peak | 1,106 | 1,106 |
+| tags past the hold, not yet on the wire, at most | top-peak | 1,109 | 1,109 |
+| tags waiting for their hold in one bank, at most | top-peak | 386 | 360, 343, 386, 360 |
+| OCCUPANCY maxima | top-peak | 355, 337, 383, 357 | 355, 338, 383, 357 |
+| largest latency from frame / from slot | top-sustained | 51.24 / 51.35 us | 51.24 / 51.35 us |
+| wire rate, 100 to 1,050 us | top-sustained | 20.30 M records/s, 689 Mb/s | 20.30 M records/s, 689 Mb/s |
+| OCCUPANCY maxima | top-sustained | | 153, 142, 150, 141 |
+
+The reference share of top-sustained is now under the 1 % limit and
+matches the 0.62 to 0.66 % computed above for one trigger per request.
+Links 0 and 1 show one pulse more than PULSES, and in top-peak links 0
+and 3, because the last pulse came after the final register read. The
+reference frames of link 0 in top-peak left at 102.8, 166.9, 230.9, 294.9
+and 359.0 us of simulated time, 64 us apart. The latency and backlog
+figures are the same as at e72a6d5. top-latency-worst was not rerun.
