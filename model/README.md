@@ -111,7 +111,7 @@ At the end of every epoch the tags of the last 25,000 slots (100 us) are optiona
 
 ### Histories of a channel
 
-A photon or reference in a span may or may not have been taken, and that changes the channel's histogram and drift. The checker follows every history of each channel, up to 32, keeping those whose cut lies nearest to the likeliest cut (300 ns before a clear edge, 250 ns after a failure). At each later photon whose tag differs between histories it keeps the histories whose tag arrived. The rebuild count, swap count and stall estimate come from the history that remains first. When more than 32 histories are possible the checker says so, and a later mismatch may come from a history it dropped.
+A photon or reference in a span may or may not have been taken, and that changes the channel's histogram and drift. The checker follows every history of each channel, up to 32, keeping those whose cut lies nearest to the likeliest cut (300 ns before a clear edge, 250 ns after a failure, 3 us after a reset command). At each later photon whose tag differs between histories it keeps the histories whose tag arrived. The rebuild count, swap count and stall estimate come from the history that remains first. When more than 32 histories are possible the checker says so, and a later mismatch may come from a history it dropped.
 
 ### Loss accounting
 
