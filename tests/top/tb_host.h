@@ -31,6 +31,7 @@ public:
 
     // Events that start the anchors, each taken once
     void locked(uint64_t now);
+    bool lock_seen() const { return lock_ps_ != 0; }
     void cleared(uint64_t clear_ps);
     void drained(uint64_t now);
     // A frame that is not a data packet has left the unit

@@ -27,6 +27,9 @@ namespace {
 const int LINKS = 4;
 const uint64_t NEVER = UINT64_MAX;
 const uint64_t RX_HALF_PS = 4000;
+// A link that locks gets a clear of its own chip once the restart frame of the latest clear can no longer arrive
+// (42 us), so the host waits this long for it before it starts anyway
+const uint64_t LOCK_CLEAR_WAIT_PS = 50000000;
 // Every chip sees a global clear at the same reference edge, and link clears come a period or more apart
 const uint64_t GLOBAL_SPREAD_PS = 20000;
 
@@ -338,6 +341,8 @@ int main(int argc, char **argv) {
     uint8_t last_txc = top->rgmii_txc;
     uint8_t last_led = top->led;
     uint64_t lock_losses[LINKS] = {};
+    uint64_t locked_since[LINKS] = {};
+    bool lock_cleared[LINKS] = {};
     bool clear_waiting[LINKS] = {};
     uint64_t clear_edge[LINKS] = {};
     uint64_t global_clear_ps = 0;
@@ -443,6 +448,7 @@ int main(int argc, char **argv) {
                 if (clear_waiting[k] && (sync >> k & 1)) {
                     clear_waiting[k] = false;
                     clear_edge[k] = now;
+                    lock_cleared[k] = lock_cleared[k] || locked_since[k] != 0;
                 }
             }
             if ((trigger ^ last_trigger) >> k & 1 && top->rst_n) {
@@ -482,9 +488,16 @@ int main(int argc, char **argv) {
         uint8_t led = top->led;
         if (led != last_led && top->rst_n)
             printf("[top] %9.3f us: leds %02x\n", now / 1e6, led);
-        for (int k = 0; k < LINKS; k++)
+        for (int k = 0; k < LINKS; k++) {
             if ((last_led >> k & 1) && !(led >> k & 1) && chips[k]->first_hit_sent_ps() <= now)
                 lock_losses[k]++;
+            if (!(led >> k & 1) || !top->rst_n) {
+                locked_since[k] = 0;
+                lock_cleared[k] = false;
+            } else if (!locked_since[k]) {
+                locked_since[k] = now;
+            }
+        }
         last_led = led;
 
         uint8_t txc = top->rgmii_txc;
@@ -494,8 +507,14 @@ int main(int argc, char **argv) {
 
         // Tell the host about locks, the traffic clear and its replies
         if (host) {
-            if (top->rst_n && (led & 15) == 15)
+            // Start the setup once every link is locked and its chip has had the clear that follows the lock
+            bool settled = top->rst_n && (led & 15) == 15;
+            for (int k = 0; k < LINKS; k++)
+                settled = settled && (lock_cleared[k] || now >= locked_since[k] + LOCK_CLEAR_WAIT_PS);
+            if (settled && !host->lock_seen()) {
+                printf("[top] %9.3f us: every link locked and its chip cleared\n", now / 1e6);
                 host->locked(now);
+            }
             bool cleared = true;
             uint64_t clear_ps = NEVER;
             for (auto &chip : chips) {
