@@ -15,7 +15,7 @@ Register map
 ======  ===============  ======  ==========  =========================================  ==========================================
 offset  name             access  reset       fields                                     side effects
 ======  ===============  ======  ==========  =========================================  ==========================================
-0x00    CONTROL          RW      0           [0] enable                                 clearing enable sets every drift to 0 and
+0x00    ENABLE           RW      0           [0] enable                                 clearing enable sets every drift to 0 and
                                                                                         stops the pulses
 0x04    INTERVAL         RW      256         [15:0] reference interval per chip, us     a value below 64 is written as 64, a value
                                                                                         above 0xFFFF as 0xFFFF, both counted
