@@ -33,7 +33,7 @@ module tt_link_rx (
     wire enable;
     wire link_rst;
     wire run_done_seen;
-    wire link_down;
+    reg  link_down;
 
     // Link reset request, held until the link clock has run 16 cycles
     localparam HOLD_IDLE    = 2'd0;
@@ -276,15 +276,13 @@ module tt_link_rx (
     // armed. Each reading can miss the cycle whose edge lies at the sampling
     // instant, which is why one cycle is allowed. A drift of 2 or more
     // cycles means that the chip's clock, and with it its count, slipped.
-    wire [3:0] pace_seen = {pace_seen_gray[3],
-                            ^pace_seen_gray[3:2],
-                            ^pace_seen_gray[3:1],
-                            ^pace_seen_gray[3:0]};
+    reg  [3:0] pace_seen;
     reg  [3:0] pace_last;
     reg  [1:0] window;
     reg        armed;
     reg  [4:0] drift;
     reg        clock_lost;
+    reg        slip_seen;
     wire [3:0] pace_step   = pace_seen - pace_last;
     wire       window_end  = (window == 2'd2);
     wire [4:0] drift_sum   = drift + {1'b0, pace_step} - (window_end ? 5'd5 : 5'd0);
@@ -293,14 +291,19 @@ module tt_link_rx (
 
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
+            pace_seen  <= 4'd0;
             pace_last  <= 4'd0;
             window     <= 2'd0;
             armed      <= 1'b0;
             drift      <= 5'd0;
             clock_lost <= 1'b0;
+            slip_seen  <= 1'b0;
         end else begin
+            pace_seen <= {pace_seen_gray[3], ^pace_seen_gray[3:2],
+                          ^pace_seen_gray[3:1], ^pace_seen_gray[3:0]};
             pace_last <= pace_seen;
             window    <= window_end ? 2'd0 : window + 2'd1;
+            slip_seen <= slip;
 
             // Arm at the first window end out of the link reset
             if (hold || slip) begin
@@ -320,23 +323,24 @@ module tt_link_rx (
         end
 
     // The link goes down for a take-down of its own, a clock slip or a lost
-    // restart frame, and every one of them resets it
+    // restart frame, and every one of them resets it. The request leaves a
+    // flop, which keeps the clock check off the reset and counter paths.
     reg aligned_last;
     reg restart_lost_last;
     reg restart_missed;
     reg locked_last;
 
-    assign link_down = !hold && ((aligned_last && !aligned_seen) || slip ||
-                                 (restart_lost && !restart_lost_last));
-
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
+            link_down         <= 1'b0;
             aligned_last      <= 1'b0;
             restart_lost_last <= 1'b0;
             restart_missed    <= 1'b0;
             locked_core       <= 1'b0;
             locked_last       <= 1'b0;
         end else begin
+            link_down         <= !hold && ((aligned_last && !aligned_seen) || slip ||
+                                           (restart_lost && !restart_lost_last));
             aligned_last      <= aligned_seen && !hold;
             restart_lost_last <= restart_lost;
             if (restart_lost)
@@ -349,25 +353,27 @@ module tt_link_rx (
 
     assign locked = locked_core;
 
-    // Beats dropped by a link reset
-    wire flush_event = (hold_state == HOLD_IDLE) && hold_wanted;
-
-    // Restart the capture cells with every link reset. The pulse drives an
-    // asynchronous reset, so it leaves a flop.
-    reg capture_pulse;
+    // Count the beats dropped by a link reset a cycle after it starts, from
+    // flops. The same pulse restarts the capture cells, whose reset is
+    // asynchronous.
+    reg       flush_event;
+    reg [9:0] flush_beats;
 
     always @(posedge clk_core or posedge rst_core)
-        if (rst_core)
-            capture_pulse <= 1'b0;
-        else
-            capture_pulse <= flush_event;
+        if (rst_core) begin
+            flush_event <= 1'b0;
+            flush_beats <= 10'd0;
+        end else begin
+            flush_event <= (hold_state == HOLD_IDLE) && hold_wanted;
+            flush_beats <= read_used;
+        end
 
-    assign capture_restart = capture_pulse;
+    assign capture_restart = flush_event;
 
     // Register block
     wire [7:0] status = {2'd0, hold, restart_missed, waiting_restart,
                          clock_lost, aligned_seen, locked_core};
-    wire [7:0] events = {slip, core_events[4], core_events[3],
+    wire [7:0] events = {slip_seen, core_events[4], core_events[3],
                          locked_last && !locked_core, event_drop,
                          core_events[2], core_events[1], core_events[0]};
 
@@ -386,6 +392,6 @@ module tt_link_rx (
         .watermark   (watermark),
         .events      (events),
         .flush_event (flush_event),
-        .flush_beats (read_used)
+        .flush_beats (flush_beats)
     );
 endmodule

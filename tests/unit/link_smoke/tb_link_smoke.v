@@ -547,9 +547,9 @@ module tb_link_smoke;
             link_clock_on = 1'b1;
             while (locked && $time - hunt_start < 2_000_000) @(posedge clk_core);
             if (cycles == 12)
-                expect_range("96 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 120);
+                expect_range("96 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 150);
             else
-                expect_range("24 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 120);
+                expect_range("24 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 150);
             wait_lock("after a short stop");
             wait_restart("after a short stop");
             go_strict;
@@ -739,7 +739,7 @@ module tb_link_smoke;
         link_clock_on = 1'b0;
         hunt_start = $time;
         while (locked) @(posedge clk_core);
-        expect_range("clock stop to link down (ns)", ($time - hunt_start) / 1000, 1, 120);
+        expect_range("clock stop to link down (ns)", ($time - hunt_start) / 1000, 1, 150);
         run_for(2000);
         reg_read(REG_STATUS, value);
         expect_equal("clock lost flag", (value >> 2) & 32'h1, 32'd1);
