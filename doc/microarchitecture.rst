@@ -84,7 +84,9 @@ a 5-bit signed ``drift``::
 The check arms at the first ``window == 2`` cycle after the link reset,
 with ``drift`` = 0, and from then on ``drift`` takes ``sum`` every cycle.
 At every ``window == 2`` cycle the link goes down unless ``sum`` is -1, 0
-or 1.
+or 1. The binary value is registered after the synchronizer, and the
+slip, the link-down request and the flushed beat count each leave a flop
+before they reach the reset and the counters.
 
 The reader keeps a 2-bit count ``due`` of clears that found the lane
 locked and whose restart frames have not arrived. A clear adds one and

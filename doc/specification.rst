@@ -326,7 +326,7 @@ reliably from the uncertainty of the readings, so a slip of up to 5 slots
 much. A tighter check would need the phase of the link clock against the
 core clock to better than one link cycle, which a synchronizer does not
 give. A clock that stops for good is caught at the second window end.
-``link-smoke`` requires the link to go down within 120 ns of the stop, for
+``link-smoke`` requires the link to go down within 150 ns of the stop, for
 a long stop and for stops of 24 ns and 96 ns.
 
 Crossing to the core
