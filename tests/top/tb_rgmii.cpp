@@ -7,6 +7,19 @@ namespace {
 
 const size_t MAX_WORDS = 368;
 const size_t NOTE_LIMIT = 40;
+const uint64_t SLOT_MASK = (1ull << 48) - 1;
+
+// A 48-bit slot or slot difference as a signed number, so that slot 2^48 - 1 comes just before slot 0
+int64_t signed_slot(uint64_t slot) {
+    slot &= SLOT_MASK;
+    return slot >> 47 ? static_cast<int64_t>(slot) - (1ll << 48) : static_cast<int64_t>(slot);
+}
+
+// Whether a marker's slot[39:9] comes after the last one, across the wrap of the 31-bit field
+bool marker_after(uint32_t marker, uint32_t last) {
+    uint32_t step = (marker - last) & 0x7FFFFFFF;
+    return step != 0 && step < 0x40000000;
+}
 
 uint32_t crc32(const uint8_t *data, size_t length) {
     uint32_t crc = 0xFFFFFFFFu;
@@ -301,7 +314,8 @@ void RgmiiReceiver::decode_data(const uint8_t *payload, size_t length) {
         if (record >> 31) {
             uint32_t marker = record & 0x7FFFFFFF;
             markers++;
-            if (marker_open || (have_marker && marker <= last_marker)) {
+            // Compare markers and slots on their difference, since a tag just after a clear can lie below slot 0
+            if (marker_open || (have_marker && !marker_after(marker, last_marker))) {
                 marker_errors++;
                 snprintf(text, sizeof text, "packet at %" PRIu64 " ps: word %zu marker %08x not followed by a new slot",
                          frame_start_, n, record);
@@ -325,9 +339,9 @@ void RgmiiReceiver::decode_data(const uint8_t *payload, size_t length) {
         }
         marker_open = false;
         unsigned channel = (record >> 26) & 31;
-        uint64_t slot = base + ((record >> 17) & 0x1FF);
+        uint64_t slot = (base + ((record >> 17) & 0x1FF)) & SLOT_MASK;
         unsigned fine = record & 0x1FFFF;
-        if (have_slot_ && slot < last_slot_) {
+        if (have_slot_ && signed_slot(slot - last_slot_) < 0) {
             order_errors++;
             snprintf(text, sizeof text, "packet at %" PRIu64 " ps: slot %" PRIu64 " after %" PRIu64, frame_start_, slot,
                      last_slot_);
@@ -337,8 +351,8 @@ void RgmiiReceiver::decode_data(const uint8_t *payload, size_t length) {
         last_slot_ = slot;
         uint64_t clear = clear_ps[channel >> 3];
         if (clear) {
-            uint64_t hit_ps = clear + slot * 4000;
-            uint64_t latency = frame_end_ > hit_ps ? frame_end_ - hit_ps : 0;
+            int64_t hit_ps = static_cast<int64_t>(clear) + signed_slot(slot) * 4000;
+            uint64_t latency = static_cast<int64_t>(frame_end_) > hit_ps ? frame_end_ - hit_ps : 0;
             if (latency > max_latency_ps)
                 max_latency_ps = latency;
             if (latency > latency_limit_ps)
