@@ -197,7 +197,8 @@ void Host::finish(uint64_t now) {
     control_ = data_ = 0;
     current_ = nullptr;
     next_++;
-    line_free_ps_ = now + GAP_BYTES * 2 * half_;
+    // Keep the gap between two frames only, so a frame can start in the first cycle after a board reset
+    line_free_ps_ = entry.kind == Kind::RESET ? now : now + GAP_BYTES * 2 * half_;
     if (entry.reply) {
         awaiting_++;
         last_request_ps_ = now;
