@@ -545,7 +545,7 @@ def plan(scenario_path, outdir, log=print):
             reply = "reply" if entry["reply"] == "yes" else "none"
             handle.write(f"{entry['index']} {entry['anchor']} {entry['delay_ps']} {entry['kind']} {reply} {payload}\n")
     with open(os.path.join(outdir, "host.plan.json"), "w") as handle:
-        json.dump({"entries": planner.entries}, handle, indent=1)
+        json.dump({"entries": planner.entries, "holds": raw.get("holds", [])}, handle, indent=1)
     for text in planner.warnings:
         log(f"[host] warning: {text}")
     phases = {}
@@ -707,7 +707,8 @@ def check(outdir, log=print):
     """Check every reply against the plan; write registers.json; return 0 when every check holds."""
     try:
         with open(os.path.join(outdir, "host.plan.json")) as handle:
-            entries = json.load(handle)["entries"]
+            plan_file = json.load(handle)
+        entries = plan_file["entries"]
         frames = read_frames(os.path.join(outdir, "host.sent"))
         replies = read_frames(os.path.join(outdir, "host.replies"))
         with open(os.path.join(outdir, "rx.summary.json")) as handle:
@@ -761,11 +762,15 @@ def check(outdir, log=print):
     clear_ps = min(clears) if clears else None
     values = {}
     restart = False
+    holds = [clear_ps + hold["start_us"] * US for hold in plan_file.get("holds", []) if clear_ps is not None]
     for entry in entries:
         # Let the IP identification start again around a reset that reaches eth_tx, which numbers frames afresh
         if restart or entry.get("drops"):
             checker.last_ident = None
         restart = bool(entry.get("drops"))
+        if entry["index"] in answered and any(start <= answered[entry["index"]][0] for start in holds):
+            holds = [start for start in holds if start > answered[entry["index"]][0]]
+            checker.last_ident = None
         when = ""
         if entry["index"] in sent and clear_ps is not None:
             when = f" sent at {(sent[entry['index']][0] - clear_ps) / 1e6:.1f} us,"
@@ -792,7 +797,7 @@ def check(outdir, log=print):
             (f", {count} operations" if count else ""))
 
     # Compare the unit's own counts with the received stream, unless a reset could have dropped packets
-    resets = any(entry.get("drops") for entry in entries)
+    resets = any(entry.get("drops") for entry in entries) or bool(plan_file.get("holds"))
     final_names = [operation["name"] for entry in entries if entry.get("final") for operation in entry["operations"]]
     missing = [name for name in final_names if name not in values]
     if missing:
