@@ -439,14 +439,16 @@ module tb_crc_hunt;
         end
     endtask
 
-    // Wait for a global or link clear to reach the chip
-    task clear_link;
+    // Request a clear whose restart frame starts low to high bits after the
+    // clear edge, and return once it has left the time base
+    task send_clear;
         input local_clear;
         input integer low;
+        input integer high;
         begin
             @(negedge clk_core);
             delta_low = low;
-            delta_high = low + 40;
+            delta_high = high;
             clear_local = local_clear;
             clear_done = 1'b0;
             cleared_seen = 1'b0;
@@ -455,26 +457,18 @@ module tb_crc_hunt;
             expect_head = 0;
             expect_tail = 0;
             clear_request = 1'b1;
-            while (!cleared_seen) @(negedge clk_core);
-            strict = 1'b1;
+            while (clear_request) @(negedge clk_core);
         end
     endtask
 
-    // Request a clear and return once it has left the time base
-    task send_clear;
+    // Wait for a global or link clear to reach the chip
+    task clear_link;
         input local_clear;
+        input integer low;
         begin
-            @(negedge clk_core);
-            delta_low = 0;
-            delta_high = 160;
-            clear_local = local_clear;
-            cleared_seen = 1'b0;
-            strict = 1'b0;
-            expecting = 1'b0;
-            expect_head = 0;
-            expect_tail = 0;
-            clear_request = 1'b1;
-            while (clear_request) @(negedge clk_core);
+            send_clear(local_clear, low, low + 40);
+            while (!cleared_seen) @(negedge clk_core);
+            strict = 1'b1;
         end
     endtask
 
@@ -488,7 +482,7 @@ module tb_crc_hunt;
         begin
             read_reg(REG_DOWNS, downs_before);
             chip_lag = lag;
-            send_clear(1'b1);
+            send_clear(1'b1, 0, 160);
             while (!cleared_seen) @(negedge clk_core);
             strict = 1'b1;
             run_traffic(60);
@@ -507,9 +501,9 @@ module tb_crc_hunt;
         begin
             read_reg(REG_DOWNS, downs_before);
             chip_lag = 64'd20000000;
-            send_clear(1'b1);
+            send_clear(1'b1, 0, 160);
             #5000000;
-            send_clear(1'b0);
+            send_clear(1'b0, 0, 160);
             while (!cleared_seen) @(negedge clk_core);
             strict = 1'b1;
             run_traffic(60);
@@ -528,7 +522,7 @@ module tb_crc_hunt;
         reg [63:0] took;
         begin
             chip_lag = 64'd45000000;
-            send_clear(1'b1);
+            send_clear(1'b1, 0, 160);
             start = clear_time;
             while (locked && $time - start < 64'd50000000) @(posedge clk_core);
             if ($time - start < 64'd42000000 || $time - start > 64'd42300000)

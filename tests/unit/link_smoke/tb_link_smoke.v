@@ -502,6 +502,21 @@ module tb_link_smoke;
         end
     endtask
 
+    // Wait for the relock and its restart item, then check the traffic of
+    // the given time strictly
+    task relock_strict;
+        input [511:0] what;
+        input integer nanoseconds;
+        begin
+            wait_lock(what);
+            wait_restart(what);
+            go_strict;
+            run_for(nanoseconds);
+            hit_percent = 0;
+            drain;
+        end
+    endtask
+
     // Make every item sent from now on count
     task go_strict;
         begin
@@ -550,12 +565,7 @@ module tb_link_smoke;
                 expect_range("96 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 150);
             else
                 expect_range("24 ns stop to link down (ns)", ($time - hunt_start) / 1000, 1, 150);
-            wait_lock("after a short stop");
-            wait_restart("after a short stop");
-            go_strict;
-            run_for(3000);
-            hit_percent = 0;
-            drain;
+            relock_strict("after a short stop", 3000);
             expect_equal("downs for one short stop", downs_seen - downs_before, 32'd1);
         end
     endtask
@@ -676,12 +686,7 @@ module tb_link_smoke;
         clear_request <= 1'b1;
         while (locked && $time - hunt_start < 50_000_000) @(posedge clk_core);
         expect_range("clear to down without restart (ns)", ($time - hunt_start) / 1000, 42000, 42200);
-        wait_lock("after a missed clear");
-        wait_restart("after a missed clear");
-        go_strict;
-        run_for(2000);
-        hit_percent = 0;
-        drain;
+        relock_strict("after a missed clear", 2000);
 
         // One bad CRC: dropped and counted, the link stays up
         reg_clear(REG_CRC_ERRORS);
@@ -792,12 +797,7 @@ module tb_link_smoke;
         rst_core <= 1'b0;
         reg_read(REG_FRAMES, value);
         expect_equal("frames after core reset", value, 32'd0);
-        wait_lock("after core reset");
-        wait_restart("after core reset");
-        go_strict;
-        run_for(3000);
-        hit_percent = 0;
-        drain;
+        relock_strict("after core reset", 3000);
 
         // Disable holds the link in reset
         allow_skip = 1'b1;
@@ -833,12 +833,7 @@ module tb_link_smoke;
         hunt_start = $time;
         while (locked && $time - hunt_start < 2_000_000) @(posedge clk_core);
         expect_range("unasked restart to link down (ns)", ($time - hunt_start) / 1000, 1, 500);
-        wait_lock("after an unasked restart");
-        wait_restart("after an unasked restart");
-        go_strict;
-        run_for(3000);
-        hit_percent = 0;
-        drain;
+        relock_strict("after an unasked restart", 3000);
         expect_equal("downs before the stale test", downs_seen, 32'd9);
 
         // Hits with a frozen count: the watermark goes stale, the link goes
