@@ -9,11 +9,11 @@ TESTS += top-standin top-standin-links top-smoke top-control
 
 # Check the chip model, pin driving and RGMII receiver on the stand-in top
 top-standin:
-	@scripts/run_test.sh $@ 300 $(TOP_RUN) tests/cases/top/top-smoke.json --standin behavioural --raw --out $(TOP_RUNS)/$@
+	@scripts/run_test.sh $@ 300 $(TOP_RUN) tests/cases/top/top-standin.json --standin behavioural --raw --out $(TOP_RUNS)/$@
 
 # Same with the link capture and receiver units in the stand-in
 top-standin-links:
-	@scripts/run_test.sh $@ 300 $(TOP_RUN) tests/cases/top/top-smoke.json --standin links --out $(TOP_RUNS)/$@
+	@scripts/run_test.sh $@ 300 $(TOP_RUN) tests/cases/top/top-standin.json --standin links --out $(TOP_RUNS)/$@
 
 top-smoke:
 	@scripts/run_test.sh $@ 1200 $(TOP_RUN) tests/cases/top/top-smoke.json --out $(TOP_RUNS)/$@
