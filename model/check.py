@@ -26,6 +26,11 @@ CLOSE_SLOTS = 5_750
 
 MAX_ALTERNATIVES = 32
 
+# Entries past the banks when eth_tx stops: the queue's output stage and the packer's two-entry input queue
+HELD_PAST_BANKS = 7
+# The stale limit moves with S in steps of 10 slots, so a head just below it can still leave after a hold
+STALE_STEP_SLOTS = 10
+
 # A stop of the forwarded clock shorter than this is not seen
 CLOCK_MONITOR_PS = 160_000
 
@@ -592,9 +597,10 @@ class Comparison:
         self.missing = defaultdict(list)
         self.required = 0
         self.optional = 0
+        self.notes = []
 
 
-def compare_epoch(epoch, records, stream, result, end):
+def compare_epoch(epoch, records, stream, result, end, holds=()):
     """Match one epoch's records with its stream; missing optional records go to result.missing."""
     tags = [(slot & lane_model.SLOT_MASK, channel, fine) for slot, channel, fine in (stream["tags"] if stream else [])]
     for n in range(1, len(tags)):
@@ -641,18 +647,24 @@ def compare_epoch(epoch, records, stream, result, end):
                                          f"{end_ps / 1e6:.3f} us, above S - 5,750 = {close_slot}")
                 break
 
-    # tags lost to an eth_tx reset form one run in slot order
+    # tags lost to an eth_tx reset form one run in slot order, except those past the banks when a hold began
     for zone in {record[5] for record in optional if len(record) > 5}:
         members = sorted((record for record in optional if len(record) > 5 and record[5] == zone),
                          key=lambda record: signed(record[1][0]))
         lost = [record for record in members if id(record) not in set(map(id, arrived))]
         if lost:
             low, high = signed(lost[0][1][0]), signed(lost[-1][1][0])
-            for record in members:
-                if low < signed(record[1][0]) < high and id(record) in set(map(id, arrived)):
-                    result.mismatches.append(f"gap: tags lost to the eth_tx reset at {zone / 1e6:.3f} us are not "
-                                             f"one run, slot {record[1][0]} arrived between {low} and {high}")
-                    break
+            top = high - STALE_STEP_SLOTS if zone in holds else high
+            inside = [record for record in members
+                      if low < signed(record[1][0]) < top and id(record) in set(map(id, arrived))]
+            allowed = HELD_PAST_BANKS if zone in holds else 0
+            if len(inside) > allowed:
+                result.mismatches.append(f"gap: tags lost to the eth_tx reset at {zone / 1e6:.3f} us are not "
+                                         f"one run, slot {inside[0][1][0]} and {len(inside) - 1} more arrived "
+                                         f"between {low} and {high}")
+            elif inside:
+                result.notes.append(f"{len(inside)} tags from slot {inside[0][1][0]} outlasted the eth_tx hold at "
+                                  f"{zone / 1e6:.3f} us in the drain and packer")
 
 
 def mark_epoch_ends(results, timeline):
@@ -736,7 +748,7 @@ def check(outdir, log=print):
     comparison = Comparison()
     for epoch in range(len(timeline.clears)):
         records = [record for result in results for record in result.records if record[0] == epoch]
-        compare_epoch(epoch, records, by_epoch.get(epoch), comparison, ends.get(epoch))
+        compare_epoch(epoch, records, by_epoch.get(epoch), comparison, ends.get(epoch), timeline.eth_holds)
 
     for result in results:
         span_text = ", ".join(f"{span.cause} from {span.start_ps / 1e6:.3f} us" for span in timeline.spans[result.link])
@@ -753,7 +765,7 @@ def check(outdir, log=print):
             f"first at {stream['first_ps'] / 1e6:.3f} us")
 
     accounting = losses.account(run, timeline, results, comparison, by_epoch, log)
-    for note in notes:
+    for note in notes + comparison.notes:
         log(f"[check] note: {note}")
     mismatches = [f"problem: {text}" for text in problems + accounting] + comparison.mismatches
     for line in mismatches[:MAX_LISTED]:
