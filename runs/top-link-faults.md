@@ -161,3 +161,112 @@ at the 100 us clear deadline.
   only through the tags of links 2 and 3.
 * A late link joining during traffic, which the host's start does not
   allow.
+
+## Link recovery at 3ff2fc6
+
+The link receiver now resets its own link whenever the link goes down, for
+a take-down of its own, a clock slip or a lost restart frame, so the link
+hunts again, locks and gets a link clear and a new offset. Items of a link
+that is not locked, or not yet past its restart frame, no longer reach the
+lane. A clock check counts link clock cycles against core cycles (5 per 3)
+and takes the link down at a drift of 2 cycles, which catches every
+sampler stop of 24 ns or more instead of only stops over 160 ns. The
+restart limit is 42 us, which covers a chip whose output lags by the 40 us
+liveness limit, and the lane drops the restart frames of earlier clears
+that are still on their way. The rules are in the specification (Counter
+clears, Hunting and lock, Clock check).
+
+The runs below are from clean clones: before at 153c662, after at b5cd39b,
+whose link RTL is that of 3ff2fc6 (the later commits change documents and
+unit tests only). `top-chip-clock-stop-short` before comes from the same
+clone run alone.
+
+| scenario | before (153c662): tags off / relock / result | after (b5cd39b): tags off / relock after the end / result |
+| --- | --- | --- |
+| top-chip-clock-stop | 673 of 673 on link 1, 2,499 slots early / never / fail | 0 / 6.0 us, link clear 0.2 us later / pass |
+| top-chip-clock-stop-short | 730 of 731 on link 2, 25 slots early / stayed locked / fail | 0 / 16.1 us, down 0.1 us after the start / pass |
+| top-skew-rejoin | 0 / never, model and host checks fail / fail | 0 / 7.3 us / pass |
+| top-skew-rejoin-short | 0 / 16.4 us / pass | 0 / 9.4 us / pass |
+| top-skew-rejoin-late-start | 0 / locks after its window / pass | 0 / locks after its window / pass |
+| top-all-links-lost | 0, but 884 of 2,863 tags missing / never / fail | 0, 2,863 of 2,863 / 9.9 to 13.8 us / pass |
+| top-clock-stop | 0 / never / fail | 0 / 9.0 us / pass |
+| top-crc-burst | 0 / 16.4 us / pass | 0 / 7.3 us / pass |
+| top-smoke | 0 / | 0 / / pass |
+
+Every run after the change passes `model.check` and `recovery.py`, and
+the largest latency stays at 50.7 to 51.5 us. The 10 us sampler stop now
+reads
+
+    [top]   124.727 us: leds fd
+    [chip 1] 134.652 us: sampler restarts 2501 slots behind, 0 hits lost
+    [top]   140.673 us: leds df
+    [recovery]    1  sampler_stop   50.0    60.0    50.1    66.0    66.1     66.2      110.1      144.9      84.9
+
+and the 100 ns stop
+
+    [top]   124.727 us: leds fb
+    [chip 2] 124.750 us: sampler restarts 25 slots behind, 0 hits lost
+    [recovery]    2  sampler_stop   50.0    50.1    50.1    66.2    66.2     66.4      100.4      128.8      78.7
+
+In `top-skew-rejoin` link 3 now stays locked from 22.6 us after power-up
+and takes its restart frames 20 us after each clear. At the CRC burst it
+goes down, relocks 7.3 us after the end, is cleared 0.2 us later and
+leaves the live set for 9.5 us while its restart frame is on its way, as
+its watermark falls 40 us behind S. `top-latency-worst` (`make
+top-latency-worst`, same clone) also passes now: link 3 goes down 0.08 us
+after its 5 us forward clock stop, relocks 13.17 us after it and is
+cleared 0.23 us later, and the largest latency is 71.13 us from the frame.
+
+The relock link clear now waits while the restart frame of the chip's
+latest clear can still arrive. After power-up that is the clear that
+follows the core reset, which no link sees, so the first link clears come
+42 us after it, at 44.2 us, instead of at each lock (13 to 14 us). The
+host waits for them, so the traffic clear moves from 42.7 us to 73.4 us
+of simulated time and every run is about 31 us longer. In
+`top-skew-rejoin-late-start` the traffic clear comes at 74.6 us, closer to
+the host's 100 us deadline than before.
+
+## Link receiver alone at 3ff2fc6
+
+`make link-ooc` (four seeds, one receiver, clocks one third above their
+use) gave clk_core 97.9 to 109.8 MHz after the first version of the clock
+check, with seed 3 failing 100 MHz on the path from the synchronized count
+through the slip to the counter adders. With the decoded count, the slip
+event, the link-down request and the flushed beat count registered:
+
+| seed | clk_link (target 166 MHz) | clk_core (target 100 MHz) |
+| --- | --- | --- |
+| 1 | 199.96 MHz | 145.65 MHz |
+| 2 | 196.54 MHz | 140.73 MHz |
+| 3 | 198.81 MHz | 151.84 MHz |
+| 4 | 199.40 MHz | 154.70 MHz |
+
+`link-synth` gives 1,536 LUTs (1,138 LUT4, 191 CCU2C, 8 DPR16X4) and 1,618
+flip-flops, against 1,477 LUTs and 1,572 flip-flops at 153c662.
+
+## Checks shown failing
+
+With the clock check's tolerance widened to a drift of 13 cycles in a copy
+of the RTL, `link-smoke` reported the items of the 96 ns stop:
+
+    ERROR 161606667: item kind 1 coarse 27516 sent after the chip's count slipped was delivered
+    ERROR 163206667: 96 ns stop to link down (ns) is 2006, expected 1 to 120
+
+With the reader taking every restart frame as the last one due,
+`unit-crc-hunt` reported the link clear and global clear answered 20 us
+late:
+
+    FAIL: item delivered before the restart frame of the latest clear at 759113334 ps
+
+## Still open
+
+* A sampler stop of 1 to 5 periods can slip the count by up to 5 slots
+  without being caught (specification, Clock check).
+* The lane cannot tell the restart frame of a clear made while it was down
+  from that of a later clear when both arrive after it has locked again.
+  Only a chip whose output lags by more than its relock time can show
+  this, and no scenario does.
+* `model.check` still treats a clock stop under 160 ns as one that does
+  not take the link down, and the short stop passed it because it allows
+  the relock.
+* Hits inside the fault windows are still kept out, as above.
