@@ -246,17 +246,19 @@ flip-flops, against 1,477 LUTs and 1,572 flip-flops at 153c662.
 
 ## Checks shown failing
 
-With the clock check's tolerance widened to a drift of 13 cycles in a copy
-of the RTL, `link-smoke` reported the items of the 96 ns stop:
+Both planted faults were run on copies of the link RTL and testbenches of
+b587c4c. With the clock check's tolerance widened to a drift of 13 cycles,
+`link-smoke` reported the items of the 96 ns stop and the late take-downs:
 
-    ERROR 161606667: item kind 1 coarse 27516 sent after the chip's count slipped was delivered
-    ERROR 163206667: 96 ns stop to link down (ns) is 2006, expected 1 to 120
+    ERROR 166926667: clock stop to link down (ns) is 173, expected 1 to 150
+    ERROR 187100000: item kind 1 coarse 33883 sent after the chip's count slipped was delivered
+    ERROR 188700000: 96 ns stop to link down (ns) is 2011, expected 1 to 150
 
 With the reader taking every restart frame as the last one due,
 `unit-crc-hunt` reported the link clear and global clear answered 20 us
 late:
 
-    FAIL: item delivered before the restart frame of the latest clear at 759113334 ps
+    FAIL: item delivered before the restart frame of the latest clear at 760873334 ps
 
 ## Still open
 
