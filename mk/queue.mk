@@ -38,7 +38,9 @@ queue-window:
 	    done'
 
 # Time the queue alone at 100 MHz, one seed per core. A seed that does not
-# finish within the limit or misses 100 MHz fails the target.
+# finish within the limit or misses 100 MHz fails the target. The memories
+# are fixed on their sites of the whole design's floorplan, because the
+# static placer can stack the twin blocks of a bank and then never legalise.
 QUEUE_PNR_LIMIT ?= 1200
 
 ooc-queue:
@@ -48,7 +50,8 @@ ooc-queue:
 	@for seed in $(QUEUE_SEEDS); do \
 	    rm -f $(QUEUE_BUILD)/ooc/pnr-$$seed.log; \
 	    timeout $(QUEUE_PNR_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-	        --placer static --freq 100 --seed $$seed --json $(QUEUE_BUILD)/ooc/tt_queue.json \
+	        --placer static --pre-place scripts/floorplan.py --freq 100 --seed $$seed \
+	        --json $(QUEUE_BUILD)/ooc/tt_queue.json \
 	        --report $(QUEUE_BUILD)/ooc/report-$$seed.json -l $(QUEUE_BUILD)/ooc/pnr-$$seed.log \
 	        >/dev/null 2>&1 & \
 	done; wait
