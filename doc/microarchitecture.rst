@@ -89,8 +89,8 @@ slip, the link-down request and the flushed beat count each leave a flop
 before they reach the reset and the counters.
 
 The reader keeps a 2-bit count ``due`` of clears that found the lane
-locked and whose restart frames have not arrived. A clear adds one and
-every restart frame read takes one. A restart frame ends the wait only if
+locked and whose restart frames have not arrived. Such a clear adds one,
+and every restart frame read takes one. A restart frame ends the wait only if
 ``due`` is 0 or 1 before it, and one read while the lane is not waiting
 takes the link down. ``age`` counts core cycles from the latest clear up to
 3,150 (42 us). At 3,150 ``due`` is cleared, and the link goes down if the
