@@ -15,8 +15,12 @@ top-standin:
 top-standin-links:
 	@scripts/run_test.sh $@ 300 $(TOP_RUN) tests/cases/top/top-standin.json --standin links --out $(TOP_RUNS)/$@
 
+# Faults, a link reset and a drain stall, then true tag times
 top-smoke:
-	@scripts/run_test.sh $@ 1200 $(TOP_RUN) tests/cases/top/top-smoke.json --out $(TOP_RUNS)/$@
+	@scripts/run_test.sh $@ 1200 sh -c 'status=0; \
+	    $(TOP_RUN) tests/cases/top/top-smoke.json --out $(TOP_RUNS)/$@ || status=1; \
+	    $(PYTHON) tests/top/recovery.py $(TOP_RUNS)/$@ || status=1; \
+	    exit $$status'
 
 # Every register written and read back, clamps, holes, ARP and bad frames, with traffic like the smoke run
 top-control:
