@@ -457,8 +457,15 @@ module tt_calibration (
     wire        table_fetch = table_pending && !table_reading &&
                               !(rebuild_busy && rebuild_channel == table_channel);
     wire        reg_start = reg_sel && !reg_ack && !reg_busy && !rst;
-    wire [4:0]  k_written = (reg_wdata < {27'd0, K_MIN}) ? K_MIN :
-                            (reg_wdata > {27'd0, K_MAX}) ? K_MAX : reg_wdata[4:0];
+    wire        k_low     = reg_wdata[31:3] == 29'd0;
+    wire        k_high    = reg_wdata[31:5] != 27'd0 || reg_wdata[4:0] > K_MAX;
+    wire [4:0]  k_written = k_low ? K_MIN : k_high ? K_MAX : reg_wdata[4:0];
+
+    // Load a written k a cycle after the write, so that the route from the
+    // register bus and the mask of N - 1 fall in different cycles. The
+    // acknowledge is set in that same cycle, so a read returns the new k.
+    reg         k_load;
+    reg  [4:0]  k_pending;
 
     // Steal one cycle from the lookup and the rebuild for a histogram read,
     // so the read enters the same read-modify-write path as the increments.
@@ -469,6 +476,7 @@ module tt_calibration (
         if (rst) begin
             k_setting     <= K_RESET;
             n_less_one    <= (25'd1 << K_RESET) - 25'd1;
+            k_load        <= 1'b0;
             g_setting     <= G_RESET;
             freeze        <= 1'b0;
             reg_busy      <= 1'b0;
@@ -483,6 +491,7 @@ module tt_calibration (
         end else begin
             reg_ack       <= 1'b0;
             reg_clamp     <= 1'b0;
+            k_load        <= 1'b0;
             hist_pipe     <= {hist_pipe[1:0], steal};
             steal         <= hist_pending && !hist_sent && !steal && !clearing;
             if (steal)
@@ -496,10 +505,9 @@ module tt_calibration (
                     REG_CONTROL:
                         freeze <= reg_wdata[0];
                     REG_ROUND_K: begin
-                        k_setting  <= k_written;
-                        n_less_one <= (25'd1 << k_written) - 25'd1;
-                        reg_clamp  <= reg_wdata < {27'd0, K_MIN} ||
-                                      reg_wdata > {27'd0, K_MAX};
+                        k_pending <= k_written;
+                        k_load    <= 1'b1;
+                        reg_clamp <= k_low || k_high;
                     end
                     REG_GUARD_G:
                         if (reg_wdata[31:16] != 16'd0) begin
@@ -538,6 +546,11 @@ module tt_calibration (
                     default:        reg_rdata <= 32'd0;
                     endcase
                 end
+            end
+
+            if (k_load) begin
+                k_setting  <= k_pending;
+                n_less_one <= (25'd1 << k_pending) - 25'd1;
             end
 
             // Finish a plain access in the next cycle
