@@ -78,6 +78,24 @@ Info: 2.12 ns logic, 6.46 ns routing
 
 All figures are MHz against the 100 MHz target, from `make calibration-ooc`.
 
+In the whole design at 6331116 the worst core path of seeds 3 and 4 ran
+from the register bus's write data through the clamp of k and the mask of
+N - 1 into `n_less_one` (12.18 and 11.61 ns, about 8 ns of it routing
+across the die). Commit 84ddd68 tests the clamp bits directly and loads
+the clamped k one cycle after the write, together with `n_less_one`. The
+lane alone then gives:
+
+| seed | shifted positions | k loaded a cycle later (84ddd68) | critical path |
+| --- | --- | --- | --- |
+| 1 | 128.93 | 125.42 | table EBR read into the rebuild sum |
+| 2 | 121.42 | 116.84 | hold channel into the round state |
+| 3 | 116.55 | 122.04 | table EBR read into the rebuild sum |
+| 4 | 117.19 | 121.04 | table EBR read into the table read-back |
+
+The out-of-context run has no route from the register bus, so the change
+shows here only as a different placement of the same paths. The lane now
+has 240 CCU2C (27 fewer) and 1,918 flip-flops (6 more).
+
 ## Resources
 
 | resource | lane | plan per lane |
@@ -87,8 +105,8 @@ All figures are MHz against the 100 MHz target, from `make calibration-ooc`.
 | TRELLIS_RAMW | 32 | |
 | DP16KD | 16 | 16 |
 
-Yosys reports 1,989 LUT4, 267 CCU2C, 32 TRELLIS_DPR16X4 and 1,912
-TRELLIS_FF. The lane is 27 % above the plan's LUT estimate. From the module
+Before 84ddd68 Yosys reported 1,989 LUT4, 267 CCU2C, 32 TRELLIS_DPR16X4
+and 1,912 TRELLIS_FF. The lane is 27 % above the plan's LUT estimate. From the module
 statistics and removal experiments, the eight histogram read-modify-write
 paths take about 960 of it (forwarding, increment and write-back, 25 bits
 each), the register read
