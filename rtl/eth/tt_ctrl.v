@@ -75,6 +75,13 @@ module tt_ctrl (
         end
     endtask
 
+    // The rings count a release or commit from the first clock edge after
+    // configuration, before the reset reaches these registers.
+    initial begin
+        command_release = 1'b0;
+        reply_commit = 1'b0;
+    end
+
     always @(posedge clk) begin
         command_read <= 1'b0;
         command_release <= 1'b0;

@@ -252,7 +252,7 @@ module tt_eth (
     wire        command_write, command_read;
     wire [8:0]  command_write_addr, command_addr;
     wire [31:0] command_write_data, command_word;
-    wire [3:0]  rx_events;
+    wire [4:0]  rx_events;
 
     tt_eth_rx receiver (
         .clk             (clk_eth_rx),
@@ -274,7 +274,8 @@ module tt_eth (
         .fcs_error_event (rx_events[0]),
         .drop_event      (rx_events[1]),
         .malformed_event (rx_events[2]),
-        .full_event      (rx_events[3])
+        .full_event      (rx_events[3]),
+        .lost_event      (rx_events[4])
     );
 
     tt_eth_ring #(.SLOT_BITS(2)) command_ring (
@@ -305,9 +306,9 @@ module tt_eth (
         .read_data    (command_word)
     );
 
-    wire [3:0] core_rx_events;
+    wire [4:0] core_rx_events;
 
-    tt_eth_event_sync #(.WIDTH(4)) rx_event_sync (
+    tt_eth_event_sync #(.WIDTH(5)) rx_event_sync (
         .clk_in    (clk_eth_rx),
         .in_event  (rx_events),
         .clk_out   (clk_core),
@@ -348,7 +349,8 @@ module tt_eth (
     // drops at crossing resets
     wire [4:0] tx_drops = (tx_core_clear ? data_write_queued : 5'd0)
                           + {4'd0, abandon_event};
-    wire [2:0] command_drops = rx_core_clear ? command_read_queued : 3'd0;
+    wire [2:0] command_drops = (rx_core_clear ? command_read_queued : 3'd0)
+                               + {2'd0, core_rx_events[4]};
     wire [2:0] reply_drops = (tx_core_clear ? reply_write_queued : 3'd0)
                              + {2'd0, reply_drop_event};
 

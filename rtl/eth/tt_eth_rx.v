@@ -28,7 +28,8 @@ module tt_eth_rx (
     output reg         fcs_error_event,
     output reg         drop_event,
     output reg         malformed_event,
-    output reg         full_event
+    output reg         full_event,
+    output reg         lost_event
 );
 
     localparam [1:0] IDLE = 2'd0, PREAMBLE = 2'd1, FRAME = 2'd2, DISCARD = 2'd3;
@@ -38,7 +39,8 @@ module tt_eth_rx (
     localparam [7:0]  MAX_COMMANDS = 8'd32;
     localparam [7:0]  KIND_COMMAND = 8'd1, KIND_ARP = 8'd2;
 
-    // register the pins
+    // Register the pins. rx_valid is not reset, so that it shows a frame on
+    // the line also while the receiver is in reset.
     reg  [7:0]  rx_byte;
     reg         rx_valid;
     reg         rx_error;
@@ -53,10 +55,6 @@ module tt_eth_rx (
         rx_sfd <= ({rxd_fall, rxd_rise} == 8'hD5);
         rx_valid <= rx_ctl_rise;
         rx_error <= rx_ctl_rise ^ rx_ctl_fall;
-        if (rst) begin
-            rx_valid <= 1'b0;
-            rx_error <= 1'b0;
-        end
     end
 
     reg  [1:0]  state;
@@ -107,6 +105,7 @@ module tt_eth_rx (
     reg         format_good;
 
     // receive a frame
+    wire        cut_payload;
     reg         frame_end;
     reg         store;
     reg  [8:0]  store_addr;
@@ -115,6 +114,9 @@ module tt_eth_rx (
     reg  [6:0]  payload_word;
     reg         in_payload;
     reg         ip_window;
+
+    // drop a frame that meets a stopped crossing in its payload
+    assign cut_payload = state == FRAME && rx_valid && !run && (in_payload || position == 6'd41);
 
     always @(posedge clk) begin
         store <= 1'b0;
@@ -240,7 +242,7 @@ module tt_eth_rx (
                     state <= IDLE;
         endcase
 
-        if (!run && state == FRAME && in_payload)
+        if (cut_payload)
             state <= DISCARD;
 
         if (rst) begin
@@ -373,6 +375,52 @@ module tt_eth_rx (
             malformed_event <= 1'b0;
             full_event <= 1'b0;
         end
+    end
+
+    // A frame is lost when a reset meets it on the line or before it is
+    // published, or when the crossing stops in its payload or while it is
+    // published. Each lost frame is counted once, after the crossing runs
+    // again, so that the core counts it after its own reset. These
+    // registers are not reset.
+    reg  [1:0]  lost;
+    reg  [2:0]  lost_wait;
+    reg         lost_marked;
+
+    // Start idle after configuration, so that the first edge, before the
+    // reset reaches the receiver, neither loses a frame nor commits one.
+    initial begin
+        rx_valid = 1'b0;
+        frame_end = 1'b0;
+        judge = 1'b0;
+        finish_step = 3'd0;
+        ring_commit = 1'b0;
+        lost = 2'd0;
+        lost_wait = 3'd0;
+        lost_marked = 1'b0;
+        lost_event = 1'b0;
+    end
+
+    wire busy = frame_end || judge || finish_step != 3'd0;
+    wire lose = !lost_marked && (rst ? (rx_valid || busy) : (cut_payload || (finish_step != 3'd0 && !run)));
+    // space the events for the crossing to the core clock
+    wire report = lost != 2'd0 && run && lost_wait == 3'd0;
+
+    always @(posedge clk) begin
+        if (lose)
+            lost_marked <= 1'b1;
+        else if (!rx_valid)
+            lost_marked <= 1'b0;
+
+        if (lose && !report && lost != 2'd3)
+            lost <= lost + 2'd1;
+        else if (report && !lose)
+            lost <= lost - 2'd1;
+
+        lost_event <= report;
+        if (report)
+            lost_wait <= 3'd7;
+        else if (lost_wait != 3'd0)
+            lost_wait <= lost_wait - 3'd1;
     end
 
 endmodule

@@ -142,6 +142,13 @@ module tt_eth_tx (
         end
     endtask
 
+    // The rings count a release from the first clock edge after
+    // configuration, before the reset reaches these registers.
+    initial begin
+        data_release = 1'b0;
+        reply_release = 1'b0;
+    end
+
     always @(posedge clk) begin
         data_read <= 1'b0;
         reply_read <= 1'b0;

@@ -88,7 +88,6 @@ module tt_packer (
     reg [1:0]  header_word;
     reg [31:0] packet_sequence;
     reg [15:0] packet_stream;
-    reg        reset_seen;
     reg        ring_ok;
     reg        commit_seen;
 
@@ -107,21 +106,26 @@ module tt_packer (
         commit_seen <= ring_commit;
     end
 
-    // Advance the stream sequence at every core reset and clear. The packets
-    // of the old time base that are still written after a clear keep their
-    // own sequence in packet_stream.
+    // Advance the stream sequence at every global clear. A core reset does
+    // not advance it, because the time base follows every core reset with a
+    // global clear, which starts the new stream. The packets of the old time
+    // base that are still written after a clear keep their own sequence in
+    // packet_stream.
     initial stream_sequence = 16'd0;
 
-    always @(posedge clk) begin
-        reset_seen <= rst;
-        stream_sequence <= stream_sequence + {15'd0, reset_seen && !rst} + {15'd0, counter_clear && !rst};
-    end
+    always @(posedge clk)
+        if (counter_clear && !rst)
+            stream_sequence <= stream_sequence + 16'd1;
 
     always @(*) begin
         pop = 1'b0;
         if (state == FILL && ring_ok && queue_valid && !need_marker && !close_now)
             pop = 1'b1;
     end
+
+    // The ring counts a commit from the first clock edge after
+    // configuration, before the reset reaches this register.
+    initial ring_commit = 1'b0;
 
     always @(posedge clk) begin
         ram_write <= 1'b0;
@@ -230,7 +234,7 @@ module tt_packer (
         if (rst) begin
             state <= IDLE;
             packet_sequence <= 32'd0;
-            packet_stream <= stream_sequence + 16'd1;
+            packet_stream <= stream_sequence;
             clear_pending <= 1'b0;
             marked <= 1'b0;
             ram_write <= 1'b0;

@@ -116,8 +116,10 @@ module tt_packer_regs (
             scan <= scan + 4'd1;
         if (sweeping && scan == 4'd15)
             sweeping <= 1'b0;
+        // Keep the events of the sweep, so that the drops that a core reset
+        // counts as it ends are added once the sweep has passed.
         for (i = 0; i < 16; i = i + 1)
-            if (visit && scan == i[3:0])
+            if (visit && scan == i[3:0] && !sweeping)
                 pending[i] <= add[i];
             else
                 pending[i] <= pending[i] + add[i];

@@ -272,6 +272,7 @@ static void check_data(const Frame& f, const Parsed& p) {
     uint32_t packet = w[2];
     if (stream != expected_stream) {
         CHECK(packet == 0 || allow_skips, "stream %d starts at packet %u", stream, packet);
+        CHECK(expected_stream < 0 || stream == expected_stream + 1, "stream %d follows stream %d", stream, expected_stream);
         expected_stream = stream;
         expected_packet = packet;
     }
@@ -447,11 +448,24 @@ static bool wait_drained(uint64_t limit_ps) {
     }, limit_ps);
 }
 
+// The time base follows every core reset with a global clear
+static void clear_after_reset() {
+    run_for(20 * 13334);
+    top->counter_clear = 1;
+    run_for(13334);
+}
+
 static void reset_all() {
     top->rst_core = 1; top->rst_eth_tx = 1; top->rst_eth_rx = 1;
     run_for(400000);
     top->rst_core = 0; top->rst_eth_tx = 0; top->rst_eth_rx = 0;
+    clear_after_reset();
     run_for(4000000);
+}
+
+// wait until the frame on the receive pins has sent this many bytes
+static void run_to_byte(size_t queued, size_t byte) {
+    run_until([&] { return rx_queue.size() + byte <= queued; }, 10000000);
 }
 
 int main(int argc, char** argv) {
@@ -503,6 +517,10 @@ int main(int argc, char** argv) {
     printf("[eth-smoke] register commands\n");
     {
         Reply r;
+        // nothing is dropped at configuration
+        if (command({{false, 0x5034, 0}, {false, 0x5050, 0}, {false, 0x5054, 0}}, r))
+            CHECK(r.data[0] == 0 && r.data[1] == 0 && r.data[2] == 0,
+                  "TX_DROPS %u, COMMAND_DROPS %u, REPLY_DROPS %u after configuration", r.data[0], r.data[1], r.data[2]);
         if (command({{true, 0x0028, 0xCAFEF00D}, {false, 0x0028, 0}, {false, 0x0000, 0},
                      {false, 0x7000, 0}, {false, 0x5004, 0}, {false, 0x0012, 0}}, r)) {
             CHECK(((r.status[0] >> 16) & 0xFF) == 0 && r.data[0] == 0, "write reply %08x %08x", r.status[0], r.data[0]);
@@ -639,6 +657,7 @@ int main(int argc, char** argv) {
     // eth_rx reset during a command
     printf("[eth-smoke] eth_rx reset during a command frame\n");
     {
+        uint32_t drops = read_register(0x5050);
         uint32_t tag = next_tag++;
         send_frame(udp_frame(LOCAL_MAC, LOCAL_IP, CONTROL_PORT, command_words({{true, 0x0028, 0x11111111}}, tag)));
         run_for(40 * 8000);
@@ -651,20 +670,88 @@ int main(int argc, char** argv) {
         if (command({{false, 0x0028, 0}}, r))
             CHECK(r.data[0] == 0xCAFEF00D, "scratch %08x after a dropped write", r.data[0]);
         CHECK(replies.empty(), "reply to the interrupted command");
+        uint32_t after = read_register(0x5050);
+        printf("  reset to the end of the frame: COMMAND_DROPS %u to %u\n", drops, after);
+        CHECK(after == drops + 1, "COMMAND_DROPS %u after a frame cut by the eth_rx reset, was %u", after, drops);
+
+        // a reset inside the payload that ends before the frame does
+        drops = after;
+        send_frame(udp_frame(LOCAL_MAC, LOCAL_IP, CONTROL_PORT,
+                             command_words({{true, 0x0028, 0x22222222}, {false, 0x0000, 0}, {false, 0x0004, 0}}, next_tag++)));
+        size_t queued = rx_queue.size();
+        run_to_byte(queued, 56);
+        top->rst_eth_rx = 1;
+        run_for(20 * 8000);
+        top->rst_eth_rx = 0;
+        run_for(20000000);
+        check_new_frames();
+        CHECK(replies.empty(), "reply to a command cut in its payload");
+        CHECK(read_register(0x0028) == 0xCAFEF00D, "scratch written by a command cut in its payload");
+        after = read_register(0x5050);
+        printf("  reset inside the payload: COMMAND_DROPS %u to %u\n", drops, after);
+        CHECK(after == drops + 1, "COMMAND_DROPS %u after a frame cut in its payload, was %u", after, drops);
+
+        // a reset with no frame on the line drops nothing
+        drops = after;
+        top->rst_eth_rx = 1;
+        run_for(30 * 8000);
+        top->rst_eth_rx = 0;
+        run_for(2000000);
+        after = read_register(0x5050);
+        CHECK(after == drops, "COMMAND_DROPS %u after a reset between frames, was %u", after, drops);
     }
 
-    // core reset and counter clear
-    printf("[eth-smoke] core reset and counter clear\n");
+    // core reset with two commands in the ring, one of them running
+    printf("[eth-smoke] core reset with commands queued\n");
     {
-        int stream = expected_stream;
-        offer_tags(3000, 50);
-        run_for(20000000);
+        send_frame(udp_frame(LOCAL_MAC, LOCAL_IP, CONTROL_PORT, command_words({{false, 0x3000, 0}}, next_tag++)));
+        send_frame(udp_frame(LOCAL_MAC, LOCAL_IP, CONTROL_PORT, command_words({{true, 0x0028, 0x44444444}}, next_tag++)));
+        run_for(1000 * 13334);
         top->rst_core = 1;
         run_for(10 * 13334);
         top->rst_core = 0;
+        clear_after_reset();
+        run_for(20000000);
+        check_new_frames();
+        CHECK(replies.empty(), "reply to a command dropped by the core reset");
+        uint32_t drops = read_register(0x5050);
+        printf("  COMMAND_DROPS %u after the core reset\n", drops);
+        CHECK(drops == 2, "COMMAND_DROPS %u after a core reset with two commands in the ring", drops);
+        CHECK(read_register(0x0028) == 0, "scratch written by a command dropped by the core reset");
+    }
+
+    // core reset during a command, then the clear that follows it
+    printf("[eth-smoke] core reset during a command frame and its clear\n");
+    {
+        offer_tags(3000, 50);
+        run_for(20000000);
+        check_new_frames();
+        int stream = expected_stream;
+        CHECK(read_register(0x0024) == uint32_t(stream), "stream sequence register before the reset");
+        send_frame(udp_frame(LOCAL_MAC, LOCAL_IP, CONTROL_PORT,
+                             command_words({{true, 0x0028, 0x33333333}, {false, 0x0000, 0}, {false, 0x0004, 0}}, next_tag++)));
+        size_t queued = rx_queue.size();
+        run_to_byte(queued, 56);
+        // The drain sends nothing from a core reset until C is valid after its clear
+        drain_enable = false;
+        top->rst_core = 1;
+        run_for(10 * 13334);
+        top->rst_core = 0;
+        clear_after_reset();
+        run_for(2000000);
+        drain_enable = true;
         bool drained = wait_drained(600000000);
         CHECK(drained, "stream did not resume after the core reset");
-        CHECK(expected_stream == stream + 1, "stream %d after reset, was %d", expected_stream, stream);
+        CHECK(expected_stream == stream + 1, "stream %d after the reset and its clear, was %d", expected_stream, stream);
+        uint32_t sequence = read_register(0x0024);
+        printf("  stream %d before the reset, %d after it, STREAM_SEQUENCE %u\n", stream, expected_stream, sequence);
+        CHECK(sequence == uint32_t(stream + 1), "stream sequence register %u after the reset", sequence);
+        CHECK(replies.empty(), "reply to the command cut by the core reset");
+        uint32_t drops = read_register(0x5050);
+        printf("  COMMAND_DROPS %u after the core reset\n", drops);
+        CHECK(drops == 1, "COMMAND_DROPS %u after a frame cut by the core reset", drops);
+        CHECK(read_register(0x0028) == 0, "scratch %08x after the core reset", read_register(0x0028));
+
         top->counter_clear = 1;
         offer_tags(50, 50);
         drained = wait_drained(100000000);
