@@ -100,12 +100,16 @@ Resets
 ------
 
 An eth_rx reset drops the frame being received and every command packet
-in the command ring, and resets both sides of the ring together. The
-dropped packets are counted in COMMAND_DROPS. A packet that the executor
-is running stops at the next operation boundary. Its earlier operations
-have taken effect, it gets no reply, and it is counted with the dropped
-packets. A frame whose preamble starts in the first cycle after the reset
-is received.
+in the command ring, and resets both sides of the ring together. Each
+dropped packet and the dropped frame are counted once in COMMAND_DROPS.
+The frame is counted whatever it holds, because its kind is known only at
+its end. A frame that is on the line during the reset is dropped and
+counted, and so is one that reaches its payload, or is being stored in
+the ring, before both sides of the ring run again. A packet that the
+executor is running stops at the next operation boundary. Its earlier
+operations have taken effect, it gets no reply, and it is counted with the
+dropped packets. A frame whose preamble starts in the first cycle after
+the reset is received.
 
 An eth_tx reset drops the replies waiting in the reply ring and resets both
 sides of that ring. They are counted in REPLY_DROPS, and so is the reply of
@@ -114,5 +118,7 @@ resets eth_tx or eth_rx can therefore lose its own reply, so read the
 effect back with a later command.
 
 A core reset clears every counter, then drops everything in both rings and
-counts it once the reset has ended. A write of CONTROL.core reset never
-gets its reply.
+counts it once the reset has ended. It stops the command ring too, so a
+frame that reaches its payload before the ring runs again is dropped and
+counted in COMMAND_DROPS after the reset, as for an eth_rx reset. A write
+of CONTROL.core reset never gets its reply.
