@@ -42,8 +42,8 @@ offset  name            access  reset       fields                              
                                             understood
 0x4C    COMMAND_FULL    RO      0           [31:0] commands and ARP requests dropped
                                             because the command ring was full
-0x50    COMMAND_DROPS   RO      0           [31:0] command packets dropped by a
-                                            crossing reset
+0x50    COMMAND_DROPS   RO      0           [31:0] command packets and received
+                                            frames dropped by a crossing reset
 0x54    REPLY_DROPS     RO      0           [31:0] replies dropped by a crossing reset
 ======  ==============  ======  ==========  ===========================================  ===============================================
 
