@@ -37,8 +37,11 @@ offset  name             access  reset       fields                             
 The reset column gives the value after a core reset. The counters wrap at
 2^32. No field of this block has a restricted range, so none is clamped.
 STATUS shows its inputs as they are in the cycle of the read.
-STREAM_SEQUENCE is 0 after configuration and advances at every core reset
-and every counter clear, so it is 1 when the first stream starts.
+STREAM_SEQUENCE is 0 after configuration and advances by one at every
+global counter clear. A core reset does not advance it itself, but the
+global clear that follows every core reset does, so each core reset starts
+exactly one new stream and no number is skipped. It is 1 when the first
+stream after configuration starts.
 
 To read S consistently, read SLOT_LOW first and then SLOT_HIGH. SLOT_HIGH
 keeps its value until the next SLOT_LOW read, also while S crosses 2^32.
