@@ -120,8 +120,9 @@ fit in 368 words, so a packet never ends in a marker. It is also closed
 when the flush time has passed since its first record was written (a
 packer register of 16 to 1,200 core cycles, 1,200 cycles or 16 us after
 reset) and at every counter clear. The stream
-sequence advances at every core reset and every counter clear. The packet
-sequence advances by one per packet, so a gap shows loss.
+sequence advances by one at every global counter clear, which includes the
+clear that follows every core reset, so a core reset advances it by exactly
+one. The packet sequence advances by one per packet, so a gap shows loss.
 
 To find a tag's absolute slot, take slot[47:32] from word 1, slot[39:9]
 from the latest marker (if its bits 39:32 are below those of word 1, add
