@@ -516,8 +516,10 @@ slot[47:9] changes, so every packet decodes on its own. A packet closes
 when the next tag and the marker it needs would not fit in 368 words, or
 when the flush time has passed since its first record (16 us at reset), or
 at a counter clear. Sixteen packet buffers of 512 words (16 EBR) are
-written in the core domain and read in eth_tx. A counter clear or core
-reset starts a new stream sequence, and the packet sequence restarts at 0.
+written in the core domain and read in eth_tx. A global counter clear
+starts a new stream, one higher in stream sequence, and the packet
+sequence restarts at 0. A core reset starts exactly one new stream,
+through the global clear that it issues.
 
 A tag that the packer has taken before or in the cycle of a counter clear
 belongs to the old stream. The packer holds up to two such tags in its
@@ -569,9 +571,10 @@ core         board reset, core reset         stops the four lanes and the drain,
              request                         link in reset, clears the histograms (512 cycles in
                                              which the lanes refuse input), keeps the tables and
                                              their active halves, resets both Ethernet crossings
-                                             (queued packets, replies and commands are dropped
-                                             and counted), then issues a global clear and
-                                             restarts the stream with a new stream sequence
+                                             (queued packets, replies and commands and the
+                                             frame being received are dropped and counted),
+                                             then issues a global clear and restarts the stream
+                                             with a new stream sequence
 link k       the core when the link goes     drops the contents of the link's crossing FIFO and
              down or is disabled, the link   counts the beats, restarts the capture cells, hunts
              reset request bits              again, and is held until the link clock has run for
@@ -583,8 +586,9 @@ eth_tx       eth_tx reset request            ends the frame in flight with TX_ER
                                              so the host sees the gap. The drain stalls and the
                                              stale rule bounds the queue until eth_tx runs again
 eth_rx       eth_rx reset request            drops the frame being received and the queued
-                                             commands, and counts them. A command that starts in
-                                             the first cycle after the reset is received
+                                             commands, and counts each in COMMAND_DROPS. A
+                                             command that starts in the first cycle after the
+                                             reset is received
 ===========  ==============================  ====================================================
 
 You request the soft resets through the system control register. A write
