@@ -51,7 +51,7 @@ BLOCKS = [
     ("calibration", 0x2000, 0x100, 4, 64),
     ("drift", 0x3000, 0, 1, 256),
     ("queue", 0x4000, 0, 1, 256),
-    ("packer", 0x5000, 0, 1, 22),
+    ("packer", 0x5000, 0, 1, 23),
 ]
 
 SYSTEM = [
@@ -123,7 +123,7 @@ PACKER = [
     ("FLUSH_TIME", 0x20, "RW", SETTING, 1200, 0x7FF, 16, 1200),
 ] + [(name, 0x24 + 4 * n, "RO", COUNTER, 0, FULL) for n, name in enumerate(
     ["PACKETS", "RECORDS", "MARKERS", "STALLS", "TX_DROPS", "FCS_ERRORS", "ARP_REPLIES", "COMMANDS", "MALFORMED",
-     "RX_DROPS", "COMMAND_FULL", "COMMAND_DROPS", "REPLY_DROPS"])]
+     "RX_DROPS", "COMMAND_FULL", "COMMAND_DROPS", "REPLY_DROPS", "STALE"])]
 
 # Counters that only the host's own frames move, so the host knows their value
 CONTROL_COUNTERS = ["system.CLAMP_COUNT", "system.UNMAPPED_COUNT", "system.TIMEOUT_COUNT", "packer.FCS_ERRORS",
