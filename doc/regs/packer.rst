@@ -45,6 +45,9 @@ offset  name            access  reset       fields                              
 0x50    COMMAND_DROPS   RO      0           [31:0] command packets and received
                                             frames dropped by a crossing reset
 0x54    REPLY_DROPS     RO      0           [31:0] replies dropped by a crossing reset
+0x58    STALE           RO      0           [31:0] tags dropped because they were more
+                                            than 25,000 slots behind S when the
+                                            packer would have written them
 ======  ==============  ======  ==========  ===========================================  ===============================================
 
 The reset column gives the value after a core reset. The counters wrap at
@@ -76,3 +79,8 @@ A new FLUSH_TIME applies from the next packet that opens. A packet that
 is dropped after it closed, while queued or in flight, is counted in both
 PACKETS and TX_DROPS. A packet abandoned while it was being written is
 counted in TX_DROPS only, and its packet sequence number is skipped.
+
+STALE counts the tags that the packer drops under the stale rule of the
+specification (Drops). They are never written, so RECORDS does not count
+them, and the banks' own STALE counters in the queue block do not count
+them either.
