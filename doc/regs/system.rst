@@ -85,7 +85,7 @@ link k, k = 0 to 3          0x1000 + 0x100k   64
 calibration k, k = 0 to 3   0x2000 + 0x100k   64
 drift tracker               0x3000            256
 calendar queue              0x4000            256
-packer and MAC              0x5000            22
+packer and MAC              0x5000            23
 ==========================  ================  ===============
 
 Inside its extent a block acknowledges every offset, and an offset that it
