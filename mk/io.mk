@@ -4,7 +4,7 @@ IO_BUILD := $(BUILD)/io
 IO_RTL    = $(sort $(wildcard rtl/io/*.v))
 IO_RING  := $(IO_BUILD)/ring
 
-.PHONY: io-ring io-ooc pinout-check io-lint io-timebase io-capture io-clocks io-resets
+.PHONY: io-ring io-ooc pinout-check io-lint io-timebase io-capture io-clocks io-resets timebase-equiv
 
 TESTS += pinout-check io-lint io-timebase io-capture io-clocks io-resets
 
@@ -26,6 +26,11 @@ io-lint:
 io-timebase:
 	@scripts/run_test.sh $@ 600 $(PYTHON) tests/unit/io/run_sim.py $@ \
 	    tests/unit/io/tb_timebase.v rtl/io/tt_timebase.v tests/cases/io/timebase_mutants.txt
+
+# Check the registered pin patterns against the time base of dc30ae6 with
+# SymbiYosys, every output in every cycle for 60 cycles from reset
+timebase-equiv:
+	@tests/unit/io/equiv/run.sh $(IO_BUILD)/equiv 60
 
 io-capture:
 	@scripts/run_test.sh $@ 900 $(PYTHON) tests/unit/io/run_sim.py $@ \

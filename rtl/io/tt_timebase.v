@@ -21,40 +21,103 @@ module tt_timebase #(
     // Divide by three, never reset
     initial ref_phase = 2'd0;
 
+    wire [1:0] phase_next = (ref_phase == 2'd2) ? 2'd0 : ref_phase + 2'd1;
+
     always @(posedge clk_core)
-        ref_phase <= (ref_phase == 2'd2) ? 2'd0 : ref_phase + 2'd1;
+        ref_phase <= phase_next;
 
     wire next_phase_0 = (ref_phase == 2'd2);
-    wire next_phase_2 = (ref_phase == 2'd1);
 
-    // Reference pattern for the next cycle. ODDRX1F registers D0 and D1 on
-    // a rising edge and shows them during the cycle that follows, so every
-    // pin pattern is computed one cycle ahead, and cycle numbers below count
-    // core cycles as the pins show them.
-    reg sync_first;
-    reg sync_second;
-
-    always @(*)
-        case (ref_phase)
-            2'd2:    {sync_first, sync_second} = 2'b11;
-            2'd0:    {sync_first, sync_second} = 2'b10;
-            default: {sync_first, sync_second} = 2'b00;
+    // ODDRX1F registers D0 and D1 on a rising edge and shows them during the
+    // cycle that follows, and a fabric register holds every pin pattern a
+    // cycle before that, so the patterns are formed from the next state.
+    // Cycle numbers below count core cycles as the pins show them.
+    function [1:0] sync_pattern;
+        input [1:0] phase;
+        case (phase)
+            2'd2:    sync_pattern = 2'b11;
+            2'd0:    sync_pattern = 2'b10;
+            default: sync_pattern = 2'b00;
         endcase
+    endfunction
+
+    // A clear starts in phase 2 of the cycle before pin cycle 0
+    function starts;
+        input [1:0] phase;
+        input       pending;
+        input [3:0] step;
+        starts = pending && phase == 2'd1 && step == 4'd0;
+    endfunction
+
+    // A reference request goes out in phase 0 while no clear is pending or
+    // under way, so the clear wins
+    function [3:0] sends;
+        input [1:0] phase;
+        input       pending;
+        input [3:0] step;
+        input [3:0] requests;
+        sends = (phase == 2'd2 && !(pending || step != 4'd0)) ? requests : 4'b0000;
+    endfunction
 
     // Clear sequence. clear_step is 0 when idle and m + 1 in pin cycle m.
     // The pins go high in the second half of cycle 0 (phase 2), stay high
     // through cycles 1 to 7 and fall in the second half of cycle 8
     // (phase 1). The chips clear at the rising reference edge that starts
     // cycle 10, so S takes its new value at the end of cycle 9.
+    function [7:0] trig_pattern;
+        input [1:0] phase;
+        input       pending;
+        input [3:0] step;
+        input       global;
+        input [1:0] chip;
+        input [3:0] active;
+        input [3:0] requests;
+        reg   [3:0] first;
+        reg   [3:0] second;
+        reg   [3:0] chips;
+        begin
+            first = sends(phase, pending, step, requests);
+            second = first;
+            chips = global ? 4'b1111 : (4'b0001 << chip);
+            if (starts(phase, pending, step)) begin
+                first = first & ~chips;
+                second = second | chips;
+            end
+            if (step >= 4'd1 && step <= 4'd7) begin
+                first = first | active;
+                second = second | active;
+            end
+            if (step == 4'd8) begin
+                first = first | active;
+                second = second & ~active;
+            end
+            trig_pattern = {first, second};
+        end
+    endfunction
+
     reg [3:0] clear_step;
     reg       clear_pending;
     reg       pending_global;
     reg [1:0] pending_chip;
     reg [3:0] active_chips;
+    reg [3:0] ref_pending;
+    reg [3:0] ref_served;
 
-    wire clear_start = clear_pending && next_phase_2 && clear_step == 4'd0 && !core_reset;
+    wire       clear_start = starts(ref_phase, clear_pending, clear_step) && !core_reset;
+    wire [3:0] ref_go      = sends(ref_phase, clear_pending, clear_step, ref_pending);
+    wire [3:0] start_chips = pending_global ? 4'b1111 : (4'b0001 << pending_chip);
 
     assign clear_ready = !clear_pending && clear_step == 4'd0 && !core_reset;
+
+    // Next state, held at the reset values while the core reset is high
+    wire       take_request = clear_request && clear_ready;
+    wire       pending_next = core_reset || (!clear_start && (clear_pending || take_request));
+    wire       global_next  = core_reset || (take_request ? clear_global : pending_global);
+    wire [1:0] chip_next    = core_reset ? 2'd0 : take_request ? clear_chip : pending_chip;
+    wire [3:0] step_next    = core_reset ? 4'd0 : clear_start ? 4'd1 : (clear_step == 4'd10) ? 4'd0 :
+                              (clear_step != 4'd0) ? clear_step + 4'd1 : 4'd0;
+    wire [3:0] active_next  = core_reset ? 4'b0000 : clear_start ? start_chips : active_chips;
+    wire [3:0] refs_next    = core_reset ? 4'b0000 : (ref_pending | (ref_request & ~ref_served)) & ~ref_go;
 
     always @(posedge clk_core or posedge core_reset)
         if (core_reset) begin
@@ -65,69 +128,44 @@ module tt_timebase #(
             clear_step <= 4'd0;
             active_chips <= 4'b0000;
         end else begin
-            if (clear_request && clear_ready) begin
-                clear_pending <= 1'b1;
-                pending_global <= clear_global;
-                pending_chip <= clear_chip;
-            end
-
-            if (clear_start) begin
-                clear_pending <= 1'b0;
-                clear_step <= 4'd1;
-                active_chips <= pending_global ? 4'b1111 : (4'b0001 << pending_chip);
-            end else if (clear_step == 4'd10) begin
-                clear_step <= 4'd0;
-            end else if (clear_step != 4'd0) begin
-                clear_step <= clear_step + 4'd1;
-            end
+            clear_pending <= pending_next;
+            pending_global <= global_next;
+            pending_chip <= chip_next;
+            clear_step <= step_next;
+            active_chips <= active_next;
         end
 
     wire clear_global_active = (active_chips == 4'b1111);
 
-    // Trigger patterns for the next cycle
-    wire [3:0] start_chips = pending_global ? 4'b1111 : (4'b0001 << pending_chip);
-    wire       clear_high = clear_step >= 4'd1 && clear_step <= 4'd7;
-    wire       clear_last = clear_step == 4'd8;
+    // Hold the pin patterns for the next cycle. The trigger patterns are
+    // formed as if the reset were low and gated with it afterwards, because
+    // the reset rises without regard to the clock.
+    reg [1:0] sync_held;
+    reg [7:0] trig_held;
 
-    reg [3:0] trig_first;
-    reg [3:0] trig_second;
-    reg [3:0] ref_pending;
-    reg [3:0] ref_go;
+    // Start with the pattern of phase 0, as ref_phase does
+    initial sync_held = sync_pattern(2'd0);
 
-    // Hold reference requests while a clear is pending or under way. The
-    // clear wins, and a held request goes out at the first phase-0 cycle
-    // after the clear pulse.
-    wire clear_busy = clear_pending || clear_step != 4'd0;
-
-    always @(*) begin
-        ref_go = (next_phase_0 && !clear_busy) ? ref_pending : 4'b0000;
-        trig_first = ref_go;
-        trig_second = ref_go;
-        if (clear_start) begin
-            trig_first = trig_first & ~start_chips;
-            trig_second = trig_second | start_chips;
-        end
-        if (clear_high) begin
-            trig_first = trig_first | active_chips;
-            trig_second = trig_second | active_chips;
-        end
-        if (clear_last) begin
-            trig_first = trig_first | active_chips;
-            trig_second = trig_second & ~active_chips;
-        end
+    always @(posedge clk_core) begin
+        sync_held <= sync_pattern(phase_next);
+        trig_held <= trig_pattern(phase_next, pending_next, step_next, global_next, chip_next,
+                                  active_next, refs_next);
     end
+
+    wire       sync_first  = sync_held[1];
+    wire       sync_second = sync_held[0];
+    wire [3:0] trig_first  = core_reset ? 4'b0000 : trig_held[7:4];
+    wire [3:0] trig_second = core_reset ? 4'b0000 : trig_held[3:0];
 
     // A request stays high until the tracker sees ref_sent, so it is taken
     // once and not again until it falls
-    reg [3:0] ref_served;
-
     always @(posedge clk_core or posedge core_reset)
         if (core_reset) begin
             ref_pending <= 4'b0000;
             ref_served <= 4'b0000;
             ref_sent <= 4'b0000;
         end else begin
-            ref_pending <= (ref_pending | (ref_request & ~ref_served)) & ~ref_go;
+            ref_pending <= refs_next;
             ref_served <= (ref_served | ref_go) & ref_request;
             ref_sent <= ref_go;
         end
