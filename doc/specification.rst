@@ -502,6 +502,11 @@ Drops
   the 16-bit slot of an entry inside its extension window (S - 55,535 to
   S + 10,000) at any write rate and bounds a bank's occupancy while the
   drain is stopped.
+* A tag that is more than 25,000 slots behind S when the packer would
+  write it into a packet is dropped by the packer and counted in its own
+  STALE counter. This reaches the tags that had already left the banks
+  when the drain stopped, so that no tag older than 100 us is written
+  after a stall (see ``drain_protocol.rst``).
 
 A global clear and a core reset empty every bank and count what they
 empty. The tags that the drain had already passed on go out in the old
@@ -610,8 +615,9 @@ link k       tags of link k in the lane, the binner and the     link FLUSHED (be
              the relock clear                                   while the link hunts are not
                                                                 counted
 eth_tx       tags in the packets queued, in flight or being     packer TX_DROPS (packets), the
-             written, and heads that age past 100 us while      records in packer RECORDS, queue
-             eth_tx is held                                     STALE
+             written, heads that age past 100 us while eth_tx   records in packer RECORDS, queue
+             is held, and tags past the banks that are older    STALE, packer STALE
+             than 100 us when the packer takes them
 eth_rx       none                                               
 ===========  =================================================  ==================================
 
@@ -638,6 +644,7 @@ slot below C                          the write (late)                        qu
 slot more than 40 us ahead of S       the write (out of range)                queue
 bank full                             the write (full)                        queue
 head older than 100 us                the entry (stale)                       queue
+tag older than 100 us at the packer   the tag (stale)                         packer
 ring full or eth_tx stopped           nothing, the packer stalls              packer
 eth_tx reset                          queued and open packets, replies        packer
 eth_rx reset                          queued commands                         packer
