@@ -131,6 +131,34 @@ therefore still hold entries when it checks them, and its counters, read
 while stale drops go on, do not add up. No entry leaves the window and no
 entry is sent with a wrong slot in that run either.
 
+Stale tags past the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the drain stops, up to seven tags have already left the banks: one in
+the output register, four in the output queue and two in the packer's input
+queue. The packer applies the stale limit to them. Each entry of its input
+queue is flagged once its slot is more than 25,000 slots behind S, and a
+flagged tag that the packer would write into a packet is dropped instead
+and counted in the packer's STALE counter. The flags are computed from S
+of the cycle before, so a tag can still be written up to one 10-slot step
+past the limit.
+
+The packer drops a flagged tag only while the packet ring has room, that
+is, when it would take the tag. While eth_tx is held the packer keeps its
+two tags and the drain stays stopped, so the banks drop and count their
+stale heads as before, and the packer drops at most seven tags after each
+stall. A tag whose marker is already written is written too, so that no
+packet ends in a marker, and the tag that follows a dropped one gets a
+marker of its own. While a counter clear waits for the old tags to be
+written, S already counts the new time base, so the flags are held and the
+old tags are not aged against it.
+
+``eth-smoke`` holds eth_tx with eight tags waiting, two in the packer and
+six offered, and moves S on. With S 23,750 slots past the oldest tag none
+is dropped, and with S 35,750 slots past it all eight are dropped and
+counted. A tag that is dropped between two written tags is followed by a
+marker, and the received slots match.
+
 Flush and reset
 ---------------
 
