@@ -109,7 +109,7 @@ QUEUE = [
     ("CLOSE_HIGH", 0x08, "RO", STATUS, 0, 0xFFFF),
 ]
 QUEUE_PER_BANK = [("OCCUPANCY", 0x10), ("LATE", 0x20), ("FULL", 0x30), ("STALE", 0x40), ("RANGE", 0x50),
-                  ("FLUSHED", 0x60)]
+                  ("FLUSHED", 0x60), ("BINNER_FULL", 0x80), ("RESTART_DROPS", 0x90)]
 
 PACKER = [
     ("LOCAL_MAC_HIGH", 0x00, "RW", SETTING, 0x00000254, 0xFFFF),

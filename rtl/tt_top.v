@@ -252,6 +252,8 @@ module tt_top (
     wire [11:0]  bank_channel;
     wire [67:0]  bank_fine;
     wire [191:0] bank_mark;
+    wire [3:0]   binner_full;
+    wire [23:0]  binner_restart_drops;
 
     genvar lane;
     generate
@@ -398,12 +400,6 @@ module tt_top (
             );
 
             // Drift stage and binner
-            /* verilator lint_off UNUSEDSIGNAL */
-            // The binner's counters are read through the queue's drop counts
-            wire [31:0] binner_overflow;
-            wire [31:0] binner_restart_drop;
-            /* verilator lint_on UNUSEDSIGNAL */
-
             tt_binner binner (
                 .clk                (clk_core),
                 .rst                (core_reset),
@@ -422,8 +418,8 @@ module tt_top (
                 .bank_channel       (bank_channel[3*lane +: 3]),
                 .bank_fine          (bank_fine[17*lane +: 17]),
                 .bank_mark          (bank_mark[48*lane +: 48]),
-                .overflow_count     (binner_overflow),
-                .restart_drop_count (binner_restart_drop)
+                .full_drop          (binner_full[lane]),
+                .restart_drops      (binner_restart_drops[6*lane +: 6])
             );
         end
     endgenerate
@@ -448,6 +444,8 @@ module tt_top (
         .bank_fine     (bank_fine),
         .bank_mark     (bank_mark),
         .live_mask     (link_live),
+        .binner_full   (binner_full),
+        .restart_drops (binner_restart_drops),
         .out_valid     (drain_valid),
         .out_ready     (drain_ready),
         .out_slot      (drain_slot),

@@ -22,8 +22,8 @@ module tt_binner (
     output reg [16:0] bank_fine,
     output reg [47:0] bank_mark,
 
-    output reg [31:0] overflow_count,
-    output reg [31:0] restart_drop_count
+    output reg        full_drop,
+    output reg [5:0]  restart_drops
 );
 
     localparam [1:0] KIND_PHOTON  = 2'd1;
@@ -262,20 +262,13 @@ module tt_binner (
             bank_mark <= release_limit;
     end
 
-    // Drop counts
+    // Drops of this cycle
     wire [5:0] held = {1'b0, fill0} + {1'b0, fill1} + {1'b0, fill2} +
                       {5'd0, bank_valid & ~bank_ready};
 
     always @(posedge clk) begin
-        if (rst) begin
-            overflow_count     <= 32'd0;
-            restart_drop_count <= 32'd0;
-        end else begin
-            if (overflow)
-                overflow_count <= overflow_count + 32'd1;
-            if (restart_b)
-                restart_drop_count <= restart_drop_count + {26'd0, held};
-        end
+        full_drop     <= overflow & ~rst;
+        restart_drops <= (restart_b && !rst) ? held : 6'd0;
     end
 
 endmodule

@@ -19,6 +19,10 @@ module tt_queue (
     input      [191:0] bank_mark,
     output     [3:0]   live_mask,
 
+    // binner drops, bank k at bit k or field k
+    input      [3:0]   binner_full,
+    input      [23:0]  restart_drops,
+
     // drain to packer
     output             out_valid,
     input              out_ready,
@@ -335,6 +339,8 @@ module tt_queue (
     reg [31:0] stale_count [0:3];
     reg [31:0] range_count [0:3];
     reg [31:0] flush_count [0:3];
+    reg [31:0] binner_full_count [0:3];
+    reg [31:0] restart_count [0:3];
     reg [12:0] occupancy_max [0:3];
     reg [3:0]  max_clear;
 
@@ -348,6 +354,27 @@ module tt_queue (
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1)
             flush_count[i] <= flush_count[i] + {18'd0, drop_flush[14*i +: 14]};
+    end
+
+    // Register the binner drops, which come from the lanes across the die
+    reg [3:0]  full_seen;
+    reg [23:0] restart_seen;
+
+    always @(posedge clk) begin
+        full_seen    <= rst ? 4'd0 : binner_full;
+        restart_seen <= rst ? 24'd0 : restart_drops;
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if (rst) begin
+                binner_full_count[i] <= 32'd0;
+                restart_count[i]     <= 32'd0;
+            end else begin
+                binner_full_count[i] <= binner_full_count[i] + {31'd0, full_seen[i]};
+                restart_count[i]     <= restart_count[i] + {26'd0, restart_seen[6*i +: 6]};
+            end
+        end
     end
 
     always @(posedge clk) begin
@@ -398,6 +425,8 @@ module tt_queue (
             6'd4:    reg_rdata <= stale_count[index];
             6'd5:    reg_rdata <= range_count[index];
             6'd6:    reg_rdata <= flush_count[index];
+            6'd8:    reg_rdata <= binner_full_count[index];
+            6'd9:    reg_rdata <= restart_count[index];
             default: reg_rdata <= 32'd0;
         endcase
     end

@@ -26,8 +26,8 @@ module tb_binner_smoke;
     wire [2:0]  bank_channel;
     wire [16:0] bank_fine;
     wire [47:0] bank_mark;
-    wire [31:0] overflow_count;
-    wire [31:0] restart_drop_count;
+    wire        full_drop;
+    wire [5:0]  restart_drops;
 
     tt_binner dut (
         .clk(clk), .rst(rst),
@@ -37,7 +37,7 @@ module tb_binner_smoke;
         .gain_shift(gain_shift),
         .bank_valid(bank_valid), .bank_ready(bank_ready), .bank_slot(bank_slot),
         .bank_channel(bank_channel), .bank_fine(bank_fine), .bank_mark(bank_mark),
-        .overflow_count(overflow_count), .restart_drop_count(restart_drop_count)
+        .full_drop(full_drop), .restart_drops(restart_drops)
     );
 
     integer errors = 0;
@@ -55,6 +55,17 @@ module tb_binner_smoke;
             if (break_at >= 0) $finish;
         end
     endtask
+
+    // Drop counts from the drops of each cycle
+    integer overflow_count = 0;
+    integer restart_drop_count = 0;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            overflow_count = overflow_count + full_drop;
+            restart_drop_count = restart_drop_count + restart_drops;
+        end
+    end
 
     // Wrap-safe slot order
     function slot_le;
@@ -257,7 +268,7 @@ module tb_binner_smoke;
             end
         join
         settle;
-        if (overflow_count != 0) fail("overflow in normal traffic");
+        if (overflow_count !== 0) fail("overflow in normal traffic");
         if (written != tags) fail("tags not all released after settling");
         $display("tags %0d, written %0d", tags, written);
 
@@ -272,7 +283,7 @@ module tb_binner_smoke;
         coarse = 48'd5;
         send(2'd3, 3'd0, 17'd0);
         repeat (4) @(posedge clk);
-        if (restart_drop_count != model_restart_drops || model_restart_drops - before != 13)
+        if (restart_drop_count !== model_restart_drops || model_restart_drops - before != 13)
             fail("restart drop count");
         if (bank_mark != 48'd3) begin
             fail("bank mark after restart");
@@ -282,12 +293,12 @@ module tb_binner_smoke;
         $display("phase 5: overflow of one offset FIFO");
         for (n = 0; n < 20; n = n + 1) send(2'd1, n, 17'd0);
         repeat (5) @(posedge clk);
-        if (overflow_count != 3) fail("overflow count");
+        if (overflow_count !== 3) fail("overflow count");
         drops_before = restart_drop_count;
         coarse = 48'd100;
         send(2'd3, 3'd0, 17'd0);
-        repeat (3) @(posedge clk);
-        if (restart_drop_count - drops_before != 17) fail("restart drops after overflow");
+        repeat (4) @(posedge clk);
+        if (restart_drop_count - drops_before !== 17) fail("restart drops after overflow");
         // The model drops all 20, the unit dropped 3 at the FIFO and 17 here
         model_restart_drops = model_restart_drops - 3;
 
