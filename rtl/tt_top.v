@@ -481,6 +481,7 @@ module tt_top (
         .in_slot         (drain_slot),
         .in_channel      (drain_channel),
         .in_fine         (drain_fine),
+        .slot_count      (slot_count),
         .counter_clear   (clear_is_global),
         .live_mask       (link_live),
         .stream_sequence (stream_sequence),

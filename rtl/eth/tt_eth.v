@@ -15,6 +15,7 @@ module tt_eth (
     input  wire [4:0]  in_channel,
     input  wire [16:0] in_fine,
 
+    input  wire [47:0] slot_count,
     input  wire        counter_clear,
     input  wire [3:0]  live_mask,
     output wire [15:0] stream_sequence,
@@ -114,7 +115,7 @@ module tt_eth (
     wire        packet_write, data_read;
     wire [12:0] packet_write_addr, data_addr;
     wire [31:0] packet_write_data, data_word;
-    wire        packet_event, record_event, marker_event, stall_event, abandon_event;
+    wire        packet_event, record_event, marker_event, stall_event, abandon_event, stale_event;
 
     tt_packer packer (
         .clk             (clk_core),
@@ -124,6 +125,7 @@ module tt_eth (
         .in_slot         (in_slot),
         .in_channel      (in_channel),
         .in_fine         (in_fine),
+        .slot_count      (slot_count),
         .counter_clear   (counter_clear),
         .live_mask       (live_mask),
         .flush_cycles    (flush_cycles),
@@ -138,7 +140,8 @@ module tt_eth (
         .record_event    (record_event),
         .marker_event    (marker_event),
         .stall_event     (stall_event),
-        .abandon_event   (abandon_event)
+        .abandon_event   (abandon_event),
+        .stale_event     (stale_event)
     );
 
     tt_eth_ring #(.SLOT_BITS(4)) data_ring (
@@ -384,7 +387,8 @@ module tt_eth (
         .rx_drop_event    (core_rx_events[1]),
         .full_event       (core_rx_events[3]),
         .command_drops    (command_drops),
-        .reply_drops      (reply_drops)
+        .reply_drops      (reply_drops),
+        .stale_event      (stale_event)
     );
 
 endmodule

@@ -11,6 +11,7 @@ module tt_packer (
     input  wire [4:0]  in_channel,
     input  wire [16:0] in_fine,
 
+    input  wire [47:0] slot_count,
     input  wire        counter_clear,
     input  wire [3:0]  live_mask,
     input  wire [10:0] flush_cycles,
@@ -29,7 +30,8 @@ module tt_packer (
     output reg         record_event,
     output reg         marker_event,
     output reg         stall_event,
-    output reg         abandon_event
+    output reg         abandon_event,
+    output reg         stale_event
 );
 
     localparam [8:0] PACKET_WORDS = 9'd368;
@@ -77,6 +79,35 @@ module tt_packer (
         end
     end
 
+    // Flag each entry once its slot is more than 25,000 slots behind S, as
+    // the banks do with their heads, so that no tag that waited through a
+    // stall leaves. The limit trails S by a cycle. While a clear waits, S
+    // already counts the new time base, so the flags of the old tags are held.
+    localparam [47:0] STALE_SLOTS = 48'd25001;
+
+    reg  [47:0] stale_limit;
+    reg  [1:0]  stale;
+
+    function behind;
+        input [47:0] limit;
+        input [47:0] tag_slot;
+        behind = $signed(limit - tag_slot) >= 48'sd0;
+    endfunction
+
+    always @(posedge clk) begin
+        stale_limit <= slot_count - STALE_SLOTS;
+        if (push && !queue_tail)
+            stale[0] <= behind(stale_limit, in_slot);
+        else if (!clear_pending)
+            stale[0] <= stale[0] || behind(stale_limit, queue[0][69:22]);
+        if (push && queue_tail)
+            stale[1] <= behind(stale_limit, in_slot);
+        else if (!clear_pending)
+            stale[1] <= stale[1] || behind(stale_limit, queue[1][69:22]);
+        if (rst)
+            stale <= 2'b00;
+    end
+
     // packet state
     reg [1:0]  state;
     reg [3:0]  slot;
@@ -90,14 +121,22 @@ module tt_packer (
     reg [15:0] packet_stream;
     reg        ring_ok;
     reg        commit_seen;
+    reg        remark;
 
     // Decisions use registered flags only. The ring state is registered
     // too, so a packet opens only two cycles after the last commit, once
     // the registered ring state includes that commit.
-    wire need_marker = !head_same && !marked;
+    // A stale head is dropped only when the packer would take it, so that a
+    // stall leaves the drain stopped and the banks count the stale entries.
+    // A head whose marker is written is taken whatever its age, and the tag
+    // after a dropped one gets its own marker.
+    wire head_stale = stale[queue_head];
+    wire take = queue_valid && (!head_stale || marked);
+    wire drop = queue_valid && head_stale && !marked && ring_ok;
+    wire need_marker = (!head_same || remark) && !marked;
     wire full = need_marker ? (space[8:1] == 8'd0) : (space == 9'd0);
     wire expired = (time_left == 11'd0);
-    wire close_now = ((expired || (clear_pending && !queue_valid)) && !marked) || (queue_valid && full);
+    wire close_now = ((expired || (clear_pending && !queue_valid)) && !marked) || (take && full);
     wire [31:0] marker_record = {1'b1, head_slot[39:9]};
     wire [31:0] tag_record = {1'b0, head[21:17], head_slot[8:0], head[16:0]};
 
@@ -119,7 +158,7 @@ module tt_packer (
 
     always @(*) begin
         pop = 1'b0;
-        if (state == FILL && ring_ok && queue_valid && !need_marker && !close_now)
+        if ((state == FILL && ring_ok && take && !need_marker && !close_now) || drop)
             pop = 1'b1;
     end
 
@@ -135,11 +174,14 @@ module tt_packer (
         marker_event <= 1'b0;
         stall_event <= 1'b0;
         abandon_event <= 1'b0;
+        stale_event <= drop;
 
         if (counter_clear)
             clear_pending <= 1'b1;
         if (pop)
             marked <= 1'b0;
+        if (drop)
+            remark <= 1'b1;
 
         case (state)
             IDLE:
@@ -150,11 +192,12 @@ module tt_packer (
                     packet_stream <= stream_sequence;
                 end else if (queue_valid && !ring_ok) begin
                     stall_event <= 1'b1;
-                end else if (queue_valid && !ring_commit && !commit_seen) begin
+                end else if (take && !ring_commit && !commit_seen) begin
                     // open a packet with its first marker
                     slot <= ring_slot;
                     first_high <= head_slot[47:32];
                     marked <= 1'b1;
+                    remark <= 1'b0;
                     time_left <= flush_cycles - 11'd1;
                     words <= 9'd4;
                     space <= PACKET_WORDS - 9'd4;
@@ -169,20 +212,23 @@ module tt_packer (
                 if (!expired)
                     time_left <= time_left - 11'd1;
                 if (!ring_ok) begin
+                    // the head meets the stale rule again after the stall
                     abandon_event <= 1'b1;
                     packet_sequence <= packet_sequence + 32'd1;
+                    marked <= 1'b0;
                     state <= IDLE;
                 end else if (close_now) begin
                     // A marker is always followed by its tag before a close.
                     header_word <= 2'd0;
                     state <= CLOSE;
-                end else if (queue_valid) begin
+                end else if (take) begin
                     words <= words + 9'd1;
                     space <= space - 9'd1;
                     ram_write <= 1'b1;
                     ram_addr <= {slot, words};
                     if (need_marker) begin
                         marked <= 1'b1;
+                        remark <= 1'b0;
                         ram_data <= marker_record;
                         marker_event <= 1'b1;
                     end else begin
@@ -237,6 +283,7 @@ module tt_packer (
             packet_stream <= stream_sequence;
             clear_pending <= 1'b0;
             marked <= 1'b0;
+            remark <= 1'b0;
             ram_write <= 1'b0;
             ring_commit <= 1'b0;
         end

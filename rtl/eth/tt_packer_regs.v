@@ -39,7 +39,8 @@ module tt_packer_regs (
     input  wire        rx_drop_event,
     input  wire        full_event,
     input  wire [2:0]  command_drops,
-    input  wire [2:0]  reply_drops
+    input  wire [2:0]  reply_drops,
+    input  wire        stale_event
 );
 
     localparam [47:0] LOCAL_MAC_RESET = 48'h025454000001;
@@ -55,7 +56,7 @@ module tt_packer_regs (
     reg  [15:0] local_mac_high;
     reg  [15:0] data_mac_high;
 
-    localparam COUNTERS = 13;
+    localparam COUNTERS = 14;
     localparam [7:0] FIRST_COUNTER = 8'd9;
 
     // Counters live in distributed RAM. A scanner visits one counter per
@@ -86,7 +87,7 @@ module tt_packer_regs (
     assign add[10] = {5'd0, full_event};
     assign add[11] = {3'd0, command_drops};
     assign add[12] = {3'd0, reply_drops};
-    assign add[13] = 6'd0;
+    assign add[13] = {5'd0, stale_event};
     assign add[14] = 6'd0;
     assign add[15] = 6'd0;
 

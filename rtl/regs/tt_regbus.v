@@ -6,7 +6,7 @@ module tt_regbus #(
     parameter CALIBRATION_WORDS = 64,
     parameter DRIFT_WORDS = 256,
     parameter QUEUE_WORDS = 256,
-    parameter PACKER_WORDS = 22,
+    parameter PACKER_WORDS = 23,
     parameter TIMEOUT_CYCLES = 4096
 ) (
     input  wire         clk,

@@ -75,6 +75,17 @@ static std::vector<Tag> accepted;
 static std::vector<uint64_t> accepted_cycle;
 static bool drain_enable = true;
 
+// The drain offers only tags at or below C, which is at least 5,750 slots
+// behind S, so S follows the offered tag at that distance unless a test
+// moves it on.
+static uint64_t slot_counter = 0;
+
+static void drive_slot_counter() {
+    uint64_t front = offered.empty() ? (accepted.empty() ? 0 : accepted.back().slot) : offered.front().slot;
+    if (front + 5750 > slot_counter) slot_counter = front + 5750;
+    top->slot_count = slot_counter & 0xFFFFFFFFFFFFull;
+}
+
 static void drive_drain() {
     bool valid = drain_enable && !offered.empty();
     top->in_valid = valid;
@@ -169,6 +180,7 @@ static void step() {
             offered.pop_front();
         }
         drive_drain();
+        drive_slot_counter();
         top->counter_clear = 0;
     }
     if (rising[1]) monitor_tx();
@@ -481,6 +493,7 @@ int main(int argc, char** argv) {
     }
     top->live_mask = 0x5;
     drive_drain();
+    drive_slot_counter();
     drive_rx();
     top->eval();
     reset_all();
@@ -652,6 +665,53 @@ int main(int argc, char** argv) {
         bool aborted = false;
         for (const Frame& f : frames) if (f.error) aborted = true;
         CHECK(aborted, "the frame in flight was not ended with TX_ER");
+    }
+
+    // tags that wait through an eth_tx hold
+    printf("[eth-smoke] stale rule after an eth_tx hold\n");
+    for (int age : {18000, 30000}) {
+        uint32_t stale = read_register(0x5058);
+        size_t skipped = skipped_tags;
+        top->rst_eth_tx = 1;
+        run_for(200000);
+        size_t taken = accepted.size();
+        offer_tags(8, 40);
+        uint64_t first = offered.front().slot;
+        run_for(2000000);
+        CHECK(accepted.size() - taken == 2, "the packer took %zu tags with eth_tx held", accepted.size() - taken);
+        // let S run on as a long hold would
+        slot_counter = first + 5750 + age;
+        run_for(200000);
+        last_ident = -1;
+        top->rst_eth_tx = 0;
+        slot_cursor = slot_counter - 5750;
+        offer_tags(20, 40);
+        CHECK(wait_drained(100000000), "stream did not drain after the hold");
+        uint32_t dropped = read_register(0x5058) - stale;
+        size_t lost = skipped_tags - skipped;
+        printf("  S %d slots past the first held tag: STALE %u, %zu tags missing\n", 5750 + age, dropped, lost);
+        uint32_t due = age > 25000 - 5750 ? 8 : 0;
+        CHECK(dropped == due && lost == due, "STALE %u and %zu tags missing, %u due", dropped, lost, due);
+    }
+
+    // a dropped tag between two tags that are taken
+    printf("[eth-smoke] marker after a stale tag\n");
+    {
+        uint32_t stale = read_register(0x5058);
+        size_t skipped = skipped_tags;
+        uint64_t base = (slot_cursor + 4096) & ~511ull;
+        drain_enable = false;
+        offered.push_back({base + 2000, 1, 11});
+        offered.push_back({base, 2, 22});
+        offered.push_back({base + 300, 3, 33});
+        slot_counter = base + 25100;
+        slot_cursor = base + 2000;
+        drain_enable = true;
+        CHECK(wait_drained(100000000), "the three tags did not drain");
+        uint32_t dropped = read_register(0x5058) - stale;
+        printf("  STALE %u, %zu tags missing\n", dropped, skipped_tags - skipped);
+        CHECK(dropped == 1 && skipped_tags - skipped == 1, "STALE %u and %zu missing, 1 due", dropped, skipped_tags - skipped);
+        slot_cursor = slot_counter - 5750;
     }
 
     // eth_rx reset during a command

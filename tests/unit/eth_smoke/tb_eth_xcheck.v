@@ -28,6 +28,7 @@ module tb_eth_xcheck;
         .in_slot         (48'd0),
         .in_channel      (5'd0),
         .in_fine         (17'd0),
+        .slot_count      (48'd0),
         .counter_clear   (1'b0),
         .live_mask       (4'd0),
         .stream_sequence (stream_sequence),

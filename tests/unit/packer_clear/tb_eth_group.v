@@ -47,7 +47,7 @@ module tb_eth_group #(
         .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
         .in_valid(in_valid), .in_ready(in_ready), .in_slot(in_slot),
         .in_channel(in_channel), .in_fine(in_fine),
-        .counter_clear(counter_clear), .live_mask(live_mask),
+        .slot_count(48'd0), .counter_clear(counter_clear), .live_mask(live_mask),
         .stream_sequence(stream_sequence),
         .txd_rise(txd_rise), .txd_fall(txd_fall),
         .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),

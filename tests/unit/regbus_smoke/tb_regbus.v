@@ -144,7 +144,8 @@ module tb_regbus;
         .rx_drop_event    (1'b0),
         .full_event       (1'b0),
         .command_drops    (3'd0),
-        .reply_drops      (3'd0)
+        .reply_drops      (3'd0),
+        .stale_event      (1'b0)
     );
 
     // link 1 never answers, the other blocks are absent
@@ -297,7 +298,7 @@ module tb_regbus;
         expect(16'h1400, 32'h0, 2'd1);
         expect(16'h6000, 32'h0, 2'd1);
         expect(16'h0002, 32'h0, 2'd1);
-        expect(16'h5058, 32'h0, 2'd1);
+        expect(16'h505C, 32'h0, 2'd1);
         access(1'b1, 16'hF000, 32'h12345678);
         expect(16'h001C, 32'd7, 2'd0);
 
