@@ -160,8 +160,7 @@ chip     hits and references that it holds at its clear       not counted
          edge
 lane     items that reach the link's reader from the clear    link DROPS
          pulse to the restart frame
-binner   tags that it holds when the restart item arrives     binner, not in the
-                                                              register map
+binner   tags that it holds when the restart item arrives     queue RESTART_DROPS
 queue    entries in the banks at the clear, and writes        queue FLUSHED
          presented during the flush
 queue    tags of the old time base written after the flush    queue RANGE
@@ -446,6 +445,8 @@ watermark B is W - 2, held back to the oldest tag still waiting in the
 binner, so B never passes a tag that has not yet been written. Each FIFO
 holds 17 tags, and a tag that finds its FIFO full is dropped and counted.
 A restart item drops every tag the binner holds, and they are counted.
+Both counts are kept in the queue's register block (BINNER_FULL_k and
+RESTART_DROPS_k).
 
 Calendar queue and drain
 ------------------------
@@ -638,8 +639,8 @@ items between a clear and its         the items                               li
 restart frame
 photon or reference word not good     the tag (the item becomes a token)      calibration
 rebuild late at its swap point        nothing, the lane waits                 calibration
-binner FIFO full                      the tag                                 binner
-restart item                          the tags held in the binner             binner
+binner FIFO full                      the tag                                 queue block
+restart item                          the tags held in the binner             queue block
 slot below C                          the write (late)                        queue
 slot more than 40 us ahead of S       the write (out of range)                queue
 bank full                             the write (full)                        queue

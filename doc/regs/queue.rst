@@ -2,12 +2,12 @@ Calendar queue registers
 ========================
 
 The calendar queue block sits at byte address 0x4000. It shows the close
-slot, which links count toward it, the occupancy of each bank and the drops
-of each bank. Offsets below are byte offsets inside the block, and bank k
-of a per-bank register is at the offset plus 4 * k. Registers are 32 bits
-wide. Bits not listed read 0, and writes are ignored except where the table
-says otherwise. A request is acknowledged in the second cycle after
-``reg_sel`` rises.
+slot, which links count toward it, the occupancy of each bank, the drops
+of each bank and the drops in the binner of each lane. Offsets below are
+byte offsets inside the block, and bank k of a per-bank register is at the
+offset plus 4 * k. Registers are 32 bits wide. Bits not listed read 0, and
+writes are ignored except where the table says otherwise. A request is
+acknowledged in the second cycle after ``reg_sel`` rises.
 
 Register map
 ------------
@@ -30,6 +30,10 @@ offset  name             access  reset       fields                             
                                              ahead of S
 0x60    FLUSHED_k        RO      see text    [31:0] entries emptied by a flush or a
                                              core reset
+0x80    BINNER_FULL_k    RO      0           [31:0] tags that found their binner FIFO
+                                             full in lane k
+0x90    RESTART_DROPS_k  RO      0           [31:0] tags that lane k's binner held
+                                             when a restart item arrived
 ======  ===============  ======  ==========  ==========================================  ==========================================
 
 The reset column gives the value after a core reset. The counters wrap at
@@ -46,4 +50,6 @@ Every write that the queue takes is drained, counted in exactly one of
 LATE, RANGE, FULL, STALE and FLUSHED, or still held in OCCUPANCY. The rules
 are given in ``drain_protocol.rst``. A flush or core reset also empties the
 output queue and the register stage in front of it. Those one to five
-entries have already left their banks and are not counted.
+entries have already left their banks and are not counted. A tag that
+reaches a binner and never becomes a write is counted in BINNER_FULL or
+RESTART_DROPS, unless a core reset drops it.
