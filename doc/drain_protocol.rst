@@ -146,12 +146,14 @@ past the limit.
 The packer drops a flagged tag only while the packet ring has room, that
 is, when it would take the tag. While eth_tx is held the packer keeps its
 two tags and the drain stays stopped, so the banks drop and count their
-stale heads as before, and the packer drops at most seven tags after each
-stall. A tag whose marker is already written is written too, so that no
-packet ends in a marker, and the tag that follows a dropped one gets a
-marker of its own. While a counter clear waits for the old tags to be
-written, S already counts the new time base, so the flags are held and the
-old tags are not aged against it.
+stale heads as before. When the stall ends, the packer drops the tags that
+waited past the banks, and also the heads that the banks sent just inside
+the limit, which age by a few slots on their way to the packer (9 tags in
+``top-eth-tx-hold`` at commit 47a4cf9). A tag whose marker is already
+written is written too, so that no packet ends in a marker, and the tag
+that follows a dropped one gets a marker of its own. While a counter clear
+waits for the old tags to be written, S already counts the new time base,
+so the flags are held and the old tags are not aged against it.
 
 ``eth-smoke`` holds eth_tx with eight tags waiting, two in the packer and
 six offered, and moves S on. With S 23,750 slots past the oldest tag none
