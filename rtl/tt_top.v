@@ -252,6 +252,7 @@ module tt_top (
     wire [11:0]  bank_channel;
     wire [67:0]  bank_fine;
     wire [191:0] bank_mark;
+    wire [3:0]   bank_discard;
     wire [3:0]   binner_full;
     wire [23:0]  binner_restart_drops;
 
@@ -409,6 +410,9 @@ module tt_top (
                 .in_coarse          (cal_coarse),
                 .in_channel         (cal_channel),
                 .in_phase           (cal_phase),
+                .flush              (clear_is_global),
+                .upstream_restart   (link_valid && link_kind == 2'd3),
+                .upstream_ready     (link_ready),
                 .drift_enable       (drift_enable),
                 .expected_phase     (expected_phase),
                 .gain_shift         (gain_shift),
@@ -418,6 +422,7 @@ module tt_top (
                 .bank_channel       (bank_channel[3*lane +: 3]),
                 .bank_fine          (bank_fine[17*lane +: 17]),
                 .bank_mark          (bank_mark[48*lane +: 48]),
+                .bank_discard       (bank_discard[lane]),
                 .full_drop          (binner_full[lane]),
                 .restart_drops      (binner_restart_drops[6*lane +: 6])
             );
@@ -443,6 +448,7 @@ module tt_top (
         .bank_channel  (bank_channel),
         .bank_fine     (bank_fine),
         .bank_mark     (bank_mark),
+        .bank_discard  (bank_discard),
         .live_mask     (link_live),
         .binner_full   (binner_full),
         .restart_drops (binner_restart_drops),

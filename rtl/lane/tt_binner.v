@@ -11,6 +11,10 @@ module tt_binner (
     input      [2:0]  in_channel,
     input      [16:0] in_phase,
 
+    input             flush,
+    input             upstream_restart,
+    input             upstream_ready,
+
     input             drift_enable,
     input      [16:0] expected_phase,
     input      [3:0]  gain_shift,
@@ -21,6 +25,7 @@ module tt_binner (
     output reg [2:0]  bank_channel,
     output reg [16:0] bank_fine,
     output reg [47:0] bank_mark,
+    output reg        bank_discard,
 
     output reg        full_drop,
     output reg [5:0]  restart_drops
@@ -269,6 +274,63 @@ module tt_binner (
     always @(posedge clk) begin
         full_drop     <= overflow & ~rst;
         restart_drops <= (restart_b && !rst) ? held : 6'd0;
+    end
+
+    // Old time base flag
+    wire handed  = upstream_restart & upstream_ready;
+    wire offered = upstream_restart & ~upstream_ready;
+
+    reg [2:0] ahead;
+    reg [2:0] older;
+    reg       older_offered;
+    reg       discard;
+    reg       flush_seen;
+
+    // Count restart items between the reader and stage B
+    always @(posedge clk) begin
+        if (rst)
+            ahead <= 3'd0;
+        else
+            ahead <= ahead + {2'd0, handed} - {2'd0, restart_b};
+    end
+
+    // An earlier restart item still offered leaves into the lane or, at a
+    // link reset, nowhere
+    wire older_lost = older_offered & ~upstream_restart;
+
+    // Take the restart items of earlier clears one cycle after the flush,
+    // because the reader can still load one in the cycle of the clear. Only
+    // the restart item behind them ends the wait.
+    always @(posedge clk) begin
+        if (rst) begin
+            flush_seen    <= 1'b0;
+            discard       <= 1'b0;
+            older         <= 3'd0;
+            older_offered <= 1'b0;
+        end else begin
+            flush_seen <= flush;
+
+            if (flush)
+                discard <= 1'b1;
+            else if (restart_b && older == 3'd0 && !flush_seen)
+                discard <= 1'b0;
+
+            if (flush_seen) begin
+                older         <= ahead + {2'd0, handed} - {2'd0, restart_b} + {2'd0, offered};
+                older_offered <= offered;
+            end else begin
+                older         <= older - {2'd0, restart_b && older != 3'd0} - {2'd0, older_lost};
+                older_offered <= older_offered & offered;
+            end
+        end
+    end
+
+    // Trail the flag by one cycle, like the write and the mark
+    always @(posedge clk) begin
+        if (rst)
+            bank_discard <= 1'b0;
+        else
+            bank_discard <= discard | flush;
     end
 
 endmodule

@@ -17,6 +17,7 @@ module tt_queue (
     input      [11:0]  bank_channel,
     input      [67:0]  bank_fine,
     input      [191:0] bank_mark,
+    input      [3:0]   bank_discard,
     output     [3:0]   live_mask,
 
     // binner drops, bank k at bit k or field k
@@ -130,6 +131,7 @@ module tt_queue (
                 .in_channel    (bank_channel[3*k +: 3]),
                 .in_fine       (bank_fine[17*k +: 17]),
                 .in_mark       (bank_mark[48*k +: 48]),
+                .in_discard    (bank_discard[k]),
                 .in_locked     (link_locked[k]),
                 .pop           (pop[k]),
                 .head_ready    (ready[k]),

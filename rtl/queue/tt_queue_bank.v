@@ -19,6 +19,7 @@ module tt_queue_bank (
     input      [2:0]  in_channel,
     input      [16:0] in_fine,
     input      [47:0] in_mark,
+    input             in_discard,
     input             in_locked,
 
     // drain side
@@ -47,16 +48,20 @@ module tt_queue_bank (
     reg [19:0] data1;
     reg [47:0] mark1;
     reg        locked1;
+    reg        discard1;
+    reg        discard2;
 
     always @(posedge clk) begin
         if (rst || flush)
             write1 <= 1'b0;
         else
             write1 <= in_valid;
-        slot1   <= in_slot;
-        data1   <= {in_channel, in_fine};
-        mark1   <= in_mark;
-        locked1 <= in_locked && !rst;
+        slot1    <= in_slot;
+        data1    <= {in_channel, in_fine};
+        mark1    <= in_mark;
+        locked1  <= in_locked && !rst;
+        discard1 <= in_discard || flush;
+        discard2 <= discard1;
     end
 
     // Check the write against C, the window and the space left
@@ -83,21 +88,23 @@ module tt_queue_bank (
             drop_range <= 1'b0;
             drop_full  <= 1'b0;
         end else begin
-            write2     <= write1 && !late && !ahead && !full;
-            drop_late  <= write1 && late;
-            drop_range <= write1 && !late && ahead;
-            drop_full  <= write1 && !late && !ahead && full;
+            write2     <= write1 && !discard1 && !late && !ahead && !full;
+            drop_late  <= write1 && !discard1 && late;
+            drop_range <= write1 && !discard1 && !late && ahead;
+            drop_full  <= write1 && !discard1 && !late && !ahead && full;
         end
         entry2 <= {slot1[15:0], data1};
         mark2  <= mark1;
     end
 
-    // Liveness from the mark the binner reports
+    // Liveness from the mark the binner reports. A mark of the old time base
+    // never counts, and the counted mark lags this flag by one cycle, so the
+    // link stays out for one cycle after the binner leaves the old time base.
     always @(posedge clk) begin
         if (rst || flush)
             live <= 1'b0;
         else
-            live <= locked1 && !above_low[47] && !below_top[47];
+            live <= locked1 && !discard1 && !discard2 && !above_low[47] && !below_top[47];
     end
 
     // Bank memory
@@ -212,8 +219,9 @@ module tt_queue_bank (
         drop_flush = 14'd0;
     end
 
-    // Count what a flush or reset empties
+    // Count what a flush or reset empties, and every write of the old time base
     always @(posedge clk)
-        drop_flush <= (rst || flush) ? {1'b0, occupancy} + {13'd0, write2} + {13'd0, write1} + {13'd0, in_valid && !rst} : 14'd0;
+        drop_flush <= (rst || flush) ? {1'b0, occupancy} + {13'd0, write2} + {13'd0, write1} + {13'd0, in_valid && !rst} :
+                                       {13'd0, write1 && discard1};
 
 endmodule

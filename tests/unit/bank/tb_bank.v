@@ -46,7 +46,7 @@ module tb_bank;
         .bank_slot({write_slot[3], write_slot[2], write_slot[1], write_slot[0]}),
         .bank_channel({write_channel[3], write_channel[2], write_channel[1], write_channel[0]}),
         .bank_fine({write_fine[3], write_fine[2], write_fine[1], write_fine[0]}),
-        .bank_mark({mark[3], mark[2], mark[1], mark[0]}),
+        .bank_mark({mark[3], mark[2], mark[1], mark[0]}), .bank_discard(4'd0),
         .live_mask(live_mask), .binner_full(4'd0), .restart_drops(24'd0),
         .out_valid(out_valid), .out_ready(out_ready), .out_slot(out_slot),
         .out_channel(out_channel), .out_fine(out_fine),

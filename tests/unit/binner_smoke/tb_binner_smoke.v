@@ -16,6 +16,8 @@ module tb_binner_smoke;
     reg  [2:0]  in_channel = 3'd0;
     reg  [16:0] in_phase = 17'd0;
 
+    reg         upstream_restart = 1'b0;
+
     reg         drift_enable = 1'b0;
     reg  [16:0] expected_phase = 17'h0a000;
     reg  [3:0]  gain_shift = 4'd0;
@@ -26,6 +28,7 @@ module tb_binner_smoke;
     wire [2:0]  bank_channel;
     wire [16:0] bank_fine;
     wire [47:0] bank_mark;
+    wire        bank_discard;
     wire        full_drop;
     wire [5:0]  restart_drops;
 
@@ -33,11 +36,12 @@ module tb_binner_smoke;
         .clk(clk), .rst(rst),
         .in_valid(in_valid), .in_ready(in_ready), .in_kind(in_kind),
         .in_coarse(in_coarse), .in_channel(in_channel), .in_phase(in_phase),
+        .flush(1'b0), .upstream_restart(upstream_restart), .upstream_ready(1'b1),
         .drift_enable(drift_enable), .expected_phase(expected_phase),
         .gain_shift(gain_shift),
         .bank_valid(bank_valid), .bank_ready(bank_ready), .bank_slot(bank_slot),
         .bank_channel(bank_channel), .bank_fine(bank_fine), .bank_mark(bank_mark),
-        .full_drop(full_drop), .restart_drops(restart_drops)
+        .bank_discard(bank_discard), .full_drop(full_drop), .restart_drops(restart_drops)
     );
 
     integer errors = 0;
@@ -64,6 +68,7 @@ module tb_binner_smoke;
         if (!rst) begin
             overflow_count = overflow_count + full_drop;
             restart_drop_count = restart_drop_count + restart_drops;
+            if (bank_discard !== 1'b0) fail("write flagged as old time base without a flush");
         end
     end
 
@@ -176,11 +181,17 @@ module tb_binner_smoke;
     reg [47:0] coarse;
     integer    per_slot;
 
+    // A restart item leaves the link reader before it reaches the binner
     task send;
         input [1:0]  kind;
         input [2:0]  channel;
         input [16:0] phase;
         begin
+            if (kind == 2'd3) begin
+                upstream_restart <= 1'b1;
+                @(posedge clk);
+                upstream_restart <= 1'b0;
+            end
             in_valid   <= 1'b1;
             in_kind    <= kind;
             in_coarse  <= coarse;

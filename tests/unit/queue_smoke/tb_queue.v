@@ -32,7 +32,7 @@ module tb_queue;
         .clk(clk), .rst(rst), .flush(flush), .slot_count(slot_count), .link_locked(link_locked),
         .bank_valid(bank_valid), .bank_ready(bank_ready), .bank_slot(bank_slot),
         .bank_channel(bank_channel), .bank_fine(bank_fine), .bank_mark(bank_mark),
-        .binner_full(4'd0), .restart_drops(24'd0),
+        .bank_discard(4'd0), .binner_full(4'd0), .restart_drops(24'd0),
         .live_mask(live_mask), .out_valid(out_valid), .out_ready(out_ready), .out_slot(out_slot),
         .out_channel(out_channel), .out_fine(out_fine), .reg_sel(reg_sel), .reg_write(reg_write),
         .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata)
