@@ -34,7 +34,8 @@ The close slot is::
 
     C = min( S - 5750,  min of B_k over the counted links k )
 
-A link is live while it is locked and its watermark W = B + 2 lies within
+A link is live while it is locked, its binner does not flag the old time
+base (see `Flush and reset`_) and its watermark W = B + 2 lies within
 10,000 slots of S in either direction. A live link joins the minimum once its
 counted mark reaches the cap S - 5,750, and stays in it while it is live. A
 link that becomes live further behind (a link that locks again, or one that
@@ -171,13 +172,24 @@ at configuration, so they still show what a core reset dropped. ``bank_ready``
 is low while the queue is in reset. A write presented during a flush is
 taken and counted as flushed.
 
+After a global clear each binner flags its writes and marks
+(``bank_discard``) until the restart item of the clear has passed it,
+because the items still in its lane at the clear are of the old time base.
+A flagged write is dropped in the check stage and added to the flush
+counter, and it is never judged late, out of range or full. A bank whose
+input register held a flagged mark in this or the previous cycle is not
+live, because the counted mark lags the live flag by one cycle. To the
+close slot a flagged lane is therefore a link that has lost its lock, and
+it joins again at the cap once its marks of the new time base reach it.
+
 Cycle timing
 ------------
 
 =====================  ======================================================
 stage                  work
 =====================  ======================================================
-input register         the write port, B and the locked flag are registered
+input register         the write port, B, the locked flag and the old time
+                       base flag are registered
 check                  late, range and full against the registered C; live
                        from the registered B and S
 accept                 the entry is written to the EBR; the B of this stage
@@ -298,8 +310,9 @@ of the small one in which those comparisons come out the same, as long as
 no more than the model's number of distinct slots is in play at once. The
 models do not cover the 16-bit extension window and its wrap, pointer
 arithmetic modulo 4,096, more than two banks or more than two entries per
-bank, a flush, the counter widths, or the output queue (the pipeline model
-takes the packer's ready as free in every cycle). The pipeline model has two
+bank, a flush or the old time base flag, the counter widths, or the output
+queue (the pipeline model takes the packer's ready as free in every cycle).
+The pipeline model has two
 prefetch registers against the RTL's three, has no lock events and its
 stale drops are switched off in the checked size (the message model has
 both), and it checks deadlock only as a quiet cycle that changes nothing,
@@ -314,3 +327,15 @@ covered by the directed case ``stale_in_two_banks`` and by
 ``queue-window``. The message model takes every write at or below its
 same-cycle mark. The random and directed cases of ``queue-smoke`` and the
 window check of ``queue-window`` cover the RTL beyond these limits.
+
+The old time base flag needs no change to the models. It drops writes,
+which cannot break the order, and it holds a lane out of the minimum like
+a lost lock, which the message model covers. The clear bench of
+``queue-smoke`` (``tb_clear.v``) runs one binner into the queue through
+five global clears: with the restart item of an earlier link clear inside
+the lane, held at the link reader, or lost there at a link reset, and with
+a restart frame that arrives after C is valid. It checks that no tag of an
+old time base leaves in a new stream, that C never moves back, that the
+lost tags match FLUSHED and RESTART_DROPS, and that BINNER_FULL reads 3
+after 20 photons with one coarse count. It fails when the flag is tied
+low.

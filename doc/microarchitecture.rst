@@ -147,7 +147,8 @@ decoder to calibration    kind[1:0], coarse[47:0], channel[2:0],
                           pos0..pos3[6:0], good
 calibration to binner     kind[1:0], coarse[47:0], channel[2:0], phase[16:0]
 binner to bank            write: slot[47:0], channel[2:0], fine[16:0];
-                          watermark: bank_mark[47:0] (B)
+                          watermark: bank_mark[47:0] (B); old time base:
+                          bank_discard
 drain to packer           slot[47:0], channel[4:0] (lane * 8 + channel),
                           fine[16:0]
 ========================  ====================================================
@@ -256,6 +257,17 @@ tag, counts it and sets W. Slot arithmetic is modulo 2^48 and slots compare
 by the sign of their difference, so a tag with coarse count 0 or 1 can fall
 in slot 2^48 - 1 or 2^48 - 2.
 
+At a global clear the binner raises ``bank_discard``, which covers the
+write and B of each cycle, and lowers it one cycle after the restart item
+of the clear has left its second stage. It also counts the restart items
+between the link reader and that stage (handed over by the reader, not yet
+through the stage). In the cycle after the flush it takes that count, plus
+one for a restart item that the reader still offers, as the number of
+restart items of earlier clears that must pass first. Such an offered item
+that disappears without a handover was dropped by a link reset and is
+taken off the number. The reader can load an item in the cycle of the
+clear, which is why the number is taken one cycle late.
+
 Calendar queue and drain
 ------------------------
 
@@ -268,12 +280,13 @@ The close slot::
     C = min( S - 5750,  min over live links of B_k )
 
 5,750 slots are 23 us, the skew, pipeline and token-age allowance of the
-latency budget. A link is live while it is locked and its W is within 40 us
-(10,000 slots) of S. A live link counts toward C from the cycle in which
-its counted B reaches S - 5750, for as long as it stays live. A bank's B is
-counted only in a cycle in which the bank is empty or shows its lowest
-entry in a ready head. A bank that holds entries without a ready head
-blocks the pick while the lowest slot it can still hold is at or below C.
+latency budget. A link is live while it is locked, its W is within 40 us
+(10,000 slots) of S and its binner does not raise ``bank_discard``. A live
+link counts toward C from the cycle in which its counted B reaches
+S - 5750, for as long as it stays live. A bank's B is counted only in a
+cycle in which the bank is empty or shows its lowest entry in a ready
+head. A bank that holds entries without a ready head blocks the pick while
+the lowest slot it can still hold is at or below C.
 
 * A write whose slot is below C is dropped and counted as late.
 * A write into a full bank is dropped and counted as full.
@@ -281,6 +294,7 @@ blocks the pick while the lowest slot it can still hold is at or below C.
   as stale, also while the packer is stalled.
 * A write more than 10,000 slots ahead of S is dropped and counted as
   range.
+* A write with ``bank_discard`` is dropped and counted as flushed.
 * The drain picks the lowest head slot at or below C, ties to the lower
   bank, one entry per cycle while the packer is ready.
 

@@ -161,12 +161,21 @@ chip     hits and references that it holds at its clear       not counted
 lane     items that reach the link's reader from the clear    link DROPS
          pulse to the restart frame
 binner   tags that it holds when the restart item arrives     queue RESTART_DROPS
-queue    entries in the banks at the clear, and writes        queue FLUSHED
-         presented during the flush
-queue    tags of the old time base written after the flush    queue RANGE
-         more than 10,000 slots above S
+queue    entries in the banks at the clear, writes presented  queue FLUSHED
+         during the flush, and every write from the flush
+         until the lane's restart item
 queue    the one to five entries already past the banks       not counted
 =======  ===================================================  =====================
+
+The decoder and calibration of a lane still hold items of the old time
+base at the clear. They reach the binner after the flush, and with them the
+binner can release tags before the restart item arrives. The binner
+therefore flags every write from the flush until the restart item of the
+clear has passed it, and the bank drops each flagged write and counts it
+as flushed. A restart item of an earlier clear that had already left the
+link reader at the clear does not end the wait. While its writes are
+flagged the link is not live, so its marks of the old time base never
+count toward C.
 
 The tags that the drain sent before the clear go out in the old stream,
 and they are the lowest tags of the old time base. If a tag of slot s went
@@ -465,8 +474,9 @@ The drain sends a tag only once its slot is at or below the close slot::
     C = min( S - 5750,  min over joined links of B_k )
 
 5,750 slots are 23 us, the allowance for a 20 us skew between links, the
-lane pipeline and the token age. A link is live while it is locked and its
-W lies within 40 us (10,000 slots) of S in either direction. A live link
+lane pipeline and the token age. A link is live while it is locked, its
+W lies within 40 us (10,000 slots) of S in either direction and its lane
+is not waiting for the restart item of a global clear. A live link
 joins the minimum once its B reaches the cap S - 5,750, and stays in it
 while it is live, so C never moves backwards. A link that comes back with
 a lag of less than 23 us therefore joins at once. One that comes back
@@ -510,8 +520,10 @@ Drops
   after a stall (see ``drain_protocol.rst``).
 
 A global clear and a core reset empty every bank and count what they
-empty. The tags that the drain had already passed on go out in the old
-stream, and no tag of the old time base appears in the new one.
+empty. Every write from a global clear until the lane's restart item is
+dropped and counted as flushed too. The tags that the drain had already
+passed on go out in the old stream, and no tag of the old time base
+appears in the new one.
 
 Tag packer and MAC
 ------------------
@@ -641,6 +653,7 @@ photon or reference word not good     the tag (the item becomes a token)      ca
 rebuild late at its swap point        nothing, the lane waits                 calibration
 binner FIFO full                      the tag                                 queue block
 restart item                          the tags held in the binner             queue block
+old time base after a global clear    the write                               queue
 slot below C                          the write (late)                        queue
 slot more than 40 us ahead of S       the write (out of range)                queue
 bank full                             the write (full)                        queue

@@ -29,7 +29,8 @@ offset  name             access  reset       fields                             
 0x50    RANGE_k          RO      0           [31:0] writes more than 10,000 slots
                                              ahead of S
 0x60    FLUSHED_k        RO      see text    [31:0] entries emptied by a flush or a
-                                             core reset
+                                             core reset, and writes from a global
+                                             clear until the lane's restart item
 0x80    BINNER_FULL_k    RO      0           [31:0] tags that found their binner FIFO
                                              full in lane k
 0x90    RESTART_DROPS_k  RO      0           [31:0] tags that lane k's binner held
@@ -47,7 +48,9 @@ Counting rules
 --------------
 
 Every write that the queue takes is drained, counted in exactly one of
-LATE, RANGE, FULL, STALE and FLUSHED, or still held in OCCUPANCY. The rules
+LATE, RANGE, FULL, STALE and FLUSHED, or still held in OCCUPANCY. A write
+that the binner flags as of the old time base, from a global clear until
+the lane's restart item, is counted in FLUSHED and never stored. The rules
 are given in ``drain_protocol.rst``. A flush or core reset also empties the
 output queue and the register stage in front of it. Those one to five
 entries have already left their banks and are not counted. A tag that
