@@ -320,6 +320,27 @@ module tb_clear;
         end
     endtask
 
+    reg [31:0] late, range_drops, full, flushed, binner_full, restart_count;
+    integer    lost, counted, clears;
+
+    // Hold a link clear's restart item at the reader across a global clear,
+    // and drop it there at a link reset when asked
+    task clear_behind_held_restart;
+        input integer delay;
+        input         lose;
+        begin
+            pipe_hold <= 1'b1;
+            link_restart;
+            repeat (3) @(posedge clk);
+            clear(delay);
+            clears = clears + 1;
+            repeat (8) @(posedge clk);
+            link_reset <= lose;
+            repeat (12) @(posedge clk);
+            pipe_hold <= 1'b0;
+        end
+    endtask
+
     task read_reg;
         input  [7:0]  address;
         output [31:0] value;
@@ -333,9 +354,6 @@ module tb_clear;
             @(posedge clk);
         end
     endtask
-
-    reg [31:0] late, range_drops, full, flushed, binner_full, restart_count;
-    integer    lost, counted, clears;
 
     initial begin
         if ($test$plusargs("no_discard")) no_discard = 1'b1;
@@ -360,25 +378,11 @@ module tb_clear;
         repeat (2400) @(posedge clk);
 
         $display("[queue-clear] clear with that restart item held at the reader");
-        pipe_hold <= 1'b1;
-        link_restart;
-        repeat (3) @(posedge clk);
-        clear(200);
-        clears = clears + 1;
-        repeat (20) @(posedge clk);
-        pipe_hold <= 1'b0;
+        clear_behind_held_restart(200, 1'b0);
         repeat (2400) @(posedge clk);
 
         $display("[queue-clear] clear with that restart item lost at a link reset");
-        pipe_hold <= 1'b1;
-        link_restart;
-        repeat (3) @(posedge clk);
-        clear(250);
-        clears = clears + 1;
-        repeat (8) @(posedge clk);
-        link_reset <= 1'b1;
-        repeat (12) @(posedge clk);
-        pipe_hold <= 1'b0;
+        clear_behind_held_restart(250, 1'b1);
         repeat (2400) @(posedge clk);
 
         $display("[queue-clear] clear whose restart frame comes after C is valid");
