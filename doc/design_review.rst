@@ -4,8 +4,9 @@ Design review
 Each row is a fault that was shown on a concrete case, with its fix and the
 test or run that covers it. Rows 1 to 11 come from the review of the plan
 against the requirements, rows 12 to 16 from a second reading of the plan,
-rows 17 and 18 from the model's analysis, and the later rows from changes
-made while the units were built. A covering test marked "not built yet"
+rows 17 and 18 from the model's analysis, rows 19 to 27 from changes made
+while the units were built, and rows 28 to 39 from the unit tests written
+from the specification and the top-level runs. A covering test marked "not built yet"
 does not exist, and the planned test is named instead. Scenarios marked
 "outside CI" have a make target but no recorded run. Scenario files are in
 ``tests/cases/``, CI test names are those registered in ``mk/*.mk``, and
@@ -75,8 +76,8 @@ run records are in ``runs/``.
        stream sequence.
      - ``queue-smoke`` (``no_live_link_block``, ``stalled_mark``);
        ``io-timebase`` (clear after a core reset); ``eth-smoke`` (new
-       stream sequence); all links lost for 3 ms not built yet (planned
-       ``top-all-links-lost``)
+       stream sequence); ``top-all-links-lost``
+       (``runs/top-link-faults.md``)
    * - 6
      - With 16 packet buffers, the core's count at 37 and eth_tx reading
        packet 35, an eth_tx reset clears the read count to 0 and packets
@@ -97,8 +98,9 @@ run records are in ``runs/``.
      - The interval is held at 64 us or more (0.67 %), and a trigger is
        withheld while its link carried more than 90 % photon frames over
        4 us.
-     - not built yet (planned ``drift-smoke`` with a write below the
-       floor and a busy link; full-length peak run with references)
+     - ``drift-smoke`` (writes below the floor, busy links at 88, 93 and
+       100 % photon frames); ``top-peak``, ``top-sustained`` and
+       ``top-drift`` (``runs/top-rates.md``, ``runs/top-lanes.md``)
    * - 8
      - With idle frames coalesced, a chip at 10 k dark counts/s sends a
        watermark about every 100 us. C follows it, the other links' tags
@@ -125,16 +127,18 @@ run records are in ``runs/``.
      - medium
      - The routed skew of every Gray pointer bus is bounded by the shorter
        of its two clock periods (8 ns).
-     - not built yet (planned crossing report of the routed design on
-       every seed)
+     - ``scripts/crossings.py`` on every seed of ``make pnr``
+       (``runs/pnr-b090094.md``), largest routed delay per clock pair
    * - 11
      - The 93 us latency sum counted the wire time twice and added the
        flush time after the backlog, while it left out the failover hold
        and the marker records.
      - low
      - The budget was derived again (69.4 us, specification, Latency).
-     - not built yet (planned full-length peak run with a 20 us skewed
-       link that fails at the worst moment)
+     - ``top-peak`` and ``top-latency-worst`` (``runs/top-rates.md``).
+       The peak run measured 71.4 us, above the 69.4 us sum, because a
+       packet of earlier tags can hold the wire when the backlog starts to
+       drain. The budget now adds that packet (81.7 us).
    * - 12
      - A chip whose sampler clock stops for 10 us returns 2,500 slots
        behind, so every later hit of that link is late. A 100 ns stop lets
@@ -145,10 +149,9 @@ run records are in ``runs/``.
        and accepts hits only from its restart frame. The top level
        requests the link clear at every lock.
      - ``io-timebase`` (clear of one chip and its offset); ``link-smoke``
-       (link clears); relock case not built yet (planned
-       ``top-chip-clock-stop`` with 10 us and 100 ns stops).
-       ``top-clock-stop`` (``runs/top-scenarios.md``) stops only the
-       forwarded clock.
+       (link clears); ``top-chip-clock-stop`` and
+       ``top-chip-clock-stop-short`` (10 us and 100 ns sampler stops,
+       ``runs/top-link-faults.md``)
    * - 13
      - A link with a standing 20 us skew drops out. C jumps to the other
        links, and when it returns its watermark is 20 us below C. Both
@@ -157,7 +160,8 @@ run records are in ``runs/``.
      - C never passes S - 5,750 (23 us), so a returning link within the
        allowed skew rejoins at once.
      - ``queue-smoke`` (``rejoin_below_close``); ``runs/murphi.md``;
-       top-level case not built yet (planned ``top-skew-rejoin``)
+       ``top-skew-rejoin`` and ``top-skew-rejoin-late-start``
+       (``runs/top-link-faults.md``)
    * - 14
      - The clear request's phase was not tied to the reference, so two
        chips with different input delays could clear on reference edges
@@ -173,21 +177,23 @@ run records are in ``runs/``.
      - high
      - Chips drop their queued hits at a clear and send a restart frame,
        the lanes discard items until it, and the binner and banks are
-       flushed. A missing restart frame takes the link down after 2 us.
+       flushed. A missing restart frame takes the link down at the restart
+       limit (42 us, row 31).
      - ``link-smoke`` (items up to the restart frame dropped);
        ``binner-smoke`` (restart drops held tags); ``eth-smoke`` (counter
-       clear); mid-traffic clear at the top level not built yet (planned
-       ``top-mid-clear``, which needs a model check of several clears)
+       clear); ``model-unit`` (several clears in the loopback model);
+       ``top-mid-clear``, ``top-clears-apart`` and ``top-clears-close``
+       (``runs/top-resets.md``, ``runs/top-clears.md``)
    * - 16
      - eth_tx is held in reset for 300 us. The 16-bit slots in the queue
        wrap after 262 us, so an old head compares as ahead of C and blocks
        its bank.
      - high
      - A head more than 100 us behind S is dropped and counted as stale,
-       also while the packer stalls.
+       also while the packer stalls, and the packer drops and counts a
+       tag past the banks by the same rule (row 37).
      - ``queue-smoke`` (stale drops in random traffic);
-       ``queue-overload`` (outside CI); eth_tx held in reset at the top
-       level not built yet (planned ``top-eth-tx-hold``)
+       ``queue-window``; ``top-eth-tx-hold`` (``runs/top-resets.md``)
    * - 17
      - A reference word with a bubble burst decodes with ``good`` = 0 but
        is still looked up. Its fine time is wrong by up to a slot, so d
@@ -243,12 +249,12 @@ run records are in ``runs/``.
        2^19 slots from S.
      - high
      - Lock needs two consecutive idle frames advancing by 13 or 14 among
-       its 8 frames, and a take-down for a stale watermark slips one
-       offset.
+       its 8 frames. A take-down for a stale watermark resets the link,
+       which then hunts again (row 29).
      - ``unit-crc-hunt`` (160 hunts inside coarse[19:16] = 0xA, no false
        lock); ``link-smoke`` (stale watermark, slip and relock);
        ``top-false-lock`` (``runs/top-scenarios.md``); a model check over
-       all 16 values of coarse[19:16] not built yet
+       all 16 values of coarse[19:16] in ``lock-rules``
    * - 23
      - With the idle-pair lock rule, a hunt that reaches offset 132 while
        coarse[19:16] = 0xA finds only good frames, so it neither locks nor
@@ -301,3 +307,115 @@ run records are in ``runs/``.
        or not its link is counted.
      - ``queue-smoke`` (``no_live_link_block``); ``runs/murphi.md``
        (block turned off in both models)
+   * - 28
+     - A reference request reaches its chip as two trigger pulses 40 ns
+       apart, because the time base takes the request again while the tracker
+       still holds it. Every chip sends 16 reference frames per pulse, 1.24
+       to 1.32 % of each link in ``top-sustained``, above the 1 % limit. A
+       pulse held by a clear also shortened the next interval to 63.8 us.
+     - high
+     - The time base takes each request once, until it falls. Each chip
+       counts its interval from the cycle its own pulse went out, so a held
+       or withheld pulse still leaves a full interval.
+     - ``drift-smoke``; ``top-sustained`` and ``top-drift`` (0.62 to 0.67 %,
+       ``runs/top-rates.md``, ``runs/top-lanes.md``)
+   * - 29
+     - A chip's sampler clock stops for 10 us. The link goes down on the lost
+       clock, but ``clock_lost`` and ``restart_lost`` are cleared only by a
+       link reset, which only a register write requested. The link never
+       locks again, and the reader passes its items on with the old
+       alignment, so every later tag is 2,499 slots early.
+     - high
+     - The core resets a link at every take-down. The reset flushes the
+       crossing FIFO and restarts the capture cells and the hunt, and a link
+       that is not locked or not past its restart frame passes nothing to the
+       lane.
+     - ``link-smoke``; ``top-chip-clock-stop``, ``top-clock-stop``,
+       ``top-all-links-lost`` (``runs/top-link-faults.md``)
+   * - 30
+     - A 100 ns sampler stop lies below the 160 ns clock monitor, and the
+       frames resume without a bad one. The link stays locked and every later
+       tag is 25 slots early.
+     - high
+     - A clock check counts link clock cycles against the core clock (5 per
+       3) and takes the link down at a drift of 2 cycles. Every stop of 24 ns
+       or more is caught. Slips of up to 5 slots can pass (known issue).
+     - ``link-smoke`` (96 ns and 24 ns stops); ``top-chip-clock-stop-short``
+       (``runs/top-link-faults.md``)
+   * - 31
+     - A chip whose output lags by the allowed 20 us answers its link clear
+       20 us late, past the 2 us restart limit. The link is taken down at
+       once after every lock and never completes a link clear.
+     - high
+     - The restart limit is 42 us, from the 40 us liveness limit. The lane
+       counts the restart frames due and takes only the last one.
+     - ``unit-crc-hunt`` (restart frames 20, 40 and 45 us late); ``top-skew-
+       rejoin`` (``runs/top-link-faults.md``)
+   * - 32
+     - The packer's two-entry input queue is not emptied at a counter clear,
+       so tags drained before the clear open the first packet of the new
+       stream.
+     - high
+     - The packer takes no new tag while a clear is pending, writes the
+       queued tags into the old stream, closes that packet and then starts
+       the new stream at packet sequence 0.
+     - ``packer-clear``
+   * - 33
+     - LOCAL_MAC and DEST_MAC are written in two halves. A frame that starts
+       between the two writes carries a mixed address.
+     - medium
+     - The high half is held until the low half is written, and both take
+       effect in one cycle.
+     - ``mac-update``
+   * - 34
+     - At 2.4 times the link rate through a 9,000-cycle packer stall, stale
+       heads are dropped one bank at a time. Entries behind them age past the
+       16-bit extension window and are held as future slots.
+     - high
+     - Every bank drops its own stale head in the same cycle, which bounds an
+       entry's age by the bank depth (52,300 slots against the 55,535-slot
+       window). ``queue-overload`` still fails, because its quiet end is
+       shorter than the time the rules let an entry wait
+       (``drain_protocol.rst``).
+     - ``queue-window``; ``queue-smoke`` (``stale_in_two_banks``)
+   * - 35
+     - Three counter clears 46, 30 and 65 us apart. Tags still in the decoder
+       and calibration at the 30 us clear reach the binner after the queue's
+       flush, lie less than 10,000 slots above the new S and leave in the
+       next stream with order and marker errors. At a later S the same writes
+       are counted as RANGE.
+     - high
+     - The binner flags every write and mark from the flush until the lane's
+       own restart item has passed it. The bank drops flagged writes into
+       FLUSHED_k, and the lane is not live meanwhile.
+     - ``queue-smoke`` (one binner into the queue through five clears);
+       ``top-clears-close``, ``top-clears-apart`` (``runs/top-clears.md``)
+   * - 36
+     - A command frame that arrives during an eth_rx or core reset is dropped
+       without a count, although the reset table counts it.
+     - medium
+     - The receiver counts every frame that a reset cuts in COMMAND_DROPS,
+       once.
+     - ``eth-smoke``; ``top-reset-eth-rx``, ``top-reset-core`` (``runs/top-
+       resets.md``)
+   * - 37
+     - eth_tx is held in reset for 300 us. Six tags that had already left the
+       banks wait in the output stage and the packer, escape the stale rule
+       and leave 340 us after their slots.
+     - medium
+     - The packer drops and counts (packer STALE) a tag more than 25,000
+       slots behind S when it would write it.
+     - ``eth-smoke``; ``top-eth-tx-hold`` (``runs/top-resets.md``)
+   * - 38
+     - A core reset and the clear that it issues each advance
+       STREAM_SEQUENCE, so every core reset skips one stream number.
+     - low
+     - STREAM_SEQUENCE advances only at a global clear.
+     - ``eth-smoke``
+   * - 39
+     - The binner's FIFO-full and restart drops are wired to no register, so
+       those losses cannot be read.
+     - low
+     - They are counted in the queue block as BINNER_FULL_k and
+       RESTART_DROPS_k.
+     - ``queue-smoke``; ``top-clears-close``
