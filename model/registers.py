@@ -86,10 +86,9 @@ CALIBRATION = [
     ("SWAPS", 0x14, "RO", COUNTER, 0, FULL),
     ("STALL_CYCLES", 0x18, "RO", COUNTER, 0, FULL),
     ("REBUILDS", 0x1C, "RO", COUNTER, 0, FULL),
-    # The RTL leaves both address registers unreset, against their table's 0, so they read as unknown until written
-    ("HIST_ADDR", 0x40, "RW", SETTING, None, 0x701FF),
+    ("HIST_ADDR", 0x40, "RW", SETTING, 0, 0x701FF),
     ("HIST_DATA", 0x44, "RO", STATUS, 0, 0x1FFFFFF),
-    ("TABLE_ADDR", 0x50, "RW", SETTING, None, 0x703FF),
+    ("TABLE_ADDR", 0x50, "RW", SETTING, 0, 0x703FF),
     ("TABLE_DATA", 0x54, "RO", STATUS, 0, 0x3FFFF),
 ]
 

@@ -5,7 +5,10 @@
 (* keep_hierarchy *)
 module tt_calibration (
     input             clk,
+    // rst clears running asynchronously and everything else synchronously
+    /* verilator lint_off SYNCASYNCNET */
     input             rst,
+    /* verilator lint_on SYNCASYNCNET */
 
     input             in_valid,
     output            in_ready,
@@ -156,10 +159,23 @@ module tt_calibration (
     wire        hold_guard  = hold_hit && next_guard[hold_channel];
     wire        hold_move   = hold_valid && issue_take && !hold_wait;
 
+    // Clear the running flag as soon as reset rises, so that no handshake is
+    // offered in a reset cycle. An asynchronous clear keeps rst, which comes
+    // from across the die, out of the logic in front of in_ready and
+    // out_valid. The flag rises a cycle after reset, when the histogram
+    // clear still holds in_ready low and the output stage is empty.
+    reg running;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            running <= 1'b0;
+        else
+            running <= 1'b1;
+
     // Take an item only into an empty hold stage, so in_ready comes from
     // registers alone. A hit still moves every 4 cycles because the hold
     // stage refills while the lookup runs.
-    assign in_ready = !rst && !clearing && !hold_valid;
+    assign in_ready = running && !clearing && !hold_valid;
 
     always @(posedge clk) begin
         if (rst)
@@ -488,6 +504,10 @@ module tt_calibration (
             hist_pipe     <= 3'd0;
             table_pending <= 1'b0;
             table_reading <= 1'b0;
+            hist_channel  <= 3'd0;
+            hist_bin      <= 9'd0;
+            table_channel <= 3'd0;
+            table_index   <= 10'd0;
         end else begin
             reg_ack       <= 1'b0;
             reg_clamp     <= 1'b0;
@@ -719,7 +739,7 @@ module tt_calibration (
             out_hold <= out_queue[out_read];
     end
 
-    assign out_valid   = out_hold_valid && !rst;
+    assign out_valid   = out_hold_valid && running;
     assign out_kind    = out_hold[69:68];
     assign out_coarse  = out_hold[67:20];
     assign out_channel = out_hold[19:17];
