@@ -9,6 +9,7 @@ import zlib
 
 from . import packets, registers, scenario as scenario_module
 from .registers import CONSTANT, COUNTER, MAXIMUM, REQUEST, SETTING
+from .scenario import ACTION_KEYS, parse_number
 
 US = 1_000_000
 HOST_MAC = 0x0200000000AA
@@ -38,25 +39,9 @@ BAD_FRAMES = {"bad_fcs": "packer.FCS_ERRORS", "runt": "packer.FCS_ERRORS", "magi
               "length": "packer.MALFORMED", "other_mac": "packer.RX_DROPS", "other_port": "packer.RX_DROPS",
               "ip_checksum": "packer.RX_DROPS"}
 
-ACTION_KEYS = {"at_us", "sweep", "write", "restore", "read", "arp", "frame", "reset", "board_reset_us", "dropped"}
-
 
 class PlanError(ValueError):
     pass
-
-
-def parse_number(value, where):
-    """An int, or a string in any base that int() reads, such as "0x5000"."""
-    if isinstance(value, bool):
-        raise PlanError(f"{where}: {value} is not a number")
-    if isinstance(value, int):
-        return value
-    if isinstance(value, str):
-        try:
-            return int(value, 0)
-        except ValueError:
-            pass
-    raise PlanError(f"{where}: {value!r} is not a number")
 
 
 def ip_number(text, where):
