@@ -1,6 +1,7 @@
 """Tag stream checker"""
 
 import argparse
+import math
 import os
 import sys
 from collections import Counter, defaultdict
@@ -26,13 +27,15 @@ CLOSE_SLOTS = 5_750
 
 MAX_ALTERNATIVES = 32
 
-# Entries past the banks when eth_tx stops: the queue's output stage and the packer's two-entry input queue
-HELD_PAST_BANKS = 7
-# The stale limit moves with S in steps of 10 slots, so a head just below it can still leave after a hold
+# The packer ages its entries against S of the cycle before, so a tag within one 10-slot step of the stale
+# limit can still be written after a hold while an older one was dropped
 STALE_STEP_SLOTS = 10
 
-# A stop of the forwarded clock shorter than this is not seen
-CLOCK_MONITOR_PS = 160_000
+# Link take-down rules: a clock check at 125 MHz that a slip of 3 cycles always trips, 4 bad frames
+LINK_CYCLE_PS = 8_000
+SLIP_CYCLES = 3
+BAD_FRAMES = 4
+MUST, MAY, CANNOT = "must", "may", "cannot"
 
 # Where a receiver most likely stops taking frames: before a clear edge, or after a failure or reset
 CLEAR_LATENCY_PS = 300_000
@@ -278,13 +281,18 @@ class Timeline:
             self.eth_zones.append(start)
             self.eth_holds[start] = hold["length_us"] * 1e6
         for fault in run.scenario["faults"]:
-            if not fault["lossy"]:
-                continue
             link = fault["link"]
+            rule = link_down(fault)
+            if not fault["lossy"]:
+                # a window from power-up ends before the traffic clear
+                if rule == MUST and fault["start_us"] > 0:
+                    self.problems.append(f"link {link}: its {fault['kind']} at {fault['start_us']} us takes the "
+                                         f"link down, but the scenario does not mark it lossy")
+                continue
             start = origin + fault["start_us"] * 1e6
             end = start + (fault["length_us"] + fault["recovery_us"]) * 1e6
-            relock = self.next_link_clear(link, start, end + RELOCK_PS)
-            if relock is None and takes_link_down(fault):
+            relock = self.next_link_clear(link, start, end + RELOCK_PS) if rule != CANNOT else None
+            if relock is None and rule == MUST:
                 self.problems.append(f"link {link}: no relock clear follows its {fault['kind']} at "
                                      f"{fault['start_us']} us, which takes the link down")
             if relock is not None:
@@ -310,21 +318,29 @@ class Timeline:
                 if n in self.global_index[link]:
                     continue
                 if not any(span.end_index == n for span in self.spans[link]):
-                    self.problems.append(f"link {link}: relock clear at {time_ps / 1e6:.3f} us without a fault, "
-                                         f"reset or missed clear before it")
+                    self.problems.append(f"link {link}: relock clear at {time_ps / 1e6:.3f} us without a reset, "
+                                         f"a missed clear or a fault that can take the link down before it")
 
 
-def takes_link_down(fault):
-    """Whether the specification has the link go down for this fault: a stop longer than the clock
-    monitor sees, a quiet or noisy window, or four bad frames."""
+def link_down(fault):
+    """MUST when the specification has the link go down for this fault window, MAY when it can, else CANNOT.
+
+    A stop of the link clock (a clock stop, a sampler stop, a silent window)
+    of 24 ns misses at least 3 link cycles, which the clock check always
+    catches, and a shorter one is caught only sometimes. A CRC burst makes
+    bad the frames that start in it and a noise window those that overlap it,
+    and 4 bad frames take the link down.
+    """
     length_ps = fault["length_us"] * 1e6
-    if fault["kind"] in ("clock_stop", "sampler_stop"):
-        return length_ps >= CLOCK_MONITOR_PS
-    if fault["kind"] in ("silent", "garbage"):
-        return True
+    if fault["kind"] in ("clock_stop", "sampler_stop", "silent"):
+        return MUST if length_ps >= SLIP_CYCLES * LINK_CYCLE_PS else MAY
     if fault["kind"] == "crc_burst":
-        return length_ps >= 4 * FRAME_PS
-    return False
+        fewest, most = math.floor(length_ps / FRAME_PS), math.ceil(length_ps / FRAME_PS)
+    else:
+        fewest, most = math.floor(length_ps / FRAME_PS) - 1, math.ceil(length_ps / FRAME_PS) + 1
+    if fewest >= BAD_FRAMES:
+        return MUST
+    return MAY if most >= BAD_FRAMES else CANNOT
 
 
 class Alternative:
@@ -647,24 +663,25 @@ def compare_epoch(epoch, records, stream, result, end, holds=()):
                                          f"{end_ps / 1e6:.3f} us, above S - 5,750 = {close_slot}")
                 break
 
-    # tags lost to an eth_tx reset form one run in slot order, except those past the banks when a hold began
+    # tags lost to an eth_tx reset or hold form one run in slot order
     for zone in {record[5] for record in optional if len(record) > 5}:
         members = sorted((record for record in optional if len(record) > 5 and record[5] == zone),
                          key=lambda record: signed(record[1][0]))
-        lost = [record for record in members if id(record) not in set(map(id, arrived))]
+        present = set(map(id, arrived))
+        lost = [record for record in members if id(record) not in present]
         if lost:
             low, high = signed(lost[0][1][0]), signed(lost[-1][1][0])
             top = high - STALE_STEP_SLOTS if zone in holds else high
-            inside = [record for record in members
-                      if low < signed(record[1][0]) < top and id(record) in set(map(id, arrived))]
-            allowed = HELD_PAST_BANKS if zone in holds else 0
-            if len(inside) > allowed:
+            inside = [record for record in members if low < signed(record[1][0]) < high and id(record) in present]
+            edge = [record for record in inside if signed(record[1][0]) >= top]
+            gaps = [record for record in inside if signed(record[1][0]) < top]
+            if gaps:
                 result.mismatches.append(f"gap: tags lost to the eth_tx reset at {zone / 1e6:.3f} us are not "
-                                         f"one run, slot {inside[0][1][0]} and {len(inside) - 1} more arrived "
+                                         f"one run, slot {gaps[0][1][0]} and {len(gaps) - 1} more arrived "
                                          f"between {low} and {high}")
-            elif inside:
-                result.notes.append(f"{len(inside)} tags from slot {inside[0][1][0]} outlasted the eth_tx hold at "
-                                  f"{zone / 1e6:.3f} us in the drain and packer")
+            elif edge:
+                result.notes.append(f"{len(edge)} tags within {STALE_STEP_SLOTS} slots below the last tag lost to "
+                                    f"the eth_tx hold at {zone / 1e6:.3f} us arrived")
 
 
 def mark_epoch_ends(results, timeline):

@@ -173,6 +173,38 @@ class CheckTest(unittest.TestCase):
             status, output = quiet(check.check, folder)
             self.assertEqual(status, 1, output)
 
+    def test_link_down_rule(self):
+        cases = [("sampler_stop", 0.024, check.MUST), ("sampler_stop", 0.02, check.MAY),
+                 ("clock_stop", 5, check.MUST), ("silent", 0.01, check.MAY),
+                 ("crc_burst", 4 * 160 / 3 / 1000, check.MUST), ("crc_burst", 0.2, check.MAY),
+                 ("crc_burst", 0.16, check.CANNOT), ("garbage", 0.27, check.MUST), ("garbage", 0.12, check.MAY),
+                 ("garbage", 0.1, check.CANNOT)]
+        for kind, length_us, rule in cases:
+            self.assertEqual(check.link_down({"kind": kind, "length_us": length_us}), rule, (kind, length_us))
+
+        # a stop of 24 ns or more needs a relock, a fault that cannot take the link down must not have one,
+        # and one that must take it down has to be lossy
+        raw = {"seed": 14, "duration_us": 120, "links": [{"rate_mhz": 3.0} for _ in range(4)],
+               "calibration": {"k": 10, "G": 8}}
+        runs = [("stop-kept", {"kind": "sampler_stop", "length_us": 0.05, "lossy": True}, True,
+                 "no relock clear follows its sampler_stop"),
+                ("short-stop-kept", {"kind": "sampler_stop", "length_us": 0.02, "lossy": True}, True, None),
+                ("burst-relocked", {"kind": "crc_burst", "length_us": 0.1, "lossy": True}, False,
+                 "without a reset, a missed clear or a fault that can take the link down"),
+                ("burst-not-lossy", {"kind": "crc_burst", "length_us": 0.5}, True, "does not mark it lossy")]
+        for name, fault, take, text in runs:
+            folder = os.path.join(self.root, name)
+            raw["faults"] = [dict(fault, link=2, start_us=60, recovery_us=30)]
+            quiet(gen.write_outputs, scenario_module.normalize(json.loads(json.dumps(raw))), folder)
+            quiet(loopback.run, folder, take_lossy=take)
+            status, output = quiet(check.check, folder)
+            print(f"\n{name}: exit {status}")
+            if text is None:
+                self.assertEqual(status, 0, output)
+            else:
+                self.assertEqual(status, 1, output)
+                self.assertIn(text, output)
+
     def test_full_rate_scenario_is_fast(self):
         raw = {
             "seed": 5,
