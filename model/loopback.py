@@ -320,6 +320,7 @@ def run_receiver(scenario, plan, link, sent, flags, accepted, streams, flushed, 
                     base[name("calibration", "REBUILDS", link)] = sum(c.rebuilds for c in lane.calibration)
                     base[name("calibration", "SWAPS", link)] = sum(c.swaps for c in lane.calibration)
                     base[name("calibration", "DECODE_ERRORS", link)] = lane.decode_errors + lane.ref_errors
+                    base[name("queue", "RESTART_DROPS", link)] = lane.restart_drops
                     timing = Timing()
             else:
                 offset = int(round((time_ps - edge) / SLOT_PS))
@@ -365,6 +366,7 @@ def run_receiver(scenario, plan, link, sent, flags, accepted, streams, flushed, 
     counts[name("link", "CRC_ERRORS", link)] = flags.count("X")
     counts[name("link", "DOWNS", link)] = len(plan.link_clears[link])
     counts[name("calibration", "DECODE_ERRORS", link)] = lane.decode_errors + lane.ref_errors
+    counts[name("queue", "RESTART_DROPS", link)] = lane.restart_drops
     counts[name("calibration", "REBUILDS", link)] = sum(c.rebuilds for c in lane.calibration)
     counts[name("calibration", "SWAPS", link)] = sum(c.swaps for c in lane.calibration)
     counts[name("calibration", "STALL_CYCLES", link)] = losses.stall_estimate(timing)[0]

@@ -1,11 +1,16 @@
 """Lost tags against the counters"""
 
+import math
 from collections import Counter
 
+from .frames import FRAME_PS
 from .frontend import SLOT_PS
 
 # Entries of the queue's output stage that a flush empties without counting them
 UNCOUNTED_AT_FLUSH = 5
+
+# A binner holds tags of its last two coarse counts, at most 8 photons each, so a restart drops at most 16
+RESTART_HELD = 16
 
 # Core clock period and the time from one rebuild start to the next
 CORE_PS = 40_000 / 3
@@ -24,13 +29,18 @@ def name(block, register, index=None):
     return f"{block}.{register}" if index is None else f"{block}.{register}_{index}"
 
 
-COUNTERS = ([name("link", register, k) for k in range(4)
-             for register in ("CRC_ERRORS", "COARSE_ERRORS", "DROPS", "DOWNS", "FIFO_DROPS", "FLUSHED")]
-            + [name("queue", register, k) for k in range(4) for register in ("LATE", "FULL", "STALE", "RANGE",
-                                                                              "FLUSHED")]
+# Causes of loss after the lane, which the queue and packer count whether or not the link is locked
+QUEUE_CAUSES = ("tail", "binner", "eth_tx reset")
+
+# Per-link counters: the queue block counts tags, the link block counts items and beats
+QUEUE_DROPS = ("LATE", "FULL", "STALE", "RANGE", "FLUSHED", "BINNER_FULL", "RESTART_DROPS")
+LINK_DROPS = ("DROPS", "FIFO_DROPS", "COARSE_ERRORS", "CRC_ERRORS", "FLUSHED", "DOWNS")
+
+COUNTERS = ([name("link", register, k) for k in range(4) for register in LINK_DROPS]
+            + [name("queue", register, k) for k in range(4) for register in QUEUE_DROPS]
             + [name("calibration", register, k) for k in range(4)
                for register in ("DECODE_ERRORS", "SWAPS", "STALL_CYCLES", "REBUILDS")]
-            + [name("packer", register) for register in ("PACKETS", "RECORDS", "TX_DROPS")])
+            + [name("packer", register) for register in ("PACKETS", "RECORDS", "TX_DROPS", "STALE")])
 
 
 def lock_gaps(leds, link):
@@ -157,19 +167,24 @@ def account(run, timeline, results, comparison, by_epoch, log):
     flushes = len(timeline.clears) - 1
 
     # sort each loss by whether a counter can see it
-    counted, uncounted, everything = Counter(), Counter(), Counter()
+    counted, uncounted, everything, item_losses = Counter(), Counter(), Counter(), Counter()
+    eth_lost = eth_counted = 0
     for result in results:
         link = result.link
         gaps = lock_gaps(run.leds, link) if run.leds is not None else []
         losses = [(record[3], record[4]) for record in comparison.missing.get(link, [])] + result.lost
         for cause, time_ps in losses:
             everything[link] += 1
+            eth_lost += cause == "eth_tx reset"
             if cause == "core reset" or (last_reset is not None and time_ps < last_reset):
                 uncounted[link, "core reset"] += 1
-            elif any(a - LED_MARGIN_PS <= time_ps <= b + LED_MARGIN_PS for a, b in gaps):
+            elif cause not in QUEUE_CAUSES and any(a - LED_MARGIN_PS <= time_ps <= b + LED_MARGIN_PS
+                                                   for a, b in gaps):
                 uncounted[link, "hunting"] += 1
             else:
                 counted[link] += 1
+                eth_counted += cause == "eth_tx reset"
+                item_losses[link] += cause not in QUEUE_CAUSES
     total = sum(everything.values())
     log(f"[check] lost tags per link: " + ", ".join(
         f"{link}: {everything[link]} ({counted[link]} counted, {uncounted[link, 'hunting']} while hunting, "
@@ -183,53 +198,41 @@ def account(run, timeline, results, comparison, by_epoch, log):
             log("[check] note: no tag lost and no host log; registers.json absent, so no counter was compared")
         return problems
 
+    # packer: records written into packets that never arrived, and tags too old to write
     counter = Counters(run.registers, problems)
     received_after = sum(len(stream["tags"]) for epoch, stream in by_epoch.items() if epoch >= reset_epoch)
     packer = counter("packer", "RECORDS") - received_after
+    stale = counter("packer", "STALE")
+    packer_drops = max(packer, 0) + stale
     allowance = UNCOUNTED_AT_FLUSH * flushes
 
-    # per link: queue counts are tags, link counts are items of any kind, binner drops have no register
-    exact_sum = bound_sum = counted_sum = 0
+    # per link: queue counts are exact, link counts are items of any kind and beats
+    exact_sum = bound_sum = counted_sum = queue_stale = 0
     for result in results:
         link = result.link
-        queue = {register: counter("queue", register, link) for register in ("LATE", "FULL", "STALE", "RANGE",
-                                                                             "FLUSHED")}
-        items = {register: counter("link", register, link) for register in ("DROPS", "FIFO_DROPS", "COARSE_ERRORS",
-                                                                             "CRC_ERRORS", "FLUSHED", "DOWNS")}
+        queue = {register: counter("queue", register, link) for register in QUEUE_DROPS}
+        items = {register: counter("link", register, link) for register in LINK_DROPS}
         exact = sum(queue.values())
-        bound = items["DROPS"] + items["FIFO_DROPS"] + items["COARSE_ERRORS"] + items["CRC_ERRORS"] \
-            + items["FLUSHED"] // 3 + result.binner_held
+
+        # the link block counts items of every kind, so it accounts at most for the losses ahead of the lane
+        items_counted = items["DROPS"] + items["FIFO_DROPS"] + items["COARSE_ERRORS"] + items["CRC_ERRORS"] \
+            + items["FLUSHED"] // 3
+        bound = min(items_counted, item_losses[link])
         exact_sum += exact
         bound_sum += bound
         counted_sum += counted[link]
+        queue_stale += queue["STALE"]
         log(f"[check] link {link} counters: " + ", ".join(f"queue {k} {v}" for k, v in queue.items()) + ", "
-            + ", ".join(f"link {k} {v}" for k, v in items.items()) + f", binner at most {result.binner_held} (model)")
+            + ", ".join(f"link {k} {v}" for k, v in items.items())
+            + f"; {item_losses[link]} counted losses ahead of the lane, the model's binner held up to "
+            f"{result.binner_held} at restarts")
         if exact > everything[link]:
             problems.append(f"link {link}: the queue counts {exact} dropped tags, but only {everything[link]} "
                             f"are missing")
-        if counted[link] > exact + bound + max(packer, 0) + allowance:
+        if counted[link] > exact + bound + packer_drops + allowance:
             problems.append(f"link {link}: {counted[link]} lost tags, but the counters account for at most "
-                            f"{exact + bound + max(packer, 0) + allowance}")
-
-        # a counter that counts without a cause
-        spans = timeline.spans[link]
-        corrupted = result.corrupted
-        if queue["FULL"]:
-            problems.append(f"link {link}: queue FULL_{link} = {queue['FULL']}, no scenario fills a bank")
-        if items["FIFO_DROPS"]:
-            problems.append(f"link {link}: link FIFO_DROPS_{link} = {items['FIFO_DROPS']}, no scenario fills a FIFO")
-        if queue["STALE"] and not timeline.eth_zones:
-            problems.append(f"link {link}: queue STALE_{link} = {queue['STALE']} without an eth_tx reset")
-        if queue["LATE"] and not spans:
-            problems.append(f"link {link}: queue LATE_{link} = {queue['LATE']} without a fault or reset of the link")
-        if queue["FLUSHED"] and not flushes:
-            problems.append(f"link {link}: queue FLUSHED_{link} = {queue['FLUSHED']} without a clear or core reset")
-        if queue["RANGE"] and not flushes and not corrupted:
-            problems.append(f"link {link}: queue RANGE_{link} = {queue['RANGE']} without a clear or corrupted frame")
-        if items["COARSE_ERRORS"] and not corrupted and not spans:
-            problems.append(f"link {link}: link COARSE_ERRORS_{link} = {items['COARSE_ERRORS']} without a fault")
-        if items["CRC_ERRORS"] and not corrupted and not spans:
-            problems.append(f"link {link}: link CRC_ERRORS_{link} = {items['CRC_ERRORS']} without a fault")
+                            f"{exact + bound + packer_drops + allowance}")
+        problems += causes(timeline, result, queue, items, flushes, last_reset, run.scenario["faults"])
         relocks = sum(1 for n, time_ps in timeline.restarts[link]
                       if n not in timeline.global_index[link] and (last_reset is None or time_ps > last_reset))
         if items["DOWNS"] < relocks - (1 if last_reset is not None else 0):
@@ -238,24 +241,70 @@ def account(run, timeline, results, comparison, by_epoch, log):
         # calibration counters against the model's own counts
         calibration(counter, result, link, last_reset, problems, log)
 
-    if exact_sum + max(packer, 0) > total:
-        problems.append(f"the queue and the packer count {exact_sum + max(packer, 0)} dropped tags, but only "
+    # eth_tx: the banks' and the packer's stale drops and the lost packets are exactly the tags its zones lost
+    if exact_sum + packer_drops > total:
+        problems.append(f"the queue and the packer count {exact_sum + packer_drops} dropped tags, but only "
                         f"{total} are missing")
-    if counted_sum > exact_sum + bound_sum + max(packer, 0) + allowance:
+    if counted_sum > exact_sum + bound_sum + packer_drops + allowance:
         problems.append(f"{counted_sum} lost tags outside hunts and core resets, but the counters account for at most "
-                        f"{exact_sum + bound_sum + max(packer, 0) + allowance}")
+                        f"{exact_sum + bound_sum + packer_drops + allowance}")
+    if queue_stale + packer_drops > eth_lost:
+        problems.append(f"queue STALE {queue_stale}, packer STALE {stale} and {max(packer, 0)} tags in lost packets "
+                        f"count more than the {eth_lost} tags missing around eth_tx resets and holds")
+    if eth_counted > queue_stale + packer_drops:
+        problems.append(f"{eth_counted} tags lost around eth_tx resets and holds, but queue STALE, packer STALE "
+                        f"and the lost packets count only {queue_stale + packer_drops}")
     if packer < 0:
         problems.append(f"packer RECORDS = {counter('packer', 'RECORDS')} is below the {received_after} tags received")
     elif packer and not timeline.eth_zones:
         problems.append(f"{packer} tag records were written into packets that never arrived, without an eth_tx reset")
+    if stale and not timeline.eth_zones:
+        problems.append(f"packer STALE = {stale} without an eth_tx reset or hold")
     gaps = sum(later[1] - earlier[1] - 1 for epoch, stream in by_epoch.items() if epoch >= reset_epoch
                for earlier, later in zip(stream["packets"], stream["packets"][1:]))
     drops = counter("packer", "TX_DROPS")
     if last_reset is None and drops != gaps:
         problems.append(f"packer TX_DROPS = {drops}, but the streams skip {gaps} packet numbers")
-    log(f"[check] accounting: {total} lost, {counted_sum} counted by rule, queue {exact_sum}, link and binner bound "
-        f"{bound_sum}, packer {packer} tags in lost packets, {allowance} uncounted at flushes allowed, "
-        f"TX_DROPS {drops}, {gaps} packet numbers skipped")
+    log(f"[check] accounting: {total} lost, {counted_sum} counted by rule, queue {exact_sum}, link bound "
+        f"{bound_sum}, packer {packer} tags in lost packets and STALE {stale}, {allowance} uncounted at flushes "
+        f"allowed, {eth_lost} lost around eth_tx, TX_DROPS {drops}, {gaps} packet numbers skipped")
+    return problems
+
+
+def causes(timeline, result, queue, items, flushes, last_reset, faults):
+    """A counter that counts without a cause: return problem lines."""
+    problems = []
+    link = result.link
+    spans = timeline.spans[link]
+    corrupted = result.corrupted
+    restarts = sum(1 for n, time_ps in timeline.restarts[link][1:] if last_reset is None or time_ps > last_reset)
+
+    # a frame that passes the CRC by chance is the only source of a slot far ahead of S
+    noise = sum(math.ceil(fault["length_us"] * 1e6 / FRAME_PS) + 1 for fault in faults
+                if fault["link"] == link and fault["kind"] == "garbage")
+    if queue["FULL"]:
+        problems.append(f"link {link}: queue FULL_{link} = {queue['FULL']}, no scenario fills a bank")
+    if queue["BINNER_FULL"]:
+        problems.append(f"link {link}: queue BINNER_FULL_{link} = {queue['BINNER_FULL']}, but a binner FIFO holds "
+                        f"at most {RESTART_HELD} tags")
+    if items["FIFO_DROPS"]:
+        problems.append(f"link {link}: link FIFO_DROPS_{link} = {items['FIFO_DROPS']}, no scenario fills a FIFO")
+    if queue["STALE"] and not timeline.eth_zones:
+        problems.append(f"link {link}: queue STALE_{link} = {queue['STALE']} without an eth_tx reset or hold")
+    if queue["LATE"] and not spans:
+        problems.append(f"link {link}: queue LATE_{link} = {queue['LATE']} without a fault or reset of the link")
+    if queue["FLUSHED"] and not flushes:
+        problems.append(f"link {link}: queue FLUSHED_{link} = {queue['FLUSHED']} without a clear or core reset")
+    if queue["RANGE"] > corrupted + noise:
+        problems.append(f"link {link}: queue RANGE_{link} = {queue['RANGE']}, but only {corrupted + noise} frames "
+                        f"of the link were corrupted and could have passed the CRC")
+    if queue["RESTART_DROPS"] > RESTART_HELD * restarts:
+        problems.append(f"link {link}: queue RESTART_DROPS_{link} = {queue['RESTART_DROPS']}, more than "
+                        f"{RESTART_HELD} tags for each of its {restarts} restart frames")
+    if items["COARSE_ERRORS"] and not corrupted and not spans:
+        problems.append(f"link {link}: link COARSE_ERRORS_{link} = {items['COARSE_ERRORS']} without a fault")
+    if items["CRC_ERRORS"] and not corrupted and not spans:
+        problems.append(f"link {link}: link CRC_ERRORS_{link} = {items['CRC_ERRORS']} without a fault")
     return problems
 
 

@@ -150,6 +150,24 @@ class LossTest(unittest.TestCase):
         self.assertEqual(status, 1)
         self.assertIn("registers.json is missing", output)
 
+    def test_counter_without_cause(self):
+        events = [{"at_us": at, "kind": "counter_clear"} for at in (45, 90, 130)]
+        status, output, folder = self.run_case("causes", dict(BUSY, seed=4), events, seed=1)
+        self.assertEqual(status, 0, output)
+        self.assertRegex(output, r"queue RESTART_DROPS [1-9]")
+
+        # each counter moved by one without its cause
+        edits = {"binner-full": ("queue.BINNER_FULL_0", 1, "BINNER_FULL_0 = 1"),
+                 "range": ("queue.RANGE_1", 1, "RANGE_1 = 1, but only 0 frames"),
+                 "restart": ("queue.RESTART_DROPS_2", 16 * 3 + 1, "more than 16 tags for each of its 3"),
+                 "packer-stale": ("packer.STALE", 1, "packer STALE = 1 without an eth_tx")}
+        for name, (register, value, text) in edits.items():
+            target = self.copy(folder, f"causes-{name}")
+            self.edit_registers(target, lambda values: values.__setitem__(register, value))
+            status, output = self.recheck(target, f"causes-{name}")
+            self.assertEqual(status, 1)
+            self.assertIn(text, output)
+
     def test_core_reset(self):
         events = [{"at_us": 90, "kind": "core_reset"}]
         status, output, folder = self.run_case("core", dict(BUSY, seed=9), events, seed=1)
@@ -178,6 +196,18 @@ class LossTest(unittest.TestCase):
         status, output = self.recheck(target, "link-eth-tx-drops")
         self.assertEqual(status, 1)
         self.assertIn("TX_DROPS = 0", output)
+
+        # a tag dropped by the packer that is not missing, and lost packet tags that RECORDS does not count
+        lost = int(re.search(r"packer (\d+) tags in lost packets", output).group(1))
+        for name, edit, text in (("stale", lambda values: values.__setitem__("packer.STALE", 1), "count more than"),
+                                 ("records", lambda values: values.__setitem__("packer.RECORDS",
+                                                                               values["packer.RECORDS"] - 1),
+                                  f"count only {lost - 1}")):
+            target = self.copy(folder, f"link-eth-{name}")
+            self.edit_registers(target, edit)
+            status, output = self.recheck(target, f"link-eth-{name}")
+            self.assertEqual(status, 1)
+            self.assertIn(text, output)
 
     def test_send_delay_and_clear(self):
         raw = dict(BUSY, seed=12)
