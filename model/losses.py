@@ -9,8 +9,9 @@ from .frontend import SLOT_PS
 # Entries of the queue's output stage that a flush empties without counting them
 UNCOUNTED_AT_FLUSH = 5
 
-# A binner holds tags of its last two coarse counts, at most 8 photons each, so a restart drops at most 16
-RESTART_HELD = 16
+# A restart item drops at most what the binner can hold: three FIFOs of 17 tags and the bank write register.
+# Only 16 tags wait for W (two slots of 8), but due tags still draining at the item are dropped too.
+BINNER_HELD = 3 * 17 + 1
 
 # Core clock period and the time from one rebuild start to the next
 CORE_PS = 40_000 / 3
@@ -285,8 +286,8 @@ def causes(timeline, result, queue, items, flushes, last_reset, faults):
     if queue["FULL"]:
         problems.append(f"link {link}: queue FULL_{link} = {queue['FULL']}, no scenario fills a bank")
     if queue["BINNER_FULL"]:
-        problems.append(f"link {link}: queue BINNER_FULL_{link} = {queue['BINNER_FULL']}, but a binner FIFO holds "
-                        f"at most {RESTART_HELD} tags")
+        problems.append(f"link {link}: queue BINNER_FULL_{link} = {queue['BINNER_FULL']}, no scenario fills a binner "
+                        f"FIFO")
     if items["FIFO_DROPS"]:
         problems.append(f"link {link}: link FIFO_DROPS_{link} = {items['FIFO_DROPS']}, no scenario fills a FIFO")
     if queue["STALE"] and not timeline.eth_zones:
@@ -298,9 +299,9 @@ def causes(timeline, result, queue, items, flushes, last_reset, faults):
     if queue["RANGE"] > corrupted + noise:
         problems.append(f"link {link}: queue RANGE_{link} = {queue['RANGE']}, but only {corrupted + noise} frames "
                         f"of the link were corrupted and could have passed the CRC")
-    if queue["RESTART_DROPS"] > RESTART_HELD * restarts:
+    if queue["RESTART_DROPS"] > BINNER_HELD * restarts:
         problems.append(f"link {link}: queue RESTART_DROPS_{link} = {queue['RESTART_DROPS']}, more than "
-                        f"{RESTART_HELD} tags for each of its {restarts} restart frames")
+                        f"{BINNER_HELD} tags for each of its {restarts} restart frames")
     if items["COARSE_ERRORS"] and not corrupted and not spans:
         problems.append(f"link {link}: link COARSE_ERRORS_{link} = {items['COARSE_ERRORS']} without a fault")
     if items["CRC_ERRORS"] and not corrupted and not spans:

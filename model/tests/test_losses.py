@@ -157,9 +157,9 @@ class LossTest(unittest.TestCase):
         self.assertRegex(output, r"queue RESTART_DROPS [1-9]")
 
         # each counter moved by one without its cause
-        edits = {"binner-full": ("queue.BINNER_FULL_0", 1, "BINNER_FULL_0 = 1"),
+        edits = {"binner-full": ("queue.BINNER_FULL_0", 1, "BINNER_FULL_0 = 1, no scenario fills"),
                  "range": ("queue.RANGE_1", 1, "RANGE_1 = 1, but only 0 frames"),
-                 "restart": ("queue.RESTART_DROPS_2", 16 * 3 + 1, "more than 16 tags for each of its 3"),
+                 "restart": ("queue.RESTART_DROPS_2", 52 * 3 + 1, "more than 52 tags for each of its 3"),
                  "packer-stale": ("packer.STALE", 1, "packer STALE = 1 without an eth_tx")}
         for name, (register, value, text) in edits.items():
             target = self.copy(folder, f"causes-{name}")
