@@ -253,9 +253,18 @@ offset o = coarse - slot (0, 1, 2). Each FIFO is in slot order. It releases
 the smallest head slot among the three while that slot is at most W - 2,
 ties to the lower o. It reports B to its bank as W - 2 held back to the
 slot of the oldest tag that it still holds. A restart item drops every held
-tag, counts it and sets W. Slot arithmetic is modulo 2^48 and slots compare
-by the sign of their difference, so a tag with coarse count 0 or 1 can fall
-in slot 2^48 - 1 or 2^48 - 2.
+tag and sets W. Slot arithmetic is modulo 2^48 and slots compare by the
+sign of their difference, so a tag with coarse count 0 or 1 can fall in
+slot 2^48 - 1 or 2^48 - 2.
+
+Each FIFO holds 17 tags. At most 16 wait for W (slots W - 1 and W, 8 tags
+each), and the item that advances W adds one before the first release,
+after which one tag leaves per cycle while at most one arrives. The binner
+keeps no counters. It reports a tag that finds its FIFO full
+(``full_drop``) and the number of tags that a restart item drops
+(``restart_drops``, the fill of the three FIFOs and a write that the bank
+has not taken) in the cycle after, and the queue block adds them to BINNER_FULL_k and
+RESTART_DROPS_k.
 
 At a global clear the binner raises ``bank_discard``, which covers the
 write and B of each cycle, and lowers it one cycle after the restart item
@@ -294,7 +303,9 @@ the lowest slot it can still hold is at or below C.
   as stale, also while the packer is stalled.
 * A write more than 10,000 slots ahead of S is dropped and counted as
   range.
-* A write with ``bank_discard`` is dropped and counted as flushed.
+* A write with ``bank_discard`` is dropped and counted as flushed. It never
+  meets the range rule, so RANGE counts only slots from a corrupted frame
+  that passed the CRC.
 * The drain picks the lowest head slot at or below C, ties to the lower
   bank, one entry per cycle while the packer is ready.
 
@@ -302,6 +313,20 @@ The 16-bit slot of an entry is extended against S into the window
 S - 55,535 to S + 10,000. The stale and range rules keep every entry inside
 it while the four lanes together write at most one entry per core cycle on
 average.
+
+The stale rule reaches past the banks. When the drain stops, up to seven
+tags have left the banks (the output register, the four-entry output
+queue and the packer's two-entry input queue). The packer flags each entry
+of its input queue once its slot is more than 25,000 slots behind S,
+against a limit of S less 25,001 registered a cycle earlier, so a tag
+within one 10-slot step of S past the limit can still be written. A
+flagged head is dropped and counted in the packer's STALE register only
+when the packer would take it and the packet ring has room. During a stall
+the drain therefore stays stopped and the banks drop their own stale
+heads. A head whose marker is already written is taken whatever its age,
+so that no packet ends in a marker, and the tag after a dropped one gets a
+marker of its own. While a counter clear waits for the old tags to be
+written, S already counts the new time base, so the flags are held.
 
 Register bus
 ------------
