@@ -49,7 +49,7 @@ With a zero initial value a window shifted into the all-zero sample word is agai
 
 ## Scenario file
 
-Every key except `links` has a default. The calibration and drift defaults are the reset values of their registers, so a testbench that writes no register runs with them.
+Every key except `links` has a default. The calibration and drift defaults are the reset values of their registers, so a testbench that writes no register runs with them. `model/scenario.py` refuses a key that no table below names, at the top level and in every entry, and a value of the wrong type or outside its range, so a misspelt key stops `model.gen` instead of being ignored.
 
 | key | default | meaning |
 | --- | --- | --- |
@@ -65,13 +65,16 @@ Every key except `links` has a default. The calibration and drift defaults are t
 | `drift.interval_us` | 64 | reference interval per chip, at least 64 |
 | `drift.path_ps`, `drift.path_period_us` | 0, 200 | amplitude and period of the path delay drift |
 | `drift.ramp_ps`, `drift.ramp_us` | 0, `duration_us` | change of the path delay over the ramp, and the ramp's length from the clear |
-| `chips` | drawn | optional list of four pin timings, as in `chips.json` |
+| `chips` | drawn | optional list of four pin timings, as in `chips.json`: `phase_offset_ps` (0 to 4000) and `skew_ps` (six values below 1000 in size), and optionally `link` (its place in the list), `wander_ps`, `wander_period_us`, `start_count` and `send_delay_us` |
 | `faults` | none | list of fault windows, below |
-| `host`, `registers` | none | register writes and timed host actions, read by `model/host.py` |
+| `registers` | none | register names (or addresses as strings such as `"0x4060"`) and the values that the host writes during setup |
+| `host` | none | timed host actions, each with `at_us` and some of `write`, `read`, `sweep`, `restore`, `arp`, `frame`, `reset`, `board_reset_us` and `dropped` (`command` or `reply`), read by `model/host.py`, which also checks the reset and frame names |
+| `holds` | none | list of eth_tx holds by the testbench, each with `domain` (`eth_tx`), `start_us` and `length_us` |
+| `first_cycle` | none | list of `action` (an index into `host`) and `domain` (`core`, `eth_tx` or `eth_rx`): that action must start on the first RXC edge after the domain's reset ends |
 
 A burst of a link has `channel`, `start_us`, `count`, `spacing_ns` and optionally `repeat_us`. It adds `count` hits to the channel, `spacing_ns` apart from `start_us`, and starts again every `repeat_us` until the end of the run. The spacing must be whole slots and at least the dead time, so every hit of a burst meets the sampler clock at the same phase, apart from jitter and path drift, and its edges fall into the same histogram bins but for bubbles. A burst faster than the link queues in the chip, so its hits reach the lane back to back. It lasts at most 20 us, and the channel's Poisson hits within a dead time of a burst hit are left out.
 
-A fault window has `link`, `kind` (for example `crc_burst` or `clock_stop`, which the testbench interprets), `start_us` and `length_us` after the counter clear, and these keys.
+A fault window has `link`, `kind` (`crc_burst`, `clock_stop`, `sampler_stop`, `silent` or `garbage`, which the testbench interprets), `start_us` and `length_us` after the counter clear, and these keys.
 
 | key | default | meaning |
 | --- | --- | --- |
@@ -105,9 +108,17 @@ Each event below opens a span on a link. The receiver takes a prefix of the span
 
 The scenario's `holds` (eth_tx held in reset by the testbench, see `tests/top/README.rst`) widen the eth_tx zone below by the length of the hold.
 
-A relock clear without one of these events fails the check, and so does a fault that the specification says takes the link down (a stop of 160 ns or more, four bad frames, a quiet or noisy window) with no relock clear after it.
+A relock clear without one of these events fails the check. Whether a fault window takes the link down follows the take-down causes of the specification (Hunting and lock, Clock check). A stop of the link clock misses at least 3 link cycles when it lasts 24 ns, and the clock check always catches that. A link goes down on 4 bad frames, which a CRC burst makes of the frames that start in it and a noise window of those that overlap it (frame period 53.3 ns).
 
-At the end of every epoch the tags of the last 25,000 slots (100 us) are optional too, because a clear or core reset empties the queue. The tags of that tail that did arrive must be a slot-order prefix of the tail, so a missing tag below the highest one that arrived is a gap, and no tag above S - 5,750 at the clear may arrive. A tag that the binner still held at a restart frame is optional when its frame came within 2 us of the event. Around an eth_tx reset the tags from 31,000 slots before to 2,500 slots after S are optional, and those that are lost must be one run in slot order.
+| fault kind | must go down | may go down | cannot go down |
+| --- | --- | --- | --- |
+| `clock_stop`, `sampler_stop`, `silent` | 24 ns or longer | shorter | |
+| `crc_burst` | 4 frame periods (213.3 ns) or longer | longer than 3 frame periods | 3 frame periods or shorter |
+| `garbage` | 5 frame periods (266.7 ns) or longer, so 4 whole frames lie in it | longer than 2 frame periods | 2 frame periods or shorter |
+
+A window that must take the link down fails the check when no relock clear follows it, and when the scenario does not mark it `lossy`, unless it starts at power-up (`start_us` 0). A relock clear after a window that cannot take the link down has no cause and fails too.
+
+At the end of every epoch the tags of the last 25,000 slots (100 us) are optional too, because a clear or core reset empties the queue. The tags of that tail that did arrive must be a slot-order prefix of the tail, so a missing tag below the highest one that arrived is a gap, and no tag above S - 5,750 at the clear may arrive. A tag that the binner still held at a restart frame is optional when its frame came within 2 us of the event. Around an eth_tx reset the tags from 31,000 slots before to 2,500 slots after S are optional, and those that are lost must be one run in slot order. After a hold no tag may arrive inside that run either, because the packer drops every tag more than 25,000 slots behind S, also those that had passed the banks when the drain stopped. Only a tag within 10 slots below the top of the run may arrive, because the packer ages its entries against S of the cycle before.
 
 ### Histories of a channel
 
@@ -115,17 +126,23 @@ A photon or reference in a span may or may not have been taken, and that changes
 
 ### Loss accounting
 
-After the comparison, every optional tag that did not arrive and every photon lost for certain is a lost tag of its link. A lost tag whose frame came while the link's lock LED was low (from `sim.log`, 1 us margin) is lost while hunting, which the specification does not count, and a lost tag of a core reset is not counted either, because the reset clears the counters. Every other lost tag must be counted, and every count must have a lost tag.
+After the comparison, every optional tag that did not arrive and every photon lost for certain is a lost tag of its link. A lost tag of a core reset is not counted, because the reset clears the counters. A tag lost after the lane (at the end of an epoch, in the binner at a restart, or around an eth_tx reset or hold) is always counted by the queue or the packer. Any other lost tag whose frame came while the link's lock LED was low (from `sim.log`, 1 us margin) is lost while hunting, which the specification does not count. Every other lost tag must be counted, and every count must have a lost tag.
+
+The queue block counts tags of link k, each in exactly one counter, and the packer counts tags of every link. The link block counts items of every kind and FIFO beats, so it can only stand for the counted losses ahead of the lane (spans and corrupted frames), and no more of them than there are.
 
 | rule | counters (`registers.json`) |
 | --- | --- |
-| the queue's counts of link k are at most its lost tags | `queue.LATE_k`, `FULL_k`, `STALE_k`, `RANGE_k`, `FLUSHED_k` |
-| the counted lost tags of link k are at most what its counters can hold | the queue counters, `link.DROPS_k`, `FIFO_DROPS_k`, `COARSE_ERRORS_k`, `CRC_ERRORS_k`, a third of `link.FLUSHED_k`, the binner's held tags from the model, the tags of lost packets and 5 per clear |
-| tags written into packets that never arrived | `packer.RECORDS` less the tags received since the last core reset, only with an eth_tx reset |
+| the queue's counts of link k are at most its lost tags | `queue.LATE_k`, `FULL_k`, `STALE_k`, `RANGE_k`, `FLUSHED_k`, `BINNER_FULL_k`, `RESTART_DROPS_k` |
+| the counted lost tags of link k are at most its queue counts, the link block's count up to the link's counted losses ahead of the lane, the packer's drops and 5 per clear | `link.DROPS_k`, `FIFO_DROPS_k`, `COARSE_ERRORS_k`, `CRC_ERRORS_k`, a third of `link.FLUSHED_k`, and the packer's drops below |
+| the queue's and the packer's counts together are at most the lost tags of all links | |
+| tags lost around eth_tx resets and holds: the counted ones are at most, and all of them at least, what the queue and packer count as stale or lost in packets | the sum of `queue.STALE_k`, `packer.STALE`, and `packer.RECORDS` less the tags received since the last core reset |
+| tags written into packets that never arrived | `packer.RECORDS` less the tags received, only with an eth_tx reset or hold |
 | packet numbers skipped in the streams | `packer.TX_DROPS`, exactly, when no core reset came |
-| no cause, no count | `FULL_k` and `FIFO_DROPS_k` are 0, `STALE_k` needs an eth_tx reset, `LATE_k` a span on link k, `FLUSHED_k` a clear or reset, `RANGE_k` a clear or a corrupted frame, `CRC_ERRORS_k` and `COARSE_ERRORS_k` a fault |
+| no cause, no count | `FULL_k`, `BINNER_FULL_k` and `FIFO_DROPS_k` are 0, `STALE_k` and `packer.STALE` need an eth_tx reset or hold, `LATE_k` a span on link k, `FLUSHED_k` a clear or reset, `RANGE_k` is at most the link's corrupted frames (flagged `X` or in a `garbage` window), `RESTART_DROPS_k` at most 52 per restart frame of the link after the traffic clear and the last core reset, `CRC_ERRORS_k` and `COARSE_ERRORS_k` a fault |
 | relocks | `link.DOWNS_k` at least the link's relock clears |
 | calibration | `calibration.REBUILDS_k`, `SWAPS_k` and `DECODE_ERRORS_k` within the model's range over the remaining histories; `STALL_CYCLES_k` 0 when every swap comes 100 cycles or more after its rebuild ends, else within 16 cycles per swap of the estimate |
+
+At most 16 tags of a lane wait for W in its binner (two slots of 8), and one more arrives before the first release, so no FIFO of 17 fills while the bank takes a write every cycle. A restart item can also meet due tags that are still draining, so it drops at most what the three FIFOs and the write register hold, 52 tags. A slot more than 10,000 ahead of S can only come from a corrupted frame that passed the CRC, since the writes between a global clear and the lane's restart item are counted as flushed.
 
 The stall estimate runs one rebuild engine per lane at 519 cycles per rebuild, in request order, from the send times of hit N and hit N + G + 1. A hit sent while the lane waits counts from the end of the wait, because the lane catches up with its link afterwards. The checker also matches `link{k}.hits` with the sent frames: a hit never sent must lie within 25 us (plus the link's send delay) before one of its chip's clears or inside a sampler stop, and the chip's `dropped_at_clear` in `rx.summary.json` must cover the rest.
 
@@ -135,7 +152,7 @@ A frame that the testbench corrupts must fail the CRC for the comparison to hold
 
 ### Loopback
 
-`model.loopback` writes every file that the checker reads, so the checker's rules can be tried without the testbench. Its `run` function takes a list of events (`counter_clear`, `core_reset`, `link_reset` with `link`, `eth_tx_reset`, each with `at_us` after the traffic clear). The chips drop what they hold at each clear, the receiver stops taking frames 150 to 450 ns before a clear edge, a link stays down from a reset or lossy fault to a relock 15 to 30 us later, the binner drops its held tags at each restart, a tag whose slot is above S - 5,750 at a clear is flushed, and an eth_tx reset drops the packet it meets. It writes the counters that these losses move into `registers.json`, the commands into `host.sent` and the lock LEDs into `sim.log`. `test_losses.py` runs it with several clears at random points, a core reset, a link reset with an eth_tx reset and a 20 us send delay, and shows that a gap, an old tag in a new stream, a wrong flush count and a missing counter each fail.
+`model.loopback` writes every file that the checker reads, so the checker's rules can be tried without the testbench. Its `run` function takes a list of events (`counter_clear`, `core_reset`, `link_reset` with `link`, `eth_tx_reset`, each with `at_us` after the traffic clear). The chips drop what they hold at each clear, the receiver stops taking frames 150 to 450 ns before a clear edge, a link stays down from a reset or lossy fault to a relock 15 to 30 us later, the binner drops its held tags at each restart and counts them in `RESTART_DROPS_k`, a tag whose slot is above S - 5,750 at a clear is flushed, and an eth_tx reset drops the packet it meets. It writes the counters that these losses move into `registers.json`, the commands into `host.sent` and the lock LEDs into `sim.log`. `test_losses.py` runs it with several clears at random points, a core reset, a link reset with an eth_tx reset and a 20 us send delay, and shows that each of these fails: a gap, an old tag in a new stream, a wrong flush count, a missing counter, `BINNER_FULL`, `RANGE`, `RESTART_DROPS` or `packer.STALE` raised without a cause, and lost packet records that `packer.RECORDS` does not count. `test_check.py` runs sampler stops and CRC bursts on either side of the take-down limits, and `test_scenario.py` loads every scenario in `tests/cases` and refuses planted typos.
 
 ## Readings of the microarchitecture
 
