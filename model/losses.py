@@ -299,7 +299,10 @@ def causes(timeline, result, queue, items, flushes, last_reset, faults):
     if queue["RANGE"] > corrupted + noise:
         problems.append(f"link {link}: queue RANGE_{link} = {queue['RANGE']}, but only {corrupted + noise} frames "
                         f"of the link were corrupted and could have passed the CRC")
-    if queue["RESTART_DROPS"] > BINNER_HELD * restarts:
+    if queue["RESTART_DROPS"] and not restarts:
+        problems.append(f"link {link}: queue RESTART_DROPS_{link} = {queue['RESTART_DROPS']} without a restart "
+                        f"frame after the traffic clear")
+    elif queue["RESTART_DROPS"] > BINNER_HELD * restarts:
         problems.append(f"link {link}: queue RESTART_DROPS_{link} = {queue['RESTART_DROPS']}, more than "
                         f"{BINNER_HELD} tags for each of its {restarts} restart frames")
     if items["COARSE_ERRORS"] and not corrupted and not spans:
