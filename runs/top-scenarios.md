@@ -29,3 +29,17 @@ irrelevant, but no run shows it.
 No run here writes a register, so calibration never swaps (k = 16 needs
 65,536 hits per channel), the drift tracker stays off, and no control
 packet is sent.
+
+## Corrections
+
+Two statements above do not hold, as later runs showed
+([top-link-faults.md](top-link-faults.md)). In `top-clock-stop` link 1
+never locked again after the stop: its LED stayed low to the end and its
+log holds no restart frame after the stop, because no link reset followed
+the lost clock. Its later tags matched the model only because the model
+follows the frames as sent. And the testbench's chip model sent every hit
+one slot late after each link clear (fixed in e6687ed), which the model
+check could not see for the same reason. Every scenario here passes the
+model check at aae45f9 ([top-sweep.md](top-sweep.md)). The true-time check
+of `tests/top/recovery.py` runs in `top-smoke` and in the fault scenarios
+of `mk/top_faults.mk`, not in these four targets.
