@@ -34,7 +34,10 @@ top-planted:
 
 # Longer scenarios, outside CI
 top-crc-burst top-clock-stop top-dark top-false-lock:
-	$(TOP_RUN) tests/cases/top/$@.json --out $(TOP_RUNS)/$@
+	@status=0; \
+	$(TOP_RUN) tests/cases/top/$@.json --out $(TOP_RUNS)/$@ || status=1; \
+	$(PYTHON) tests/top/recovery.py $(TOP_RUNS)/$@ || status=1; \
+	exit $$status
 
 # Smoke run on the synthesized netlist of the flow
 top-netlist:

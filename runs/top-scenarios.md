@@ -40,6 +40,7 @@ the lost clock. Its later tags matched the model only because the model
 follows the frames as sent. And the testbench's chip model sent every hit
 one slot late after each link clear (fixed in e6687ed), which the model
 check could not see for the same reason. Every scenario here passes the
-model check at aae45f9 ([top-sweep.md](top-sweep.md)). The true-time check
-of `tests/top/recovery.py` runs in `top-smoke` and in the fault scenarios
-of `mk/top_faults.mk`, not in these four targets.
+model check at aae45f9 ([top-sweep.md](top-sweep.md)). The four targets now
+also run the true-time check of `tests/top/recovery.py`, and all four
+passed it on the RTL of aae45f9 when it was added (largest latency 50.8 to
+51.5 us).
