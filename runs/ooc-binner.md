@@ -76,3 +76,10 @@ be started from the second entry of each FIFO one cycle ahead.
 The figures are out of context, so the routes from the calibration unit and
 to the calendar queue are not included. The nextpnr logs of these runs contain no
 hold-time analysis, so hold is unchecked.
+
+## After the old time base flag (6776991)
+
+The flag that drops writes between a global clear and the lane's restart
+item (9e559e0) was timed alone from a clean clone of 6776991 with `make
+ooc-binner` on four seeds: 109.5 to 112.6 MHz against the 100 MHz target
+(106.0 to 116.0 before).

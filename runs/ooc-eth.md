@@ -233,3 +233,11 @@ the top-level run. The model covers one data width on both ports, with
 zero initial contents, and has no INITVAL or 36-bit pseudo dual-port shape,
 so it cannot yet simulate a netlist from `make synth`, whose inferred RAMs
 use both. The EBR output register has not been seen on hardware.
+
+## After the packer's stale rule (47a4cf9)
+
+`make ooc-eth` on seed 1 from a clean export of 47a4cf9, where the
+packer's input queue sits in registers and drops tags more than 25,000
+slots behind S: tt_packer 141.4 MHz against 100 MHz (412 FF, 652 LUT),
+tt_eth clk_core 138.4, eth_tx 173.5 and eth_rx 182.6 MHz. The other
+Ethernet units lie between 165 and 179 MHz.

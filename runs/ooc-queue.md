@@ -119,3 +119,10 @@ moves C backwards, and passes with the join at the cap.
 Not checked: the queue inside the full placement, where the lanes are
 placed on their own sides and the write ports arrive over long routes. The
 write port is registered on entry for that reason.
+
+## After the old time base flag (6776991)
+
+With the flagged writes counted as flushed, the queue grew from 6,192 to
+6,712 cells and from 3,405 to 3,697 flip-flops (seed 1). `make ooc-queue`
+from a clean clone of 6776991, memories on their floorplan sites, gave
+109.8 to 114.1 MHz on all four seeds against the 100 MHz target.
