@@ -27,18 +27,27 @@ through `.ci/run` on a clean clone, is
 
     make test
 
-It lints the RTL, runs the unit tests, the top-level testbench against the
-bit-exact model, the planted-fault check, and synthesizes the whole design
-and packs it for the device with the real pinout. It closes with a
-`N passed, N failed` line and takes about 10 minutes on 15 cores.
+It lints the RTL, runs the unit tests, the tests written from the
+specification, the top-level testbench against the bit-exact model (with
+a CRC burst, a link reset, a drain stall and register traffic in
+`top-smoke`, and every register in `top-control`), the planted-fault
+check, and synthesizes the whole design and packs it for the device with
+the real pinout. It closes with a `N passed, N failed` line.
 
 | command | what it does | in CI |
 | --- | --- | --- |
 | `make test` | every registered test | yes |
-| `make pnr` | synthesis and place and route of the whole design on four seeds side by side, placement picture | no |
+| `make pnr` | synthesis and place and route of the whole design on four seeds side by side, crossing check, placement picture with a legend, bitstream of the main seed; fails unless every seed finishes within 120 minutes and meets every clock | no |
+| `make top-all` | every top-level scenario outside CI (run with `-k -j3`); the groups below are also targets | no |
+| `make top-faults` | sampler and forwarded-clock stops, skewed and late links, all links lost for 3 ms | no |
+| `make top-resets` | each reset alone in mid-traffic with an access in its first cycle, three clears inside peaks, eth_tx held in reset for 300 us | no |
+| `make top-rates` | 75 M hits/s peak, 20 M hits/s for 1 ms, the latency budget's worst case | no |
+| `make top-lanes` | calibration swaps at k = 8, a stalling lane, drift tracking on a 300 ps ramp | no |
+| `make top-checks` | the loss check's clear, reset, small-k and drift-ramp scenarios | no |
+| `make top-crc-burst top-clock-stop top-dark top-false-lock` | the first fault scenarios | no |
 | `make model` | the two Murphi models of the drain protocol (needs the `rumur` package) and the model's own tests | no |
-| `make model-report` | DNL, INL and tag precision after calibration | no |
-| `make top-crc-burst top-clock-stop top-dark top-false-lock` | longer top-level fault scenarios | no |
+| `make model-report` | DNL, INL and tag precision after calibration, with and without drift tracking | no |
+| `make queue-overload` | four lanes far above the link rate through a long stall (fails, see known issues) | no |
 | `make link-ooc ooc-decoder ooc-binner calibration-ooc ooc-queue ooc-eth io-ooc` | units placed and routed alone, a third above their clocks | no |
 | `make io-ring` | the real I/O cells placed and routed on the pinout | no |
 
@@ -47,110 +56,131 @@ stage reruns when the content of its inputs changes.
 
 ## Status
 
-Figures come from the run records named in the last column. The CI
-figures are from `.ci/run` on a clean clone of commit dc6abc3 (32 passed,
-0 failed, 8 minutes with a place and route running beside it). The place
-and route figures are from a clean clone of commit 6331116; the commits
-after it change only documents and run records.
+Figures come from the run records named in the last column, each of which
+names its commit. The CI figures are from `.ci/run` on a clean clone of
+a47f198 (38 passed, 0 failed, 6.5 minutes with a place and route running
+beside it). Every top-level scenario outside CI passes at aae45f9
+([runs/top-sweep.md](runs/top-sweep.md)), and the place and route figures
+come from a clean clone of 5f935bf. The commits after 5f935bf change no
+RTL, constraint or flow script, only the checker, documents, run records
+and make targets.
 
 | target | state | figure | run |
 | --- | --- | --- | --- |
-| main path, four links, against the bit-exact model | met in CI | 2,581 of 2,581 tags exactly, 0 FCS and IP checksum errors, largest latency 51.5 us | `top-smoke` |
-| link faults and false lock at the top level | met, outside CI | clock stop, CRC burst, dark link, false-lock start: every tag matches | [runs/top-scenarios.md](runs/top-scenarios.md) |
-| unit tests written from the specification | met in CI | decoder, histogram spacings 1 to 4, CRC hunt from all 160 offsets, bank write with its mark step | `unit-decoder`, `unit-histogram`, `unit-crc-hunt`, `unit-bank` |
-| drain protocol model-checked | met | 9.6 M and 8.1 M states, no error, 46 s and 202 s | [runs/murphi.md](runs/murphi.md) |
+| main path, four links, against the bit-exact model, with a CRC burst, a link reset, a drain stall and register traffic | met in CI | 6,828 tags received, 0 mismatches, 0 tags off their true time, 123 lost while a link hunted, drain stalls counted (STALLS 1,476) | `top-smoke` |
+| control path at the top level | met in CI | ARP, every writable register of every block written, read back and restored, clamps, unmapped addresses, malformed and bad-FCS frames, every reply checked field by field, all tags matching | `top-control` |
+| 75 M hits/s peak for 20 us inside 20 M hits/s | met | 4,493 tags, none dropped, largest latency 71.5 us (budget 81.7 us, limit 100 us), at most 1,109 tags past their hold, bank occupancy at most 383 | `top-peak`, [runs/top-rates.md](runs/top-rates.md) |
+| 20 M hits/s for 1 ms with calibration swaps and drift tracking | met | 20,254 tags, 20.30 M records/s (drain capacity 29.9 M/s), 689 Mb/s on the wire (697 Mb/s at 20 M tags/s), largest latency 51.4 us | `top-sustained`, [runs/top-rates.md](runs/top-rates.md) |
+| latency worst case: a 20 us skewed link fails during the peak | met | largest latency 71.3 us, the failed link relocks 13.2 us after its clock stop | `top-latency-worst`, [runs/top-rates.md](runs/top-rates.md) |
+| calibration rebuilt and swapped at the top level | met | k = 8, G = 1,040: 141,468 tags exact, 3 or more rounds on all 32 channels, REBUILDS and SWAPS equal to the model, no stall, no loss; G = 8: STALL_CYCLES within the model's estimate | `top-cal-swap`, `top-cal-stall`, [runs/top-lanes.md](runs/top-lanes.md) |
+| drift tracking and the reference share | met | 300 ps ramp: 39,153 tags exact, reference share 0.645 to 0.665 % per link (limit 1 %); model precision on that ramp 25.2 ps RMS tracked, 61.0 ps untracked | `top-drift`, [runs/top-lanes.md](runs/top-lanes.md), [runs/model-calibration.md](runs/model-calibration.md) |
+| link faults: sampler stops of 10 us and 100 ns, forwarded-clock stop, CRC burst, 20 us skewed link, late links, all links lost for 3 ms | met | every tag at its true time, relock 6.0 to 16.1 us after the fault | `make top-faults`, [runs/top-link-faults.md](runs/top-link-faults.md) |
+| each reset alone in mid-traffic, with an access in its first cycle | met | board, core, links 0 to 3, eth_tx and eth_rx: other tags exact, every loss counted or lost while hunting as specified | `make top-resets`, [runs/top-resets.md](runs/top-resets.md) |
+| counter clears in mid-traffic | met | three clears inside 75 M hits/s peaks: 3,002 tags lost at the clears, FLUSHED 2,942 and the rest within the link and binner counts; epochs of 30 us pass | `top-mid-clear`, `top-clears-close`, [runs/top-clears.md](runs/top-clears.md) |
+| eth_tx held in reset for 300 us | met | 4,779 tags lost, all counted (queue STALE 4,355, 415 in lost packets, packer STALE 9), no wrong slot | `top-eth-tx-hold`, [runs/top-resets.md](runs/top-resets.md) |
+| unit tests written from the specification | met in CI | decoder, histogram spacings, CRC hunt from all 160 offsets, bank write, drift tracker schedule and floor, packer at a clear, MAC update, lock rules over all 16 values of coarse[19:16] | `unit-*`, `drift-smoke`, `packer-clear`, `mac-update`, `lock-rules` |
+| drain protocol model-checked | met | 9.6 M and 8.1 M states, no error | [runs/murphi.md](runs/murphi.md), [doc/drain_protocol.rst](doc/drain_protocol.rst) |
 | calibration figures (model) | reported | 22.2 ps RMS and 49 ps FWHM after calibration, DNL 0.085 LSB, INL 0.054 LSB at 250 ps bins | [runs/model-calibration.md](runs/model-calibration.md) |
 | planted faults caught | met in CI | 10 counted rows caught, 2 rows shown equivalent and replaced | `mutations` |
 | every port on its pin and I/O standard | met | 61 I/O on the pinout, checked against the Trellis database | `pinout-check`, [runs/io-ring.md](runs/io-ring.md) |
-| synthesis and packing of the whole design | met in CI | see utilization below | `synth-pack` |
-| each unit a third above its clock, alone | met except the queue on two seeds | decoder 117.7 to 123.3 MHz, binner 106.0 to 116.0, calibration 116.6 to 128.9, queue 109.5 and 111.8 (seeds 3 and 4 did not place), link 173.9 to 194.1 (166) and 137.1 to 143.9 (100), Ethernet TX 174.4 to 188.8 (166) | `runs/ooc-*.md` |
-| whole design placed and routed, every clock constrained | met on seeds 1 (main), 2 and 4; seed 3 not finished | clk_core 89.8 / 80.0 / 86.1 MHz (75), clk_eth_tx 161.3 to 177.0 (125), link clocks 135.7 to 181.9 (125), RGMII receive 168.6 to 193.6 (125), at commit 6331116 | [runs/pnr-6331116.md](runs/pnr-6331116.md) |
-| utilization | within the device | 48,907 LUT/carry cells (58 %), 35,587 FF, 123 of 208 EBR, no multiplier, at 6331116 seed 1 | [runs/pnr-6331116.md](runs/pnr-6331116.md) |
-| routed crossings below the shorter period | met | 1.13 to 3.20 ns against 8 ns on the three finished seeds, at 6331116 | [runs/pnr-6331116.md](runs/pnr-6331116.md) |
-| bitstream packs | met | ecppack on seed 1, at 6331116 | [runs/pnr-6331116.md](runs/pnr-6331116.md) |
-| CI time | met | 6.5 to 8 minutes on 15 cores | `.ci/run` |
-
+| each unit a third above its clock, alone | met | decoder 117.7 to 123.3 MHz, binner 109.5 to 112.6, calibration 116.8 to 125.4, queue 109.8 to 114.1 (memories on floorplan sites), packer 141.4 (seed 1), Ethernet TX 173.5 (seed 1), link receiver 140.7 to 154.7 (core, target 100) and 196.5 to 200.0 (link, target 166), each at the commit of its record | `runs/ooc-*.md`, [runs/top-link-faults.md](runs/top-link-faults.md) |
+| whole design placed and routed, every clock constrained | met on all four seeds | clk_core 82.7 / 84.5 / 87.6 / 82.4 MHz (75), clk_eth_tx 154.6 to 176.3 (125), link clocks 152.8 to 203.6 (125), RGMII receive 151.0 to 186.5 (125), every seed finished within 52 minutes | [runs/pnr-5f935bf.md](runs/pnr-5f935bf.md) |
+| utilization | within the device | 50,163 LUT/carry cells (60 %), 36,454 FF, 123 of 208 EBR, no multiplier | [runs/pnr-5f935bf.md](runs/pnr-5f935bf.md) |
+| routed crossings below the shorter period | met | 1.09 to 4.26 ns against 8 ns on the four seeds | [runs/pnr-5f935bf.md](runs/pnr-5f935bf.md) |
+| bitstream packs | met | ecppack on seed 1 | [runs/pnr-5f935bf.md](runs/pnr-5f935bf.md) |
+| CI time | met | 6.5 minutes on 15 cores for 38 tests, at a47f198 | `.ci/run` |
 
 ## Known issues
 
-Each entry says what is missed or not built and why.
+Each entry says what is missed, not built or weak, and why.
 
-1. **Place and route not complete on every seed, hold unchecked.** At
-   6331116 seeds 1, 2 and 4 meet every clock, and seed 3 had not finished
-   routing when the record was written. The earlier runs at 71581ad and
-   f074534 missed clk_core, and their causes are fixed
-   ([runs/pnr-71581ad.md](runs/pnr-71581ad.md),
-   [runs/pnr-f074534.md](runs/pnr-f074534.md)).
-2. **Pinout differs from the plan.** Both links of a side share one bank
-   (links 0 and 1 on bank 6, links 2 and 3 on bank 3) instead of one bank
-   per chip on banks 7, 6, 2 and 3. nextpnr-ecp5 0.11 gives the first edge
-   clock of every bank ECLK0 and then needs CLKDIVF L0 or R0 for both banks
-   of a side, so the plan's pinout does not pack
-   ([runs/io-ring.md](runs/io-ring.md)). The requirement of two chips per
-   side on 2.5 V LVDS holds.
-3. **Hold time is not checked.** nextpnr-ecp5 reports no hold analysis, so
+1. **Hold time is not checked.** nextpnr-ecp5 reports no hold analysis, so
    no run shows hold on any clock.
-4. **The link data eye is not timed.** nextpnr does not time IDDRX2F
-   capture against the forwarded clock, so the 500 Mb/s input budget rests
-   on the ECLK_CENTERED input delay alone. No interface timing budget with
-   marked assumptions has been written for the links or RGMII.
-5. **Crossings are bounded by the largest routed delay only.** Every
+2. **Interface timing is not budgeted.** nextpnr does not time IDDRX2F
+   capture against the forwarded clock, so the 500 Mb/s link input rests on
+   the ECLK_CENTERED input delay alone, and no timing budget with marked
+   assumptions has been written for the links or RGMII.
+3. **Crossings are bounded by the largest routed delay only.** Every
    crossing's largest routed delay is checked against the shorter clock
-   period (`scripts/crossings.py`, run by `make pnr`), which bounds Gray
-   skew from above. No report lists the crossings by instance.
-6. **Registers are never written at the top level.** The testbench sends no
-   control packet, so at the top level calibration never swaps (k = 16
-   needs 65,536 hits per channel), the drift tracker stays off, reference
-   pulses are never requested and no register is read. Swaps, rebuilds and
-   read-back are covered by `calibration-smoke` and `unit-histogram`, and
-   the control path by `eth-smoke` only.
-7. **No peak or full-length run.** The 75 M hits/s peak for 20 us, the
-   latency budget at peak with a failing skewed link, all links lost for
-   3 ms, a counter clear in mid-traffic and eth_tx held in reset at the top
-   level have not been run.
-8. **Tags of the old time base after a clear.** The packer's two-entry
-   input queue is not emptied at a counter clear, so up to two tags drained
-   before it can open the first packet of the new stream (found by reading
-   the RTL, not tested).
-9. **A chip whose count falls behind is not simulated.** The testbench chip
-   keeps counting while its forwarded clock is stopped. The per-chip clear
-   after every relock makes the old count irrelevant, but no run shows a
-   lagging count.
-10. **Queue under long overload.** `queue-overload` (outside CI) fails: at
-    2.4 times the link rate through a 9,000-cycle packer stall, entries
-    age past the 16-bit extension window and are held as future slots. The
-    extension is exact only while the four lanes together write at most one
-    entry per core cycle on average.
-11. **Queue alone on seeds 3 and 4.** The static placer did not converge on
-    the queue's out-of-context netlist on two seeds
-    ([runs/ooc-queue.md](runs/ooc-queue.md)). Cause not found.
-12. **Sizes over the plan's estimates.** One binner packs to 1,723 LUTs
-    against about 600, one calibration lane to 2,801 against 2,200 and one
-    link receiver to 1,445 against 1,100. The control group uses 3 EBR
-    against 2 since the reply buffer uses the EBR output register. The
-    whole design fits (see utilization).
-13. **No netlist simulation, coverage or four-state top run.** The smoke
-    test has not been run on the synthesized netlist (Verilator stops on
-    the tristate MDIO pin, and the DP16KD model has no 36-bit shape), line
-    coverage has not been measured, and the four-state Icarus run from
-    reset exists only for units (`link-smoke`, `eth-smoke`,
-    `regbus-smoke`), not for the top level.
+   period on every seed (`scripts/crossings.py`), which bounds Gray skew
+   from above. No report lists the crossings by instance.
+4. **Pinout differs from the plan.** Both links of a side share one bank
+   (links 0 and 1 on bank 6, links 2 and 3 on bank 3) instead of one bank
+   per chip on banks 7, 6, 2 and 3, because nextpnr-ecp5 0.11 gives the
+   first edge clock of every bank ECLK0 and then needs CLKDIVF L0 or R0 for
+   both banks of a side ([runs/io-ring.md](runs/io-ring.md)). Two chips per
+   side on 2.5 V LVDS still holds.
+5. **Thin clk_core margin.** At 5f935bf clk_core keeps 10 to 17 % over 75
+   MHz on the four seeds (82.4 to 87.6 MHz), where each unit alone keeps
+   a third. The worst core paths (register read-back, the calibration
+   lane's issue logic, a queue bank's EBR read) spend most of their
+   delay in routing. A memory floorplan (`scripts/floorplan.py`, given
+   to `scripts/pnr.py --floorplan`) cuts the placed wire length by a
+   third and the routing time, but moved clk_core by no more than the
+   seeds differ, and the release run does not use it
+   ([runs/pnr-floorplan.md](runs/pnr-floorplan.md)).
+6. **Count slips of up to 5 slots pass.** The clock check catches every
+   sampler stop of 24 ns or more. A stop of 1 to 5 sampler periods cannot
+   be told from the uncertainty of one synchronized reading, and the
+   link's later tags are then early by up to 20 ns.
+7. **A lane more than 23 us late after a clear never joins C.** Its mark
+   stays more than 5,750 slots below S, so its tags are dropped as late.
+   The specification's skew allowance is 20 us, and no scenario lags more.
+   A chip that lags by more than its own relock time can also leave two
+   restart frames in flight that the lane cannot tell apart.
+8. **Start-up takes about 73 us.** The power-up clear finds no link
+   locked, so every first link clear waits the 42 us restart limit before
+   it goes out, and the host's traffic clear follows at about 73 us.
+9. **`queue-overload` fails as written.** Its 6,000-cycle quiet end is
+   shorter than the 25,000 slots that the rules let an entry wait at 2.4
+   times the link rate, so entries are still held when it reads the
+   counters. No wrong slot leaves. `queue-window` runs the same overload
+   with a long quiet end and passes ([doc/drain_protocol.rst](doc/drain_protocol.rst)).
+10. **Latency margin at the limits of the budget.** The budget is 81.7 us
+    with a 20 us skewed link. A live link lagging the full 40 us gives
+    98.7 us, so one reply frame sent during such a peak (2.6 us) would
+    break 100 us; that case has not been run. `top-smoke`'s short-packet
+    phase (FLUSH_TIME 16, not an operating point of the specification)
+    reached 78.7 us. That the drain keeps advancing within 2 us of a link
+    failure cannot be seen from the stream, only that the link leaves the
+    live set within 0.2 us.
+11. **Checker slack.** `link.DROPS` counts items of every kind (71 to 88
+    per link in a run that loses nothing), so the losses ahead of the lane
+    are bounded, not counted exactly. Frames lost while a link hunts are
+    not counted, as the specification allows. The stall estimate of the
+    checker is approximate (16 cycles per swap of tolerance). A corrupted
+    frame that passes the CRC by chance would break the comparison.
+12. **Top-level coverage gaps.** No CI top-level scenario runs the drift
+    tracker (`tests/top/recovery.py` cannot compute true tags with drift
+    on). No top-level run sends RX_ER or over-long frames or fills the
+    command ring. The first-cycle checks of the reset scenarios use
+    measured times and Verilator's internal reset names, and the 300 us
+    eth_tx hold is made by forcing the reset in the testbench, because the
+    executor waits for the reply ring. After a link clear the chip model
+    picks its reference words by its own count, which matters only with
+    path drift and link clears together.
+13. **No netlist simulation, coverage or four-state top run.** Verilator
+    stops on the tristate MDIO pin of the netlist and the DP16KD model has
+    no 36-bit shape. Line coverage has not been measured, and the
+    four-state Icarus run from reset exists only for units.
 14. **Primitive details taken from tool behaviour.** The IDDRX2F bit order,
     the ECLKSYNCB and CLKDIVF start-up sequence and the DP16KD pin use for
     the 2-bit and 18-bit shapes follow Yosys's and nextpnr's handling and
     public ECP5 code; the Lattice documents' own text could not be read
     here.
-15. **Smaller weaknesses.** The hunt bound is 77 us worst case against the
-    plan's 68 us (inside the 1 ms limit, measured 17 to 18 us). The binner
-    assumes at most 8 photons with one coarse count per lane and drops and
-    counts beyond. Unmapped offsets inside the link block are not counted.
-    A full command ring makes a command packet wait rather than drop its
-    reply. Writing the two halves of a MAC address separately can give one
-    frame a mixed address. The pipeline Murphi model runs in 202 to 275 s,
-    close to its 300 s limit. The restart frame suspends the link's forward
-    bound until the next idle frame, up to 20 us in a peak after a clear.
-16. **Planted faults shown equivalent.** M10 (decoder admission limit) and
+15. **Sizes over the plan's estimates.** One binner packs to about 1,700
+    LUTs against about 600, one calibration lane to about 2,800 against
+    2,200 and one link receiver to 1,536 against 1,100. The whole design
+    fits (see utilization).
+16. **Smaller weaknesses.** A link realigns in at most 173 us (hunt bound
+    77 us against the plan's 68 us), inside 1 ms. Unmapped offsets inside
+    the link block are not counted. A full command ring makes a command
+    packet wait rather than drop its reply. The pipeline Murphi model took
+    413 s under load against its 300 s limit. The binner assumes at most 8
+    photons with one coarse count per lane and drops and counts beyond.
+    Yosys warns about a loop variable shared by several processes in
+    `tt_queue.v`, which has no effect on the logic.
+17. **Planted faults shown equivalent.** M10 (decoder admission limit) and
     M11 (handshake reset value) change nothing that the specification
     fixes; both stay listed in `tests/mutations/equivalent.csv` with their
     replacements.
-
