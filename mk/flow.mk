@@ -7,6 +7,7 @@ DEVICE_ARGS := --85k --package CABGA554 --speed 7
 SEEDS       ?= 1 2 3 4
 SEED_MAIN   ?= 1
 PNR_MINUTES ?= 120
+FLOORPLAN   ?= scripts/floorplan.py
 
 .PHONY: synth pack pnr synth-check
 
@@ -27,10 +28,11 @@ $(FLOW)/pack.log: $(FLOW)/tt_top.json FORCE
 	    sh -c 'nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --pack-only -l $@ >/dev/null 2>&1 || { tail -n 30 $@; exit 1; }'
 	@$(PYTHON) scripts/check_pack.py $@
 
-# Place and route on every seed side by side, stopping any seed past the limit
+# Place and route on every seed side by side, stopping any seed past the
+# limit. FLOORPLAN fixes every memory on its site (empty to leave them free).
 pnr: $(FLOW)/tt_top.json
 	@$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --out $(FLOW)/pnr --seeds $(SEEDS) --main $(SEED_MAIN) \
-	    --minutes $(PNR_MINUTES)
+	    --minutes $(PNR_MINUTES) --floorplan "$(FLOORPLAN)"
 
 FORCE:
 
