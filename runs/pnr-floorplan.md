@@ -146,6 +146,17 @@ the core reset into a binner's FIFO flag and, on seeds 2 and 4, into the
 queue's comparison of bank heads, where the queue RTL uses the reset
 combinationally.
 
+## Worst paths of the other clocks at 6331116
+
+Over the four seeds of 6331116:
+
+| clock | path | delay | routing |
+| --- | --- | --- | --- |
+| link clocks | hunt's slip decision into offset or slip_epoch | 5.85 to 7.37 ns | 4.35 to 5.87 ns |
+| link clocks | gearbox word into the CRC remainder or the frame enable | 5.65 to 6.23 ns | 4.15 to 5.54 ns |
+| clk_eth_tx | transmitter's load word, packet buffer EBR or byte position | 5.33 to 6.20 ns | 3.83 to 4.87 ns |
+| rgmii_rxc | receiver's index, byte or payload word into its checks | 5.16 to 5.93 ns | 3.23 to 4.07 ns |
+
 ## Other units
 
 The worst paths of the other clocks lie in units outside these changes:
