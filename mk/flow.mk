@@ -7,7 +7,7 @@ DEVICE_ARGS := --85k --package CABGA554 --speed 7
 SEEDS       ?= 1 2 3 4
 SEED_MAIN   ?= 1
 PNR_MINUTES ?= 120
-FLOORPLAN   ?= scripts/floorplan.py
+FLOORPLAN   ?=
 
 .PHONY: synth pack pnr synth-check
 
@@ -29,7 +29,8 @@ $(FLOW)/pack.log: $(FLOW)/tt_top.json FORCE
 	@$(PYTHON) scripts/check_pack.py $@
 
 # Place and route on every seed side by side, stopping any seed past the
-# limit. FLOORPLAN fixes every memory on its site (empty to leave them free).
+# limit. FLOORPLAN=scripts/floorplan.py fixes every memory on its site; the
+# release run at 5f935bf leaves them free.
 pnr: $(FLOW)/tt_top.json
 	@$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --out $(FLOW)/pnr --seeds $(SEEDS) --main $(SEED_MAIN) \
 	    --minutes $(PNR_MINUTES) --floorplan "$(FLOORPLAN)"

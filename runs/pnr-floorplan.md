@@ -82,9 +82,13 @@ percentile 183 to 185 against 184 to 189). The last run is `scripts/pnr.py
 seed met every clock, kept every crossing within its bound (largest 3.38
 ns against 8 ns) and packed its main seed's bitstream. The placement of
 seed 1 is in [pnr-floorplan-placement.png](pnr-floorplan-placement.png).
-`make pnr` now passes the floorplan by default (`FLOORPLAN=` leaves the
-memories free). On the netlist of f7b2ce9 the script fixes all 123
-memories in its 13 groups.
+`make pnr FLOORPLAN=scripts/floorplan.py` passes the floorplan. On the
+netlist of f7b2ce9 the script fixes all 123 memories in its 13 groups. The
+default leaves the memories free, because the release run of the current
+sources at 5f935bf ([pnr-5f935bf.md](pnr-5f935bf.md)) was made without the
+floorplan and met every clock on all four seeds (clk_core 82.4 to 87.6 MHz
+against 78.8 to 86.2 here), and no run of the current sources has used the
+floorplan.
 
 ## Core paths
 
