@@ -114,8 +114,8 @@ Each entry says what is missed, not built or weak, and why.
    MHz on the four seeds (82.4 to 87.6 MHz), where each unit alone keeps
    a third. The worst core paths (register read-back, the calibration
    lane's issue logic, a queue bank's EBR read) spend most of their
-   delay in routing. A memory floorplan (`scripts/floorplan.py`, given
-   to `scripts/pnr.py --floorplan`) cuts the placed wire length by a
+   delay in routing. A memory floorplan (`make pnr
+   FLOORPLAN=scripts/floorplan.py`) cuts the placed wire length by a
    third and the routing time, but moved clk_core by no more than the
    seeds differ, and the release run does not use it
    ([runs/pnr-floorplan.md](runs/pnr-floorplan.md)).
@@ -179,7 +179,9 @@ Each entry says what is missed, not built or weak, and why.
     413 s under load against its 300 s limit. The binner assumes at most 8
     photons with one coarse count per lane and drops and counts beyond.
     Yosys warns about a loop variable shared by several processes in
-    `tt_queue.v`, which has no effect on the logic.
+    `tt_queue.v`, which has no effect on the logic. The out-of-context
+    targets other than `ooc-queue` have no time limit per seed, so a
+    placer that does not converge would hang them.
 17. **Planted faults shown equivalent.** M10 (decoder admission limit) and
     M11 (handshake reset value) change nothing that the specification
     fixes; both stay listed in `tests/mutations/equivalent.csv` with their
