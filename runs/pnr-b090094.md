@@ -53,7 +53,10 @@ with its legend of units is in
 
 ## What followed
 
-The calibration lane's issue path is being cut with a register stage, and
-the changes after b090094 (old time base flag in the binner, the packer's
-stale rule, the receiver's reset drop count) change the netlist, so a
-further full run is needed before release.
+The changes after b090094 (the round size loaded a cycle after its write,
+the time base's pin patterns in registers, the calibration handshake gated
+by a flag instead of the reset, the binner's old time base flag, the
+packer's stale rule, the receiver's reset drop count) change the netlist.
+The release run at 5f935bf ([pnr-5f935bf.md](pnr-5f935bf.md)) holds them
+and gives clk_core 82.4 to 87.6 MHz. The calibration issue path itself was
+not cut.
