@@ -43,8 +43,9 @@ Two-flop synchronizer
   eventually, is taken by two flops of the destination clock
   (``tt_link_sync``, ``tt_eth_sync``). The first stage feeds the second
   and nothing else. Examples are the link's ``aligned`` status, the
-  core's ``hold`` request into each link and the crossing reset
-  sequencer's ``hold``, ``clear``, ``frozen`` and ``cleared``.
+  core's ``hold`` request into each link, the crossing reset
+  sequencer's ``hold``, ``clear``, ``frozen`` and ``cleared``, and the PLL
+  LOCK output into the system block.
 
 Toggle synchronizer
   An event flips a source flop, and the destination compares the two
@@ -94,11 +95,12 @@ Clock start-up control
 
 PLL lock status
   Bit 0 of the system block's STATUS register reads the PLL LOCK output
-  through the read-data multiplexer, without a synchronizer. This one is
-  waived in the list. The core is held in reset whenever LOCK is low, so
-  the read-data register sees LOCK rise only while it is itself reset. A
-  STATUS read in the cycle in which LOCK falls can still capture a
-  metastable bit before the core reset arrives.
+  through a two-flop synchronizer of the core clock (``lock_meta`` and
+  ``lock_seen`` in ``tt_sys_regs``), so it shows LOCK as it was two core
+  cycles before the read. The two flops have no reset and keep following
+  LOCK while the core is held in reset. The core leaves reset three core
+  cycles after LOCK rises, and a fall of LOCK resets it at once, so every
+  STATUS read that is answered returns 1 in this bit.
 
 Bounds
 ------
@@ -179,8 +181,8 @@ quasi-static             only with a written reason, reported as waived
 =======================  ========================================================
 
 Logic between a launching flop and a first stage fails the check unless
-the row says ``allowed``. Only the reset rows and the waived LOCK status
-say so.
+the row says ``allowed``. Only the reset rows say so. No row of the list
+is waived.
 
 In the routed design the check also compares, for every clock pair that
 nextpnr times, the largest arrival over the listed crossings with
@@ -249,6 +251,10 @@ The largest Gray skew is 0.89 ns against 8 ns, the largest synchronizer,
 handshake or reset arrival 2.28 ns against 8 ns, and the largest
 clock-control arrival 3.52 ns against 106.67 ns. The run at 5f935bf, whose
 per-seed figures are in ``runs/crossings.md``, gave 0.87 ns and 4.26 ns.
+The last row is the waived LOCK status of that release. LOCK has since
+been given the two-flop synchronizer ``sys_regs.lock_meta``, which, like
+every crossing from ``async``, has no routed figure. The routed check has
+not been run on it.
 
 .. list-table::
    :header-rows: 1
@@ -880,8 +886,8 @@ What the check does not cover
 * Hold and minimum delays are not checked, except in the Gray skew.
 * The STOP and RST inputs of the clock cells are not timed by nextpnr, so
   their figures are not compared with nextpnr's.
-* Assertion paths from ``rst_n`` and LOCK have no figure, because they are
-  asynchronous by design.
+* Paths from ``rst_n`` and LOCK, the reset assertions and the LOCK
+  synchronizer, have no figure, because they are asynchronous by design.
 * The check reads the netlist, not the RTL. Yosys merges the link's
   ``hold_link`` flop into ``hold`` and renames the ``eth_tx`` and ``eth_rx``
   request flops of ``tt_resets``, so those rows match the merged flop and

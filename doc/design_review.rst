@@ -500,12 +500,17 @@ run records are in ``runs/``.
        arrives while the receiver waits in HOLD_RELEASE for the link side
        to see the release. The hold is asserted again, but the flush pulse
        fired only on the way from HOLD_IDLE, so that reset restarted no
-       capture cell and counted no FLUSHED beats.
+       capture cell. FLUSHED was not short, because the crossing FIFO is
+       empty while the receiver waits in HOLD_RELEASE.
      - low
      - The flush pulse fires on both ways into HOLD_ASSERT
        (``rtl/link/tt_link_rx.v``). Found by reading the RTL.
-     - no directed test; ``link-smoke``, ``unit-crc-hunt`` and
-       ``top-smoke`` pass with the change
+     - ``link-hold-again`` (a link reset request before and in the cycle
+       in which ``run_done_seen`` falls, enable = 0, a clock-check
+       take-down with the link clock stopped at the release, each checked
+       for its capture restart pulse and FLUSHED; fails on the old rule,
+       which it plants in a copy of the RTL); ``link-smoke``,
+       ``unit-crc-hunt`` and ``top-smoke`` pass with the change
    * - 47
      - The PHY reset followed the core reset, so every core soft reset
        pulsed ``phy_reset_n`` for about 19 core cycles (250 ns), far below

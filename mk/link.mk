@@ -14,6 +14,13 @@ link-smoke:
 link-synth:
 	@scripts/run_test.sh $@ 300 scripts/link/synth.sh
 
+# Each cause of a hold asserted again from HOLD_RELEASE, then the flush rule
+# from HOLD_IDLE only, which must fail
+TESTS += link-hold-again
+
+link-hold-again:
+	@scripts/run_test.sh $@ 300 tests/unit/hold_again/run.sh $(LINK_BUILD)/hold_again
+
 # Out-of-context place and route and the smoke test at all 160 frame
 # boundaries, outside CI
 .PHONY: link-ooc link-sweep

@@ -36,7 +36,11 @@ offset  name             access  reset       fields                             
 
 The reset column gives the value after a core reset. The counters wrap at
 2^32. No field of this block has a restricted range, so none is clamped.
-STATUS shows its inputs as they are in the cycle of the read.
+STATUS shows the link bits as they are in the cycle of the read. The PLL
+locked bit passes a two-flop synchronizer and lags LOCK by two core
+cycles. The core is held in reset while LOCK is low and leaves reset three
+core cycles after LOCK rises, so every STATUS read that is answered
+returns 1 in bit 0.
 STREAM_SEQUENCE is 0 after configuration and advances by one at every
 global counter clear. A core reset does not advance it itself, but the
 global clear that follows every core reset does, so each core reset starts

@@ -53,6 +53,21 @@ module tt_sys_regs (
     reg [3:0]  clamp_sum;
     integer    i;
 
+    // Synchronize the PLL lock flag. The flops have no reset, so that they
+    // follow LOCK while it holds the core in reset.
+    (* async_reg = "true" *) reg lock_meta;
+    (* async_reg = "true" *) reg lock_seen;
+
+    initial begin
+        lock_meta = 1'b0;
+        lock_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        lock_meta <= pll_locked;
+        lock_seen <= lock_meta;
+    end
+
     always @(*) begin
         clamp_sum = 4'd0;
         for (i = 0; i < 12; i = i + 1)
@@ -102,7 +117,7 @@ module tt_sys_regs (
                 case (reg_addr)
                     IDENTITY_WORD: reg_rdata <= IDENTITY;
                     VERSION_WORD: reg_rdata <= VERSION;
-                    STATUS_WORD: reg_rdata <= {16'd0, link_live, link_locked, 7'd0, pll_locked};
+                    STATUS_WORD: reg_rdata <= {16'd0, link_live, link_locked, 7'd0, lock_seen};
                     SLOT_LOW_WORD: begin
                         reg_rdata <= slot_count[31:0];
                         slot_high <= slot_count[47:32];

@@ -139,12 +139,10 @@ Each entry says what is missed, not built or weak, and why.
    reference request 0.60 to 2.00 ns from the chip's sampler edges, which
    no tool checks. MDC is held low and MDIO is never driven, because the
    design has no management block.
-4. **Crossing list limits.** The PLL LOCK bit of STATUS is read without a
-   synchronizer and is waived, because the core is held in reset whenever
-   LOCK is low. The EBR write-to-read timing across clocks and the
-   spacing of toggle events are not timed. The list matches Yosys net
-   names, so an RTL change can fail `crossings-netlist` until the list is
-   updated.
+4. **Crossing list limits.** The EBR write-to-read timing across clocks
+   and the spacing of toggle events are not timed. The list matches Yosys
+   net names, so an RTL change can fail `crossings-netlist` until the list
+   is updated.
 5. **Pinout differs from the plan.** Both links of a side share one bank
    (links 0 and 1 on bank 6, links 2 and 3 on bank 3) instead of one bank
    per chip on banks 7, 6, 2 and 3, because nextpnr-ecp5 0.11 gives the
