@@ -122,6 +122,23 @@ def collect_hold(folder, job, minutes):
     return result
 
 
+def unit_sizes(folder, baseline):
+    """Count the unit sizes of a routed seed and check their growth against the full-design baseline."""
+    command = [sys.executable, "scripts/unit_size.py", "design", str(folder / "routed.json"),
+               "--out", str(folder / "unit_size.json")]
+    if pathlib.Path(baseline).exists():
+        command += ["--baseline", baseline]
+    with open(folder / "unit_size.md", "w") as log:
+        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
+    if status == 2 or not (folder / "unit_size.json").exists():
+        return {"ok": False, "error": f"count or check stopped with an error, see {folder / 'unit_size.md'}"}
+    if not pathlib.Path(baseline).exists():
+        return {"ok": False, "error": f"counted, growth NOT checked because {baseline} does not exist"}
+    if status:
+        return {"ok": False, "error": f"a unit grew by more than a tenth of {baseline}, see {folder / 'unit_size.md'}"}
+    return {"ok": True}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--json", required=True)
@@ -133,6 +150,8 @@ def main():
     parser.add_argument("--minutes", type=float, default=120)
     parser.add_argument("--progress", type=float, default=10, help="minutes between progress lines")
     parser.add_argument("--hold-minutes", type=float, default=60, help="limit for the hold check of one seed")
+    parser.add_argument("--size-baseline", default="runs/size-baseline-design.csv",
+                        help="full-design unit sizes that no unit may outgrow by more than a tenth")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
 
@@ -220,6 +239,16 @@ def main():
         if hold.get("nextpnr_log_violations") is not None:
             print(f"[pnr] seed {seed} hold: nextpnr's own check found {hold['nextpnr_log_violations']} violations")
         print(f"[pnr] seed {seed} hold: {'met' if hold['ok'] else 'FAILED, ' + hold.get('error', 'violations')}")
+
+    # Count the unit sizes of every finished seed against the full-design baseline
+    for seed in args.seeds:
+        if summary["seeds"][seed]["ok"]:
+            sizes = unit_sizes(out / f"seed{seed}", args.size_baseline)
+        else:
+            sizes = {"ok": False, "error": "seed not finished, sizes not counted"}
+        summary["seeds"][seed]["unit_size"] = sizes
+        print(f"[pnr] seed {seed} unit sizes: "
+              f"{'within a tenth of ' + args.size_baseline if sizes['ok'] else 'FAILED, ' + sizes['error']}")
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
 
     # Draw the main seed's placement
@@ -244,6 +273,7 @@ def main():
     if not summary.get("bitstream_packed") or not summary.get("placement_drawn"):
         failed.append(args.main)
     failed += [seed for seed, entry in summary["seeds"].items() if not entry["hold"]["ok"]]
+    failed += [seed for seed, entry in summary["seeds"].items() if not entry["unit_size"]["ok"]]
     if failed:
         sys.exit(f"[pnr] FAILED on seeds {' '.join(map(str, sorted(set(failed))))}")
     print(f"[pnr] every seed met every clock, hold included, in {summary['minutes']} min")
