@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold check of a routed seed"""
+"""Hold check and setup path report of a routed seed"""
 import argparse
 import json
 import math
@@ -9,14 +9,19 @@ import shlex
 import subprocess
 import sys
 
+import paths as setup_paths
+
 # Cells that a clock passes through on its way from its source to the registers
 CLOCK_BUFFERS = {"TRELLIS_COMB", "DCCA", "ECLKSYNCB", "TRELLIS_ECLKBUF"}
+NON_INVERTING = {"DCCA": ("CLKI", "CLKO"), "ECLKSYNCB": ("ECLKI", "ECLKO"), "TRELLIS_ECLKBUF": ("ECLKI", "ECLKO")}
+LUT_INPUTS = ("A", "B", "C", "D")
 TIMINGCHECK = re.compile(r"\((SETUPHOLD|SETUP|HOLD)\s+(\([^()]*\)|\S+)\s+(\([^()]*\)|\S+)")
 IOPATH = re.compile(r"\(IOPATH\s+(\S+)\s+(\S+)\s")
 UNESCAPED = re.compile(r"(?<!\\)([./])")
 INSTANCE = re.compile(r"^(\s*\(INSTANCE )(.*)\)\s*$")
 INTERCONNECT = re.compile(r"^(\s*\(INTERCONNECT )(\S+ \S+) \(")
 TRIPLE = re.compile(r"\((-?\d+):(-?\d+):(-?\d+)\)")
+CARRY_ARC = re.compile(r"\(IOPATH FCI FCO ")
 
 
 # nextpnr falls back to an estimate for an arc without routing, so the restored
@@ -304,10 +309,8 @@ def write_liberty(design, types, path):
             clocks = {clock for _, _, clock in found["checks"]}
             paths = set(found["paths"])
             # Keep clock buffers transparent even where the SDF gives them no delay
-            if cell_type in ("ECLKSYNCB", "TRELLIS_ECLKBUF"):
-                paths.add(("ECLKI", "ECLKO"))
-            if cell_type == "DCCA":
-                paths.add(("CLKI", "CLKO"))
+            if cell_type in NON_INVERTING:
+                paths.add(NON_INVERTING[cell_type])
             out.write(f"  cell ({cell_type}) {{\n")
             for pin, direction in sorted(cell_pins.items()):
                 out.write(f"    pin ({pin}) {{\n      direction : {direction};\n")
@@ -322,8 +325,11 @@ def write_liberty(design, types, path):
                         out.write(f"      timing () {{\n        related_pin : \"{source}\";\n"
                                   "        timing_type : rising_edge;\n")
                     else:
+                        # Mark the clock buffers positive unate, because a non-unate arc also
+                        # passes the falling edge on as a rising one and halves every setup check
+                        sense = "positive_unate" if NON_INVERTING.get(cell_type) == (source, sink) else "non_unate"
                         out.write(f"      timing () {{\n        related_pin : \"{source}\";\n"
-                                  "        timing_sense : non_unate;\n")
+                                  f"        timing_sense : {sense};\n")
                     for name in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
                         out.write(table(name))
                     out.write("      }\n")
@@ -352,20 +358,29 @@ def escape_pin(text):
 
 
 def write_hold_sdf(sdf, path):
-    """Copy the SDF with every timing check at its largest value, which is the pessimistic one for hold.
+    """Copy the SDF with every timing check at its largest value.
 
-    nextpnr leaves the dots and slashes of flattened names unescaped, and the
-    STA reads them as hierarchy, so they are escaped here.
+    The largest value is the pessimistic one for hold and for setup, and it
+    is the one nextpnr's own timer uses. nextpnr leaves the dots and slashes
+    of flattened names unescaped, and the STA reads them as hierarchy, so
+    they are escaped here. The SDF gives the carry delay of a CCU2C (FCI to
+    FCO) on both of its halves, where nextpnr's timer counts it once on
+    COMB0, so the COMB1 arc is set to zero to match.
     """
     inside_check = False
+    carry_half = False
     with open(sdf) as source, open(path, "w") as out:
         for line in source:
             if "(TIMINGCHECK" in line:
                 inside_check = True
             elif inside_check and line.strip() == ")":
                 inside_check = False
+            if "(INSTANCE" in line:
+                carry_half = line.rstrip().endswith("$CCU2_COMB1)")
             if inside_check:
                 line = TRIPLE.sub(lambda m: f"({m.group(3)}:{m.group(3)}:{m.group(3)})", line)
+            elif carry_half and CARRY_ARC.search(line):
+                line = TRIPLE.sub("(0:0:0)", line)
             elif "(INSTANCE" in line:
                 line = INSTANCE.sub(lambda m: m.group(1) + escape_path(m.group(2)) + ")", line)
             elif "(INTERCONNECT" in line:
@@ -457,6 +472,70 @@ def clock_sources(design, frequencies, timed):
     return sources, timed_sources
 
 
+def lut_sense(cell, pin):
+    """Sense of a LUT output towards one input over every value of the other inputs, or None."""
+    if cell["parameters"].get("MODE", "LOGIC") != "LOGIC" or pin not in LUT_INPUTS:
+        return None
+    table = int(cell["parameters"]["INITVAL"], 2)
+    choices = []
+    for other in LUT_INPUTS:
+        bits = cell["connections"].get(other, [])
+        choices.append([0] if other == pin else [int(bits[0])] if bits in (["0"], ["1"]) else [0, 1])
+    rises = falls = False
+    for a in choices[0]:
+        for b in choices[1]:
+            for c in choices[2]:
+                for d in choices[3]:
+                    low = a | b << 1 | c << 2 | d << 3
+                    high = low | 1 << LUT_INPUTS.index(pin)
+                    rises |= (table >> high & 1) > (table >> low & 1)
+                    falls |= (table >> high & 1) < (table >> low & 1)
+    if rises != falls:
+        return "positive" if rises else "negative"
+    return None
+
+
+def clock_luts(design, sources):
+    """Find the LUTs that a clock passes through after its source and the sense of each.
+
+    Each LUT gets its sense in the STA, because the Liberty arcs of a LUT are
+    non-unate and would pass every clock on inverted as well.
+    """
+    sinks = {}
+    for name, cell in design["cells"].items():
+        if cell["type"] not in CLOCK_BUFFERS:
+            continue
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input" and bits and isinstance(bits[0], int):
+                sinks.setdefault(bits[0], []).append((name, pin))
+    found = {}
+    pending = [(design["cells"][cell]["connections"].get(pin) or [None])[0] for cell, pin in sources]
+    seen = set()
+    while pending:
+        bit = pending.pop()
+        if bit is None or bit in seen:
+            continue
+        seen.add(bit)
+        for name, pin in sinks.get(bit, []):
+            cell = design["cells"][name]
+            if cell["type"] in NON_INVERTING and NON_INVERTING[cell["type"]][0] == pin:
+                output = NON_INVERTING[cell["type"]][1]
+            elif cell["type"] == "TRELLIS_COMB" and pin in LUT_INPUTS:
+                sense = lut_sense(cell, pin)
+                if sense is None:
+                    raise CheckError(f"clock reaches LUT {name} on {pin}, whose output is not unate in it")
+                if found.get(name, sense) != sense:
+                    raise CheckError(f"LUT {name} passes two clocks with opposite senses")
+                found[name] = sense
+                output = "F"
+            else:
+                continue
+            bits = cell["connections"].get(output, [])
+            if bits and isinstance(bits[0], int):
+                pending.append(bits[0])
+    return found
+
+
 def clock_name(nets):
     return min(nets, key=lambda net: (len(net), net)).replace("$TRELLIS_IO_IN", "")
 
@@ -465,7 +544,11 @@ def tcl_cell(name):
     return "{" + name.replace("/", "\\/") + "}"
 
 
-def write_sta_script(folder, sources, disabled, path):
+def tcl_pin(name, pin):
+    return "{" + name.replace("/", "\\/") + "/" + pin + "}"
+
+
+def write_sta_script(folder, sources, disabled, luts, path):
     lines = [f"read_liberty {folder}/cells.lib", f"read_verilog {folder}/routed.v", "link_design top",
              f"read_sdf {folder}/hold.sdf"]
     names = []
@@ -474,6 +557,8 @@ def write_sta_script(folder, sources, disabled, path):
         names.append(name)
         lines.append(f"create_clock -name {{{name}}} -period {entry['period']:.4f} [get_pins {{{cell}/{pin}}}]")
     lines.append("set_propagated_clock [all_clocks]")
+    for name, sense in sorted(luts.items()):
+        lines.append(f"set_sense -type clock -{sense} [get_pins {tcl_pin(name, 'F')}]")
     for name, source, sink in disabled:
         lines.append(f"set_disable_timing -from {source} -to {sink} [get_cells {tcl_cell(name)}]")
     if len(names) > 1:
@@ -484,6 +569,7 @@ def write_sta_script(folder, sources, disabled, path):
                   "-format end -digits 3 -no_line_splits",
                   f"puts \"== worst path {name}\"",
                   f"report_checks -path_delay min -path_group {{{name}}} -format full_clock -digits 3"]
+    lines += setup_paths.sta_commands(names)
     lines += ["puts \"== end\"", "exit"]
     path.write_text("\n".join(lines) + "\n")
     return names
@@ -538,6 +624,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     summary_path = output / f"hold{suffix}.json"
     summary_path.unlink(missing_ok=True)
+    (output / f"paths{suffix}.json").unlink(missing_ok=True)
     limit = int(args.minutes * 60)
 
     try:
@@ -563,10 +650,15 @@ def main():
         report = folder / "report.json"
         timed = json.load(open(report)).get("fmax", {}) if report.exists() else {}
         sources, timed_sources = clock_sources(design, clock_constraints(lpf, folder / "nextpnr.log"), timed)
+        luts = clock_luts(design, sources)
         del design
-        names = write_sta_script(work, sources, disabled, work / "hold.tcl")
+        names = write_sta_script(work, sources, disabled, luts, work / "hold.tcl")
+        periods = {clock_name(entry["nets"]): entry["period"] for entry in sources.values()}
+        periods = {name: periods[name] for name in names}
+        (work / "clocks.json").write_text(json.dumps({"periods": periods, "timed": timed_sources}, indent=1) + "\n")
         run(["sta", "-no_init", "-no_splash", "-exit", str(work / "hold.tcl")], work / "sta.log", limit)
-        clocks = parse_sta((work / "sta.log").read_text(errors="replace"), names)
+        log_text = (work / "sta.log").read_text(errors="replace")
+        clocks = parse_sta(log_text, names)
         for net, name in sorted(timed_sources.items()):
             if clocks[name]["endpoints"] == 0:
                 raise CheckError(f"clock {name} has no hold endpoint in the STA, though nextpnr timed {net}")
@@ -575,8 +667,17 @@ def main():
         summary_path.write_text(json.dumps({"ran": False, "error": str(error)}, indent=1) + "\n")
         sys.exit(2)
 
+    # Report the worst setup paths of every clock against nextpnr's critical paths
+    try:
+        setup_paths.report(log_text, periods, timed_sources, folder / "report.json", output / f"paths{suffix}.md",
+                     output / f"paths{suffix}.json", str(folder))
+        setup = {"ok": True}
+        say(f"worst setup paths in {output / f'paths{suffix}.md'}")
+    except setup_paths.PathError as error:
+        setup = {"ok": False, "error": f"setup path report: {error}"}
+        say(f"SETUP PATH REPORT FAILED: {error}")
+
     # Print one line per clock
-    periods = {clock_name(entry["nets"]): entry["period"] for entry in sources.values()}
     print("| clock | period | hold endpoints | worst hold slack | violations | worst by cell type |")
     print("| --- | --- | --- | --- | --- | --- |")
     for name in names:
@@ -595,7 +696,9 @@ def main():
     summary = {"ran": bool(timed_clocks),
                "clocks": {name: dict(clocks[name], period=round(periods[name], 4)) for name in names},
                "sdf_delay_arcs": covered["paths"], "sdf_checks": covered["checks"], "disabled_arcs": len(disabled),
-               "nextpnr": own, "violations": violations}
+               "nextpnr": own, "violations": violations, "paths": setup}
+    if not setup["ok"]:
+        summary["error"] = setup["error"]
     summary_path.write_text(json.dumps(summary, indent=1) + "\n")
     if not timed_clocks:
         say("CHECK DID NOT RUN: no clock has a timed hold path")
@@ -603,6 +706,9 @@ def main():
     if violations or own["violations"]:
         say(f"FAILED: {violations} hold violations in STA, {own['violations']} in nextpnr's own check")
         sys.exit(1)
+    if not setup["ok"]:
+        say("every clock meets hold, but the setup path report FAILED")
+        sys.exit(2)
     say(f"every clock meets hold, worst {min(clocks[name]['worst_slack'] for name in timed_clocks):.3f} ns")
 
 

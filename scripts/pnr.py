@@ -122,6 +122,25 @@ def collect_hold(folder, job, minutes):
     return result
 
 
+def worst_core_paths(folder, seed):
+    """Print the ten worst clk_core setup paths that the hold check wrote for a seed."""
+    path = folder / "paths.json"
+    if not path.exists():
+        print(f"[pnr] seed {seed} setup paths: FAILED, no {path}")
+        return False
+    report = json.loads(path.read_text())
+    print(f"[pnr] seed {seed} worst clk_core setup paths (ns), all in {folder / 'paths.md'}")
+    print("| rank | slack | start unit | end unit | logic | routing |")
+    print("| --- | --- | --- | --- | --- | --- |")
+    for entry in report["clocks"].get("clk_core", {}).get("paths", [])[:10]:
+        print(f"| {entry['rank']} | {entry['slack']:.3f} | {entry['start_unit']} | {entry['end_unit']} "
+              f"| {entry['logic']:.2f} | {entry['routing']:.2f} |")
+    differences = [abs(row["difference"]) for row in report["cross_check"]]
+    print(f"[pnr] seed {seed} setup paths against nextpnr's critical paths: {len(differences)} clocks, "
+          f"largest difference {max(differences, default=0):.3f} ns, {'ok' if report['ok'] else 'FAILED'}")
+    return report["ok"] is True
+
+
 def unit_sizes(folder, baseline):
     """Count the unit sizes of a routed seed and check their growth against the full-design baseline."""
     command = [sys.executable, "scripts/unit_size.py", "design", str(folder / "routed.json"),
@@ -239,6 +258,7 @@ def main():
         if hold.get("nextpnr_log_violations") is not None:
             print(f"[pnr] seed {seed} hold: nextpnr's own check found {hold['nextpnr_log_violations']} violations")
         print(f"[pnr] seed {seed} hold: {'met' if hold['ok'] else 'FAILED, ' + hold.get('error', 'violations')}")
+        summary["seeds"][seed]["paths_ok"] = seed in hold_jobs and worst_core_paths(folder, seed)
 
     # Count the unit sizes of every finished seed against the full-design baseline
     for seed in args.seeds:
@@ -272,7 +292,7 @@ def main():
               if not entry["ok"] or not entry["met"] or not entry.get("crossings_ok")]
     if not summary.get("bitstream_packed") or not summary.get("placement_drawn"):
         failed.append(args.main)
-    failed += [seed for seed, entry in summary["seeds"].items() if not entry["hold"]["ok"]]
+    failed += [seed for seed, entry in summary["seeds"].items() if not entry["hold"]["ok"] or not entry["paths_ok"]]
     failed += [seed for seed, entry in summary["seeds"].items() if not entry["unit_size"]["ok"]]
     if failed:
         sys.exit(f"[pnr] FAILED on seeds {' '.join(map(str, sorted(set(failed))))}")
