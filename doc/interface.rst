@@ -326,6 +326,27 @@ Registers
 The register map and its bus are described in ``microarchitecture.rst``
 (Register bus), and each block's registers in the sections that follow.
 
+The bus takes one request at a time. Count the cycle in which
+``req_valid`` and ``req_ready`` are both high as cycle 0. The table gives
+the cycles in which the block sees its ``reg_sel`` and the cycle in which
+``rsp_valid`` is high, for a block that raises ``reg_ack`` n cycles after
+its select rises. ``req_ready`` is high again from the cycle of
+``rsp_valid``, so the next request can be taken in that cycle.
+
+=====================================  ====================  =============
+access                                 block's ``reg_sel``   ``rsp_valid``
+=====================================  ====================  =============
+block acknowledges after n cycles      cycles 2 to n + 2     cycle n + 5
+(n at most 4,095)
+system block (n = 1)                   cycles 2 and 3        cycle 6
+address outside every block's extent   never                 cycle 1
+no acknowledge (status 2)              cycles 2 to 4,097     cycle 4,100
+=====================================  ====================  =============
+
+An acknowledge raised in the cycle after the select falls, or later, is
+ignored. Release 1.0 answered every mapped access three cycles earlier,
+with the select one cycle earlier.
+
 .. include:: regs/system.rst
 
 .. include:: regs/link.rst

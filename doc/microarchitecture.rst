@@ -366,8 +366,11 @@ Each unit with registers has a block module with the port set::
     output [31:0] reg_rdata,        // valid with reg_ack
     output        reg_clamp         // one pulse per clamped write
 
-``reg_sel`` stays high until ``reg_ack``. Each block's register table is in
-``doc/regs/<block>.rst``, included by ``interface.rst``.
+``reg_sel`` stays high through the cycle of ``reg_ack`` and falls on the
+edge that samples it. Each block gets these signals from its own stage in
+the bus (``tt_reg_stage``), which the placer can put next to the block.
+Each block's register table is in ``doc/regs/<block>.rst``, included by
+``interface.rst``.
 
 Source layout
 -------------

@@ -43,9 +43,11 @@ drain                                                           ``out_valid`` fo
 drift tracker             1        core                         none in the data path
 tag packer                1        core                         until the packet closes
 MAC                       1        eth_tx, eth_rx (125 MHz)     not measured
-register bus              1        core                         3 cycles from request to response
-                                                                for the system block (read from the
-                                                                RTL)
+register bus              1        core                         n + 5 cycles from the request to the
+                                                                response for a block that
+                                                                acknowledges n cycles after its
+                                                                select, 6 for the system block
+                                                                (``regbus-smoke``)
 ========================  =======  ===========================  =====================================
 
 A latency marked "read from the RTL" was counted from the source and is
@@ -655,13 +657,29 @@ Registers
 ---------
 
 The register bus is a 32-bit valid/ready bus in the core domain with one
-outstanding request. An access outside every block's extent reads 0,
-ignores writes and is counted as unmapped. An unused offset inside a
-block's extent also reads 0 and ignores writes, but is not counted. A
-block that does not answer within 4,096 cycles gets a time-out response,
-which is counted. A write outside a field's
-legal range is clamped and counted. The register map is in
-``interface.rst``.
+outstanding request. The decoded request is registered, and each block
+has its own bus stage, which holds a registered copy of the select, write
+flag, word address and write data and registers the block's acknowledge
+and read data on the way back. The returns are merged by a registered OR in
+three groups (the shared blocks, lanes 0 and 1, lanes 2 and 3) into the
+response register. Every path from the bus to a block's read data, and
+from a block to the response, therefore passes a register of that block's
+stage, which the placer can put next to the block.
+
+A block sees exactly the select of release 1.0, two cycles after the
+request is taken instead of one. The stage drops the select on the edge
+that samples the block's acknowledge, so the block never sees a second
+access from one request. A block that acknowledges n cycles after its
+select rises gets its response n + 5 cycles after the request is taken,
+three cycles more than in release 1.0. An access outside every block's
+extent is answered in the next cycle, reads 0, ignores writes and is
+counted as unmapped. An unused offset inside a block's extent also reads 0
+and ignores writes, but is not counted. A block that has held its select
+for 4,096 cycles without an acknowledge loses it, and the time-out
+response follows once any acknowledge of its last cycle has had time to
+return. It is counted, and a later acknowledge is ignored. The cycles are
+listed in ``interface.rst`` (Registers). A write outside a field's legal
+range is clamped and counted. The register map is in ``interface.rst``.
 
 Resets
 ------

@@ -28,11 +28,7 @@ eth-dpram:
 
 # Decode, holes, time-out, self-clearing control, slot latch and clamps, four-state
 regbus-smoke:
-	@mkdir -p $(ETH_BUILD)/regbus_smoke
-	@scripts/run_test.sh $@ 300 sh -c '\
-	    iverilog -g2005 -Wall -Wno-timescale -o $(ETH_BUILD)/regbus_smoke/tb \
-	        tests/unit/regbus_smoke/tb_regbus.v rtl/regs/*.v rtl/eth/tt_packer_regs.v && \
-	    vvp -n $(ETH_BUILD)/regbus_smoke/tb'
+	@scripts/run_test.sh $@ 300 tests/unit/regbus_smoke/run.sh $(ETH_BUILD)/regbus_smoke
 
 # Time each domain's logic alone, out of context, at one third above its
 # clock, each run within PNR_MINUTES

@@ -105,9 +105,9 @@ module tt_top (
     wire [31:0]  bus_rsp_rdata;
     wire [1:0]   bus_rsp_status;
     wire [11:0]  reg_sel;
-    wire         reg_write;
-    wire [7:0]   reg_addr;
-    wire [31:0]  reg_wdata;
+    wire [11:0]  reg_write;
+    wire [95:0]  reg_addr;
+    wire [383:0] reg_wdata;
     wire [11:0]  reg_ack;
     wire [383:0] reg_rdata;
     wire         reg_unmapped;
@@ -146,9 +146,9 @@ module tt_top (
         .clk                   (clk_core),
         .rst                   (core_reset),
         .reg_sel               (reg_sel[0]),
-        .reg_write             (reg_write),
-        .reg_addr              (reg_addr),
-        .reg_wdata             (reg_wdata),
+        .reg_write             (reg_write[0]),
+        .reg_addr              (reg_addr[(0)*8 +: 8]),
+        .reg_wdata             (reg_wdata[(0)*32 +: 32]),
         .reg_ack               (reg_ack[0]),
         .reg_rdata             (reg_rdata[31:0]),
         .pll_locked            (pll_locked),
@@ -239,9 +239,9 @@ module tt_top (
         .expected_phase (expected_phase),
         .gain_shift     (gain_shift),
         .reg_sel        (reg_sel[9]),
-        .reg_write      (reg_write),
-        .reg_addr       (reg_addr),
-        .reg_wdata      (reg_wdata),
+        .reg_write      (reg_write[9]),
+        .reg_addr       (reg_addr[(9)*8 +: 8]),
+        .reg_wdata      (reg_wdata[(9)*32 +: 32]),
         .reg_ack        (reg_ack[9]),
         .reg_rdata      (reg_rdata[9*32 +: 32]),
         .clamp_event    (clamp_events[9])
@@ -318,9 +318,9 @@ module tt_top (
                 .restart_taken      (link_restart_taken[lane]),
                 .capture_restart    (capture_restart),
                 .reg_sel            (reg_sel[1 + lane]),
-                .reg_write          (reg_write),
-                .reg_addr           (reg_addr),
-                .reg_wdata          (reg_wdata),
+                .reg_write          (reg_write[1 + lane]),
+                .reg_addr           (reg_addr[(1 + lane)*8 +: 8]),
+                .reg_wdata          (reg_wdata[(1 + lane)*32 +: 32]),
                 .reg_ack            (reg_ack[1 + lane]),
                 .reg_rdata          (reg_rdata[(1 + lane)*32 +: 32])
             );
@@ -395,9 +395,9 @@ module tt_top (
                 .out_channel (cal_channel),
                 .out_phase   (cal_phase),
                 .reg_sel     (reg_sel[5 + lane]),
-                .reg_write   (reg_write),
-                .reg_addr    (reg_addr),
-                .reg_wdata   (reg_wdata),
+                .reg_write   (reg_write[5 + lane]),
+                .reg_addr    (reg_addr[(5 + lane)*8 +: 8]),
+                .reg_wdata   (reg_wdata[(5 + lane)*32 +: 32]),
                 .reg_ack     (reg_ack[5 + lane]),
                 .reg_rdata   (reg_rdata[(5 + lane)*32 +: 32]),
                 .reg_clamp   (clamp_events[5 + lane])
@@ -461,9 +461,9 @@ module tt_top (
         .out_channel   (drain_channel),
         .out_fine      (drain_fine),
         .reg_sel       (reg_sel[10]),
-        .reg_write     (reg_write),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
+        .reg_write     (reg_write[10]),
+        .reg_addr      (reg_addr[(10)*8 +: 8]),
+        .reg_wdata     (reg_wdata[(10)*32 +: 32]),
         .reg_ack       (reg_ack[10]),
         .reg_rdata     (reg_rdata[10*32 +: 32])
     );
@@ -511,9 +511,9 @@ module tt_top (
         .rsp_rdata       (bus_rsp_rdata),
         .rsp_status      (bus_rsp_status),
         .reg_sel         (reg_sel[11]),
-        .reg_write       (reg_write),
-        .reg_addr        (reg_addr),
-        .reg_wdata       (reg_wdata),
+        .reg_write       (reg_write[11]),
+        .reg_addr        (reg_addr[(11)*8 +: 8]),
+        .reg_wdata       (reg_wdata[(11)*32 +: 32]),
         .reg_ack         (reg_ack[11]),
         .reg_rdata       (reg_rdata[11*32 +: 32]),
         .clamp_event     (clamp_events[11])

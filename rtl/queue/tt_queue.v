@@ -404,6 +404,11 @@ module tt_queue (
     wire       request = reg_sel && !reg_ack;
     wire [1:0] index   = reg_addr[1:0];
 
+    // Take the current occupancy into the maximum that is read, because the
+    // registered maximum lags a rising occupancy by one cycle
+    wire [12:0] read_occupancy = occupancy[13*index +: 13];
+    wire [12:0] read_maximum   = read_occupancy > occupancy_max[index] ? read_occupancy : occupancy_max[index];
+
     always @(posedge clk) begin
         if (rst)
             reg_ack <= 1'b0;
@@ -421,7 +426,7 @@ module tt_queue (
                 2'd2:    reg_rdata <= {16'd0, close_slot[47:32]};
                 default: reg_rdata <= 32'd0;
             endcase
-            6'd1:    reg_rdata <= {3'd0, occupancy_max[index], 3'd0, occupancy[13*index +: 13]};
+            6'd1:    reg_rdata <= {3'd0, read_maximum, 3'd0, read_occupancy};
             6'd2:    reg_rdata <= late_count[index];
             6'd3:    reg_rdata <= full_count[index];
             6'd4:    reg_rdata <= stale_count[index];

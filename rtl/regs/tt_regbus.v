@@ -23,11 +23,11 @@ module tt_regbus #(
     output reg  [1:0]   rsp_status,
 
     // blocks: 0 system, 1-4 link k, 5-8 calibration k, 9 drift, 10 queue,
-    // 11 packer
-    output reg  [11:0]  reg_sel,
-    output reg          reg_write,
-    output reg  [7:0]   reg_addr,
-    output reg  [31:0]  reg_wdata,
+    // 11 packer, each with its own copy of the request
+    output wire [11:0]  reg_sel,
+    output wire [11:0]  reg_write,
+    output wire [95:0]  reg_addr,
+    output wire [383:0] reg_wdata,
     input  wire [11:0]  reg_ack,
     input  wire [383:0] reg_rdata,
 
@@ -36,6 +36,10 @@ module tt_regbus #(
 );
 
     localparam [1:0] STATUS_OK = 2'd0, STATUS_UNMAPPED = 2'd1, STATUS_TIMEOUT = 2'd2;
+
+    // Edges that an acknowledge takes through its stage and group to the
+    // response
+    localparam RETURN_CYCLES = 3;
 
     // decode the byte address
     wire [3:0]  group = req_addr[15:12];
@@ -76,20 +80,80 @@ module tt_regbus #(
     // one request at a time
     reg         busy;
     reg  [12:0] wait_cycles;
-    wire [11:0] acked = reg_ack & reg_sel;
-    reg  [31:0] acked_data;
-    integer     i;
+    reg  [11:0] start;
+    reg         cancel;
+    reg         request_write;
+    reg  [7:0]  request_addr;
+    reg  [31:0] request_wdata;
+
+    // one stage per block
+    wire [11:0]  stage_ack;
+    wire [383:0] stage_rdata;
+
+    genvar b;
+    generate
+        for (b = 0; b < 12; b = b + 1) begin : stage
+            tt_reg_stage block_stage (
+                .clk       (clk),
+                .rst       (rst),
+                .start     (start[b]),
+                .cancel    (cancel),
+                .write     (request_write),
+                .addr      (request_addr),
+                .wdata     (request_wdata),
+                .ack       (stage_ack[b]),
+                .rdata     (stage_rdata[32*b +: 32]),
+                .reg_sel   (reg_sel[b]),
+                .reg_write (reg_write[b]),
+                .reg_addr  (reg_addr[8*b +: 8]),
+                .reg_wdata (reg_wdata[32*b +: 32]),
+                .reg_ack   (reg_ack[b]),
+                .reg_rdata (reg_rdata[32*b +: 32])
+            );
+        end
+    endgenerate
+
+    // Merge the returns in three registered groups by placement: the shared
+    // blocks, lanes 0 and 1, lanes 2 and 3. A stage returns zero data unless
+    // it acknowledges a read, so the merge is a plain OR.
+    localparam [11:0] SHARED_BLOCKS = 12'b1110_0000_0001;
+    localparam [11:0] LANE01_BLOCKS = 12'b0000_0110_0110;
+    localparam [11:0] LANE23_BLOCKS = 12'b0001_1001_1000;
+    localparam [35:0] GROUP_BLOCKS = {LANE23_BLOCKS, LANE01_BLOCKS, SHARED_BLOCKS};
+
+    reg  [2:0]  merged_ack;
+    reg  [95:0] merged_rdata;
+    reg  [2:0]  group_ack;
+    reg  [95:0] group_rdata;
+    integer     group_index, block_index;
 
     always @(*) begin
-        acked_data = 32'd0;
-        for (i = 0; i < 12; i = i + 1)
-            if (acked[i])
-                acked_data = acked_data | reg_rdata[32*i +: 32];
+        merged_ack = 3'd0;
+        merged_rdata = 96'd0;
+        for (group_index = 0; group_index < 3; group_index = group_index + 1)
+            for (block_index = 0; block_index < 12; block_index = block_index + 1)
+                if (GROUP_BLOCKS[12*group_index + block_index]) begin
+                    merged_ack[group_index] = merged_ack[group_index] | stage_ack[block_index];
+                    merged_rdata[32*group_index +: 32] = merged_rdata[32*group_index +: 32]
+                                                       | stage_rdata[32*block_index +: 32];
+                end
     end
+
+    always @(posedge clk) begin
+        group_ack <= merged_ack;
+        group_rdata <= merged_rdata;
+        if (rst)
+            group_ack <= 3'd0;
+    end
+
+    wire        returned = group_ack != 3'd0;
+    wire [31:0] returned_data = group_rdata[31:0] | group_rdata[63:32] | group_rdata[95:64];
 
     assign req_ready = !busy && !rst;
 
     always @(posedge clk) begin
+        start <= 12'd0;
+        cancel <= 1'b0;
         rsp_valid <= 1'b0;
         unmapped_event <= 1'b0;
         timeout_event <= 1'b0;
@@ -103,36 +167,40 @@ module tt_regbus #(
                     rsp_status <= STATUS_UNMAPPED;
                     unmapped_event <= 1'b1;
                 end else begin
-                    reg_sel <= hit;
-                    reg_write <= req_write;
-                    reg_addr <= hit_addr;
-                    reg_wdata <= req_wdata;
+                    start <= hit;
+                    request_write <= req_write;
+                    request_addr <= hit_addr;
+                    request_wdata <= req_wdata;
                     wait_cycles <= 13'd0;
                     busy <= 1'b1;
                 end
             end
-        end else if (acked != 12'd0) begin
+        end else if (returned) begin
             rsp_valid <= 1'b1;
-            rsp_rdata <= reg_write ? 32'd0 : acked_data;
+            rsp_rdata <= returned_data;
             rsp_status <= STATUS_OK;
-            reg_sel <= 12'd0;
             busy <= 1'b0;
-        end else if ({19'd0, wait_cycles} == TIMEOUT_CYCLES - 1) begin
-            // A late acknowledge from this block is ignored, because its
-            // select is already low.
+        end else if ({19'd0, wait_cycles} == TIMEOUT_CYCLES - 1 + RETURN_CYCLES) begin
             rsp_valid <= 1'b1;
             rsp_rdata <= 32'd0;
             rsp_status <= STATUS_TIMEOUT;
             timeout_event <= 1'b1;
-            reg_sel <= 12'd0;
             busy <= 1'b0;
         end else begin
             wait_cycles <= wait_cycles + 13'd1;
+
+            // Drop the select after the block has held it TIMEOUT_CYCLES
+            // cycles, then wait for an acknowledge already on its way back.
+            // A later acknowledge is ignored at the stage, whose select is
+            // low by then.
+            if ({19'd0, wait_cycles} == TIMEOUT_CYCLES - 1)
+                cancel <= 1'b1;
         end
 
         if (rst) begin
             busy <= 1'b0;
-            reg_sel <= 12'd0;
+            start <= 12'd0;
+            cancel <= 1'b0;
             rsp_valid <= 1'b0;
             unmapped_event <= 1'b0;
             timeout_event <= 1'b0;

@@ -30,9 +30,9 @@ module tb_drift_smoke;
     wire [31:0] rsp_rdata;
     wire [1:0]  rsp_status;
     wire [11:0] reg_sel;
-    wire        reg_write;
-    wire [7:0]  reg_addr;
-    wire [31:0] reg_wdata;
+    wire [11:0] reg_write;
+    wire [95:0] reg_addr;
+    wire [383:0] reg_wdata;
     wire [11:0] reg_ack;
     wire [383:0] reg_rdata;
     wire        unmapped_event, timeout_event;
@@ -53,8 +53,8 @@ module tb_drift_smoke;
 
     tt_sys_regs system (
         .clk(clk), .rst(rst),
-        .reg_sel(reg_sel[0]), .reg_write(reg_write), .reg_addr(reg_addr),
-        .reg_wdata(reg_wdata), .reg_ack(reg_ack[0]), .reg_rdata(reg_rdata[31:0]),
+        .reg_sel(reg_sel[0]), .reg_write(reg_write[0]), .reg_addr(reg_addr[7:0]),
+        .reg_wdata(reg_wdata[31:0]), .reg_ack(reg_ack[0]), .reg_rdata(reg_rdata[31:0]),
         .pll_locked(1'b1), .link_locked(4'hF), .link_live(4'hF),
         .slot_count(48'd0), .stream_sequence(16'd1),
         .clamp_events({2'd0, drift_clamp, 9'd0}),
@@ -81,8 +81,8 @@ module tb_drift_smoke;
         .ref_request(ref_request), .ref_taken(ref_sent),
         .drift_enable(drift_enable), .expected_phase(expected_phase),
         .gain_shift(gain_shift),
-        .reg_sel(reg_sel[9]), .reg_write(reg_write), .reg_addr(reg_addr),
-        .reg_wdata(reg_wdata), .reg_ack(reg_ack[9]),
+        .reg_sel(reg_sel[9]), .reg_write(reg_write[9]), .reg_addr(reg_addr[79:72]),
+        .reg_wdata(reg_wdata[319:288]), .reg_ack(reg_ack[9]),
         .reg_rdata(reg_rdata[319:288]), .clamp_event(drift_clamp)
     );
 

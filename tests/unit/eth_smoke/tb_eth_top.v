@@ -38,14 +38,14 @@ module tb_eth_top (
     wire [15:0] req_addr;
     wire [31:0] req_wdata, rsp_rdata;
     wire [1:0]  rsp_status;
-    // Blocks 1 to 10 are absent here, so their selects go nowhere.
+    // Blocks 1 to 10 are absent here, so their selects and requests go nowhere.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0] reg_sel;
+    wire [11:0] reg_write;
+    wire [95:0] reg_addr;
+    wire [383:0] reg_wdata;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [11:0] reg_ack;
-    wire        reg_write;
-    wire [7:0]  reg_addr;
-    wire [31:0] reg_wdata;
     wire [383:0] reg_rdata;
     wire        packer_clamp, unmapped_event, timeout_event;
 
@@ -82,9 +82,9 @@ module tb_eth_top (
         .rsp_rdata       (rsp_rdata),
         .rsp_status      (rsp_status),
         .reg_sel         (reg_sel[11]),
-        .reg_write       (reg_write),
-        .reg_addr        (reg_addr),
-        .reg_wdata       (reg_wdata),
+        .reg_write       (reg_write[11]),
+        .reg_addr        (reg_addr[95:88]),
+        .reg_wdata       (reg_wdata[383:352]),
         .reg_ack         (reg_ack[11]),
         .reg_rdata       (reg_rdata[383:352]),
         .clamp_event     (packer_clamp)
@@ -115,9 +115,9 @@ module tb_eth_top (
         .clk                   (clk_core),
         .rst                   (rst_core),
         .reg_sel               (reg_sel[0]),
-        .reg_write             (reg_write),
-        .reg_addr              (reg_addr),
-        .reg_wdata             (reg_wdata),
+        .reg_write             (reg_write[0]),
+        .reg_addr              (reg_addr[7:0]),
+        .reg_wdata             (reg_wdata[31:0]),
         .reg_ack               (reg_ack[0]),
         .reg_rdata             (reg_rdata[31:0]),
         .pll_locked            (1'b1),
