@@ -452,12 +452,15 @@ run records are in ``runs/``.
    * - 42
      - A board whose trigger edge reaches the chip within its phase wander
        of a sampler edge reads the count at a request as G or G + 1 in
-       turn. The slot check takes the link down at every change.
+       turn. The slot check takes the link down at every reading that
+       differs from the learned gap, except the first after a take-down,
+       which learns the new gap or finds the old one.
      - medium
      - None in the RTL. The specification states the timing requirement on
        the trigger path, and the testbench's chips keep 117 ps or more.
-     - not built yet (a chip model whose trigger edge wanders across a
-       sampler edge)
+     - ``top-trigger-wander`` (``runs/slot-check.md``: the gap read changed
+       7 times in 14 requests, 5 take-downs, SLIPS 5, the other links
+       exact)
    * - 43
      - The stand-in top leaves the receivers' new reference pulse input
        open. Verilator's random initial values set it, the receivers take

@@ -309,6 +309,18 @@ class Timeline:
             else:
                 add(link, fault["kind"], start, None, end + delay, float("inf"), nominal_ps=nominal)
 
+        # A reference request read across a wandering sampler edge may take its link down at the slot check
+        wander = [window for window in run.summary.get("fault_windows", []) if window["kind"] == "trigger_wander"]
+        for window in wander:
+            link, start = window["link"], window["start_ps"]
+            limit = min([start + RELOCK_PS] + [other["start_ps"] for other in wander
+                                                if other["link"] == link and other["start_ps"] > start])
+            relock = self.next_link_clear(link, start, limit)
+            if relock is not None:
+                fall = next((time_ps for time_ps, value in run.leds or []
+                             if start <= time_ps < limit and not value >> link & 1), None)
+                add(link, "trigger wander", start, relock[0], None, float("inf"), nominal_ps=fall)
+
         # A link that was not locked at the traffic clear loses everything up to its first relock clear
         if run.leds is not None:
             for link in range(4):

@@ -28,7 +28,8 @@ OPTIONAL = {"links", "chips", "host", "registers", "holds", "first_cycle"}
 LINK_KEYS = {"rate_mhz", "peaks", "channel_weights", "send_delay_us", "bursts"}
 PEAK_KEYS = {"start_us", "length_us", "rate_mhz"}
 BURST_KEYS = {"channel", "start_us", "count", "spacing_ns", "repeat_us"}
-CHIP_KEYS = {"link", "phase_offset_ps", "wander_ps", "wander_period_us", "skew_ps", "start_count", "send_delay_us"}
+CHIP_KEYS = {"link", "phase_offset_ps", "wander_ps", "wander_period_us", "skew_ps", "start_count", "send_delay_us",
+             "trigger_delay_ps"}
 HOLD_KEYS = {"domain", "start_us", "length_us"}
 FIRST_CYCLE_KEYS = {"action", "domain"}
 
@@ -226,6 +227,7 @@ def chip(timing, index):
         number(skew, f"{where} skew_ps", -MAX_SKEW_PS, MAX_SKEW_PS)
     if "start_count" in timing:
         integer(timing["start_count"], f"{where} start_count", 0)
+    number(timing.get("trigger_delay_ps", 0), f"{where} trigger_delay_ps", 0, 19_999)
     return timing.get("send_delay_us")
 
 

@@ -207,6 +207,7 @@ def recovery(folder, summary, tags, arrivals, leaves):
     """Times from the start of each fault window to the link going down, locking,
     turning live, being cleared and sending its first tag again."""
     changes = led_changes(folder / "sim.log")
+    replies = read_replies(folder / "host.replies")
     results = []
     for window in summary["fault_windows"]:
         link = window["link"]
@@ -227,11 +228,13 @@ def recovery(folder, summary, tags, arrivals, leaves):
 
         result = {"link": link, "kind": window["kind"], "start_us": (start - summary["links"][link]["first_clear_ps"]) / 1e6,
                   "down_us": since(down), "locked_us": since(locked), "live_us": since(live),
-                  "cleared_us": since(cleared), "first_tag_us": since(first)}
+                  "cleared_us": since(cleared), "first_tag_us": since(first),
+                  "reply_at_down": down is not None and any(start <= down <= end for start, end in replies)}
         results.append(result)
         say(f"link {link} {window['kind']} at {result['start_us']:.2f} us, then (us after it): " +
             ", ".join(f"{name} {'never' if result[name + '_us'] is None else format(result[name + '_us'], '.2f')}"
-                      for name in ("down", "locked", "live", "cleared", "first_tag")))
+                      for name in ("down", "locked", "live", "cleared", "first_tag"))
+            + (", a reply frame on the wire as it went down" if result["reply_at_down"] else ""))
     return results
 
 
@@ -453,6 +456,13 @@ def judge(figures, args):
             if not args.frames_per_pulse * pulses <= frames <= args.frames_per_pulse * (pulses + 1):
                 problems.append(f"link {link}: {frames} reference frames for {pulses} tracker pulses, not "
                                 f"{args.frames_per_pulse} each")
+    if args.need_reply_at_fault:
+        for fault in figures["faults"]:
+            if not fault["reply_at_down"]:
+                problems.append(f"link {fault['link']} {fault['kind']} at {fault['start_us']:.2f} us: no frame other "
+                                f"than a data packet was on the wire when the link went down")
+        if not figures["faults"]:
+            problems.append("no fault window, so no failure met a reply frame")
     if args.need_reply and not any(item.get("reply") for item in figures["worst_tag"]["busy_period"]):
         problems.append("no frame other than a data packet shares the wire with the worst tag's busy period")
     if args.need_registers and "registers" not in figures:
@@ -480,6 +490,8 @@ def main():
     parser.add_argument("--need-registers", action="store_true", help="fail without registers.json")
     parser.add_argument("--need-reply", action="store_true",
                         help="fail unless a reply frame lies in the busy period of the worst tag")
+    parser.add_argument("--need-reply-at-fault", action="store_true",
+                        help="fail unless a reply frame is on the wire when each faulted link goes down")
     args = parser.parse_args()
     if (args.rate_from_us is None) != (args.rate_to_us is None):
         parser.error("--rate-from-us and --rate-to-us go together")

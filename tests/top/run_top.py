@@ -186,6 +186,9 @@ def write_config(outdir, scenario, chips, host_entries=None):
             fail(f"chip {timing['link']}: send delay {delay} us is negative")
         if delay:
             lines.append(f"send_delay {timing['link']} {int(round(delay * 1e6))}")
+        trigger = int(round(float(timing.get("trigger_delay_ps", 0))))
+        if trigger:
+            lines.append(f"trigger_delay {timing['link']} {trigger}")
     if any(fault["kind"] == "sampler_stop" and fault["length_us"] < SLIP_LIMIT_US for fault in chips["faults"]):
         lines.append("idle_log 1")
     for fault in chips["faults"]:
@@ -245,6 +248,10 @@ def check_summary(outdir, faulty_links=(), allowed=None):
     summary = json.loads(path.read_text())
     allowed = allowed or planned_resets(None)
     problems = []
+
+    # A link whose trigger edge wanders across a sampler edge may be taken down at its references
+    faulty_links = set(faulty_links) | {window["link"] for window in summary["fault_windows"]
+                                        if window["kind"] == "trigger_wander"}
     for key in ZERO_COUNTS:
         limit = allowed["cuts"] if key in CUT_COUNTS else allowed["gaps"] if key == "sequence_gaps" else 0
         # A held eth_tx lets the tags that outlast it wait longer than the latency limit

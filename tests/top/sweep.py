@@ -17,7 +17,7 @@ sys.path.insert(0, str(HERE))
 import run_top  # noqa: E402
 
 MAX_LINE = 160
-TOOLS = ("recovery", "rates", "lanes", "slips")
+TOOLS = ("recovery", "rates", "lanes", "slips", "wander")
 RUN_FLAGS = ("--raw", "--wave")
 
 # Lines of make -n --trace
@@ -35,7 +35,8 @@ VERDICTS = {"run_top": re.compile(r"^\[run_top\] (?:PASS|planted \w+ fault caugh
             "recovery": re.compile(r"^\[recovery\] PASS$"),
             "rates": re.compile(r"^\[rates\] PASS$"),
             "lanes": re.compile(r"^\[lanes\] PASS$"),
-            "slips": re.compile(r"^\[slips\] PASS$")}
+            "slips": re.compile(r"^\[slips\] PASS$"),
+            "wander": re.compile(r"^\[wander\] PASS$")}
 
 # Lines of check.log
 CHECK_SUMMARY = re.compile(r"^\[check\] (\d+) tags expected, (\d+) optional of which (\d+) missing, (\d+) received, "

@@ -1,6 +1,7 @@
 // Front-end chip model
 #include "tb_chip.h"
 
+#include <algorithm>
 #include <cinttypes>
 #include <cmath>
 #include <cstring>
@@ -14,6 +15,9 @@ const uint64_t REFERENCE_PS = 40000;
 const uint64_t REQUEST_LIMIT_PS = 53333;  // 4 core cycles
 const int64_t ELIGIBLE_DELAY = 4;
 const int64_t COUNT_MASK = (1 << 20) - 1;
+const int64_t SLOTS_PER_REFERENCE = 10;
+// A clear pulse falls 20 ns from both neighbouring reference edges, so a longer trigger delay could move its clear edge
+const int64_t TRIGGER_DELAY_LIMIT_PS = 20000;
 const uint64_t FRAME_PS = 53334;
 // A frame starts anywhere in a unit interval, so its last bit leaves at most 28 intervals after that unit starts
 const uint64_t FRAME_SPAN_PS = 56000;
@@ -65,6 +69,13 @@ ChipLine parse_chip_line(const std::string &key, std::istringstream &fields, Chi
         ok = static_cast<bool>(fields >> link >> delay) && link >= 0 && link < 4 && delay >= 0;
         if (ok)
             settings.timing[link].send_delay_ps = static_cast<uint64_t>(delay);
+    } else if (key == "trigger_delay") {
+        int link;
+        int64_t delay;
+        ok = static_cast<bool>(fields >> link >> delay) && link >= 0 && link < 4 && delay >= 0 &&
+             delay < TRIGGER_DELAY_LIMIT_PS;
+        if (ok)
+            settings.timing[link].trigger_delay_ps = static_cast<uint64_t>(delay);
     } else if (key == "fault") {
         int link;
         std::string kind;
@@ -177,12 +188,16 @@ void Chip::open_log(const std::string &path) { log_ = fopen(path.c_str(), "w"); 
 
 void Chip::open_idle_log(const std::string &path) { idle_log_ = fopen(path.c_str(), "w"); }
 
+void Chip::open_request_log(const std::string &path) { request_log_ = fopen(path.c_str(), "w"); }
+
 void Chip::close_log() {
     if (log_)
         fclose(log_);
     if (idle_log_)
         fclose(idle_log_);
-    log_ = idle_log_ = nullptr;
+    if (request_log_)
+        fclose(request_log_);
+    log_ = idle_log_ = request_log_ = nullptr;
 }
 
 size_t Chip::hits_pending() const { return hits_.size() - next_hit_; }
@@ -198,12 +213,21 @@ uint64_t Chip::next_time() const {
     uint64_t t = next_edge_;
     if (!pins_.empty() && pins_.top().time < t)
         t = pins_.top().time;
+    if (!triggers_.empty() && triggers_.front().first < t)
+        t = triggers_.front().first;
     return t;
 }
 
 void Chip::step(uint64_t now, uint8_t &clock_pin, uint8_t data_pins[6]) {
     if (next_edge_ == now)
         fire_edge(now);
+
+    // A trigger edge that meets a sampler edge at the same picosecond reads the count after it
+    while (!triggers_.empty() && triggers_.front().first <= now) {
+        int value = triggers_.front().second;
+        triggers_.pop_front();
+        take_trigger(now, value);
+    }
     while (!pins_.empty() && pins_.top().time <= now) {
         const PinEvent &event = pins_.top();
         if (event.pin == 6)
@@ -218,11 +242,19 @@ void Chip::sync_edge(uint64_t now, int value) {
     if (!value)
         return;
     sync_count_++;
-    double phase = phase_at(now);
-    anchors_.push_back({now + REFERENCE_PS + static_cast<int64_t>(llround(phase)), sync_count_ + 1});
+    int64_t phase = llround(phase_at(now));
+    double shift = static_cast<double>(phase) - timing_.phase_ps;
+    anchors_.push_back(Anchor{now + REFERENCE_PS + phase, sync_count_ + 1, shift});
 }
 
 void Chip::trigger_edge(uint64_t now, int value) {
+    if (!timing_.trigger_delay_ps)
+        take_trigger(now, value);
+    else
+        triggers_.push_back({now + timing_.trigger_delay_ps, value});
+}
+
+void Chip::take_trigger(uint64_t now, int value) {
     // A stopped sampler cannot see its trigger input
     if (sampler_stopped(now)) {
         trigger_level_ = 0;
@@ -254,8 +286,35 @@ void Chip::trigger_edge(uint64_t now, int value) {
         ignored_requests++;
         return;
     }
+    int window = -1;
+    log_request(now, window);
     for (int channel = 0; channel < 8; channel++)
-        refs_queued_.push_back(Queued{count_, channel, group->word[channel]});
+        refs_queued_.push_back(Queued{count_, channel, group->word[channel], window});
+}
+
+void Chip::log_request(uint64_t now, int &window) {
+    // Measure the trigger edge from the sampler edges around it, as they are and as they would be without wander
+    uint64_t after = now - last_edge_;
+    uint64_t before = next_edge_ - now;
+    double edge = after <= before ? static_cast<double>(after) : -static_cast<double>(before);
+    double from_last = static_cast<double>(now) - (static_cast<double>(last_edge_) - last_edge_shift_);
+    double to_next = static_cast<double>(next_edge_) - next_edge_shift_ - static_cast<double>(now);
+    double nominal = std::min(fabs(from_last), fabs(to_next));
+
+    // Mark a request that the wander can move across an edge, because the board then breaks its trigger timing
+    double wander = fabs(timing_.wander_ps);
+    if (wander > 0 && nominal <= wander) {
+        uint64_t start = now + timing_.send_delay_ps;
+        uint64_t last = frame_end_[0] <= start ? frame_end_[0] : frame_end_[1];
+        window = static_cast<int>(windows.size());
+        windows.push_back(FaultWindow{index_, "trigger_wander", start, start, last});
+    }
+
+    // The gap counts from the anchored edge of the sync edge that started this reference period
+    int64_t gap = count_ - anchor_count_ - SLOTS_PER_REFERENCE * static_cast<int64_t>(sync_count_ - anchor_sync_);
+    if (request_log_)
+        fprintf(request_log_, "%" PRIu64 " %" PRId64 " %" PRId64 " %.0f %.0f %d\n", now, count_, gap, edge, nominal,
+                window);
 }
 
 void Chip::arm_faults(uint64_t clear_time) {
@@ -350,17 +409,24 @@ void Chip::fire_edge(uint64_t now) {
         if (missed_edges_)
             resume_sampler(now);
         count_or_clear(now);
+        if (next_edge_sync_) {
+            anchor_count_ = count_;
+            anchor_sync_ = next_edge_sync_;
+        }
     }
+    last_edge_ = now;
+    last_edge_shift_ = next_edge_shift_;
 
     // Next edge, locked to the reference when the anchor is near
     uint64_t candidate = now + SLOT_PS;
     uint64_t next = candidate;
     uint64_t next_sync = 0;
-    while (!anchors_.empty() && anchors_.front().first <= now + 1000)
+    while (!anchors_.empty() && anchors_.front().time <= now + 1000)
         anchors_.pop_front();
-    if (!anchors_.empty() && anchors_.front().first <= candidate + SLOT_PS / 2) {
-        next = anchors_.front().first;
-        next_sync = anchors_.front().second;
+    if (!anchors_.empty() && anchors_.front().time <= candidate + SLOT_PS / 2) {
+        next = anchors_.front().time;
+        next_sync = anchors_.front().sync;
+        next_edge_shift_ = anchors_.front().shift;
         anchors_.pop_front();
     }
     next_edge_ = next;
@@ -486,6 +552,8 @@ void Chip::compose(uint64_t unit_start) {
             word = item.word;
             ref = 1;
             logged = true;
+            if (item.window >= 0)
+                windows[item.window].end_ps = unit_start + timing_.send_delay_ps + FRAME_PS;
             refs_queued_.pop_front();
             ref_frames++;
         } else {
@@ -530,6 +598,8 @@ void Chip::compose(uint64_t unit_start) {
     for (FaultWindow &window : windows)
         if (window.kind != "crc_burst" && frame_end <= window.start_ps)
             window.last_frame_ps = frame_end;
+    frame_end_[1] = frame_end_[0];
+    frame_end_[0] = frame_end;
 
     if (idle && idle_log_)
         fprintf(idle_log_, "%" PRIu64 " %" PRId64 "\n", unit_start, coarse);

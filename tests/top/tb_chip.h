@@ -34,6 +34,7 @@ struct ChipTiming {
     int64_t skew_ps[6] = {0, 0, 0, 0, 0, 0};
     int64_t start_count = -1;  // free-running count at power-up, -1 for the default
     uint64_t send_delay_ps = 0;  // every pin leaves this much later than the chip makes it
+    uint64_t trigger_delay_ps = 0;  // trigger pair from the FPGA pin to the chip's sampling flop
 };
 
 // Fault times count from the chip's first counter clear. A silent or garbage
@@ -81,6 +82,7 @@ public:
     void add_fault(const ChipFault &fault);
     void open_log(const std::string &path);
     void open_idle_log(const std::string &path);
+    void open_request_log(const std::string &path);
     void close_log();
 
     uint64_t next_time() const;
@@ -113,10 +115,20 @@ private:
         int64_t coarse;
         int channel;
         Word128 word;
+        int window;  // trigger window of its request, -1 when none
+    };
+
+    // Sampler edge placed on a sync edge, with the wander it carries
+    struct Anchor {
+        uint64_t time;
+        uint64_t sync;
+        double shift;
     };
 
     double phase_at(uint64_t t) const;
     void fire_edge(uint64_t now);
+    void take_trigger(uint64_t now, int value);
+    void log_request(uint64_t now, int &window);
     void count_or_clear(uint64_t now);
     void schedule_unit(uint64_t centre, bool clock_high);
     int next_bit(uint64_t unit_start);
@@ -139,8 +151,13 @@ private:
     // Sampler clock
     uint64_t next_edge_ = 0;
     uint64_t next_edge_sync_ = 0;  // sync edge this sampler edge is anchored to, 0 when free-running
-    std::deque<std::pair<uint64_t, uint64_t>> anchors_;  // expected edge time and its sync edge
+    double next_edge_shift_ = 0;
+    uint64_t last_edge_ = 0;
+    double last_edge_shift_ = 0;
+    std::deque<Anchor> anchors_;
     uint64_t sync_count_ = 0;
+    int64_t anchor_count_ = 0;  // count at the latest anchored edge
+    uint64_t anchor_sync_ = 0;
 
     // Count and commands
     int64_t count_ = 0;
@@ -151,6 +168,7 @@ private:
     uint64_t clear_edge_ps_ = 0;
     uint64_t trigger_rise_ = 0;
     int trigger_level_ = 0;
+    std::deque<std::pair<uint64_t, int>> triggers_;  // trigger edges still on their way to the flop
     uint64_t first_clear_ps_ = 0;
     bool held_ = false;
     bool release_at_clear_ = false;
@@ -183,6 +201,8 @@ private:
     uint64_t order_ = 0;
     uint64_t last_hit_sent_ps_ = 0;
     uint64_t first_hit_sent_ps_ = UINT64_MAX;
+    uint64_t frame_end_[2] = {0, 0};  // ends on the pins of the last two frames, newest first
     FILE *log_ = nullptr;
     FILE *idle_log_ = nullptr;
+    FILE *request_log_ = nullptr;
 };

@@ -255,6 +255,7 @@ int main(int argc, char **argv) {
             return 2;
         }
         chips[k]->open_log(folder + "/link" + std::to_string(k) + ".sent");
+        chips[k]->open_request_log(folder + "/link" + std::to_string(k) + ".requests");
         if (config.idle_log)
             chips[k]->open_idle_log(folder + "/link" + std::to_string(k) + ".idle");
     }
@@ -366,6 +367,7 @@ int main(int argc, char **argv) {
     uint64_t locked_since[LINKS] = {};
     bool lock_cleared[LINKS] = {};
     bool clear_waiting[LINKS] = {};
+    uint64_t clear_requests[LINKS] = {};
     uint64_t clear_edge[LINKS] = {};
     uint64_t global_clear_ps = 0;
     uint64_t traffic_clear_ps = 0;
@@ -473,10 +475,13 @@ int main(int argc, char **argv) {
                     lock_cleared[k] = lock_cleared[k] || locked_since[k] != 0;
                 }
             }
-            if ((trigger ^ last_trigger) >> k & 1 && top->rst_n) {
-                uint64_t requests = chips[k]->clear_requests;
+            if ((trigger ^ last_trigger) >> k & 1 && top->rst_n)
                 chips[k]->trigger_edge(now, trigger >> k & 1);
-                clear_waiting[k] = clear_waiting[k] || chips[k]->clear_requests != requests;
+
+            // Note a clear request once the chip has taken it, which its trigger delay can put in a later step
+            if (chips[k]->clear_requests != clear_requests[k]) {
+                clear_requests[k] = chips[k]->clear_requests;
+                clear_waiting[k] = true;
             }
         }
         last_sync = sync;

@@ -95,6 +95,94 @@ and links 1 and 3 went down. Both are connected since 0dd47c6. The CI run
 at 1f5a72d took 11 minutes on 15 cores with a load of about 50 from other
 work, so it does not show the CI time of an idle machine.
 
+## Trigger edge across a sampler edge
+
+The specification requires the falling edge of a reference request to
+reach the chip's flop outside the wander of its sampler edges, and the
+unit sweep keeps every phase clear of them. `top-trigger-wander`
+(`mk/top_limits.mk`, part of `make top-limits`) breaks that requirement on
+one link. Chip 1 keeps its usual phase of 1.7 ns and 250 ps of wander, with
+a period of 220 us, and gets a trigger delay of 367 ps, so its request
+falls at 13.333 + 0.367 - 1.7 = 12.000 ns, on a sampler edge. The chip
+model logs each request with the count it read and the distance of the
+trigger edge from the sampler edges. The other three chips show 733,
+1,467 and 1,833 ps from their nearest edge without wander, as the
+specification's placement of the chips gives. The run has drift tracking
+on (INTERVAL 64 us) and 5 M hits/s per link for 1 ms. At 850 us the host
+writes INTERVAL 65535, so that no request follows the final register
+read. A first run with a wander period of 290 us and without that write
+failed the model check, which counted 7 relock clears against DOWNS_1 = 6,
+because the last take-down came at 1,099 us, during the final read.
+
+`wander.py` applies the three rules of the slot check to the requests
+that reached the locked lane and compares them with the lock LED and the
+counters. Link 1 read its gap as 2 or 3 with the sign of its wander.
+
+```
+[wander]   request, us   count  gap  edge, ps  nominal, ps  first frame, us  rules           down, us
+[wander]        74.812   18703    3       226            0           74.851  learned                -
+[wander]       138.852   34713    3        47            0          138.905  same gap               -
+[wander]       202.892   50722    2      -249            0          202.959  taken down       203.238
+[wander]       266.932   14083    3        81            0          266.959  gap restored           -
+[wander]       330.972   30093    3       208            0          331.011  same gap               -
+[wander]       395.012   46102    2      -187            0          395.065  taken down       395.344
+[wander]       459.052   14192    2      -113            0          459.119  learned again          -
+[wander]       523.092   30203    3       245            0          523.119  taken down       523.398
+[wander]       587.132   14092    2       -12            0          587.171  gap restored           -
+[wander]       651.172   30102    2      -238            0          651.225  same gap               -
+[wander]       715.212   46113    3       134            0          715.279  taken down       715.558
+[wander]       779.252   14083    3       170            0          779.279  learned again          -
+[wander]       843.292   30092    2      -221            0          843.331  taken down       843.611
+[wander]       907.332   13982    2       -57            0          907.385  learned again          -
+[wander] link 1: 14 requests taken by the lane, the gap read changed 7 times, 5 take-downs, 3 gaps learned again and 2 gaps restored at the first reference after a take-down
+```
+
+| figure | link 0 | link 1 | link 2 | link 3 |
+| --- | --- | --- | --- | --- |
+| requests answered | 14 | 14 | 13 | 13 |
+| gaps read | 3 | 2 and 3 | 2 | 2 |
+| take-downs, by the rules and by the LED | 0 | 5 | 0 | 0 |
+| SLIPS, DOWNS, CLOCK_LOSSES | 0, 0, 0 | 5, 5, 0 | 0, 0, 0 | 0, 0, 0 |
+| tags received, lost | 5,005, 0 | 4,629, 169 | 4,971, 0 | 4,703, 0 |
+
+Every take-down came 0.28 us after the request's first frame reached the
+pins, and the link locked again 6.7 to 7.6 us later and was cleared
+0.2 to 0.3 us after that. The 169 lost tags are hits of link 1 that reached the
+chip while it hunted, which are not counted. The model check matched all
+19,308 tags with no mismatch, and `recovery.py --tolerance-ps 1000` found
+every tag of every link within 1 ns of its hit's true time.
+
+Two of the seven changes of the gap came at the first reference after a
+take-down and showed the learned gap again, so the link stayed up, as the
+third rule says. The specification's sentence on the trigger timing says
+that such a chip has its link taken down at the reference that changes,
+which is looser than its rules: the take-downs come at each gap that
+differs from the learned one, except at the first reference after a
+take-down.
+
+The model check lets every request in a `trigger_wander` window take its
+link down, so it does not test the rules. Two copies of the RTL of
+`tt_link_rx` showed that `wander.py` does.
+
+| copy | model check | `wander.py` |
+| --- | --- | --- |
+| slot check never takes the link down | pass | fails: 5 take-downs expected, SLIPS 0 |
+| gap never learned again after a take-down | pass | fails: SLIPS 7, take-downs at requests that learn the gap again or find it |
+
+`wander.py` also failed on `top-chip-slip`, which has no trigger window,
+on the run folder with SLIPS_1 set to 4, with one gap of `link1.requests`
+lowered by one and with the LED lines of one take-down removed. The model
+check failed on the folder without its trigger windows, with five relock
+clears that had no cause.
+
+The runs used an export of 35a83f2 with the testbench changes of this
+record, because the RTL in the working tree was being changed and its
+register reads failed the host check. Each ran once, with one seed and
+one wander period. No request fell while link 1 was down or waiting for
+its link clear, so that branch of `wander.py` was not exercised. The chip
+model reads the count on the side of the sampler edge where the trigger
+edge falls, with no setup or hold window and no metastability.
+
 ## Size and timing
 
 `scripts/link/synth.sh` on one receiver:

@@ -174,6 +174,65 @@ clock stopped, and then moved with S on its cap. The figure of 0.16 us is
 the end of its last step on the link. The largest latency in that run was
 66.45 us.
 
+## Failure of the lagging link with a reply on the wire
+
+`top-failover-lag-reply` is `top-latency-limit` with a CRC burst of 1 us
+on link 3, timed to meet the reply to the host's 32-register read at
+110 us. The runs used an export of 35a83f2 with the testbench changes of
+this record, because the RTL in the working tree was being changed and its
+register reads failed the host check, and were made with
+
+    make -k -j3 BUILD=... top-limits
+
+in which all five targets passed. `rates.py` now takes
+`--need-reply-at-fault`, which fails unless a frame other than a data
+packet is on the wire when each faulted link goes down.
+
+The reply was on the wire from 117.68 to 120.16 us. The first corrupted
+frame left at 118.211 us and the link went down at 118.530 us, after 4 bad
+frames. Link 3's last good frame carried a count 29.6 us behind S, more
+than the 23 us of the cap S - 5,750, so by the rules of the close slot it
+held C.
+
+    [failover]    3  crc_burst    118.211    118.211 118.530    < 0.05
+    [rates] link 3 crc_burst at 118.21 us, then (us after it): down 0.32, locked 8.32, live 8.35, cleared 8.55, first_tag 67.43, a reply frame on the wire as it went down
+    [rates] largest latency from frame arrival: 91.43 us, from the hit slot: 91.57 us (times below are after the first clear)
+    [rates]     other frame: 117.68 to 120.16 us
+    [rates]     packet 7: 157.92 to 170.13 us, 368 words, 355 tags, slots 78.56 to 96.89 us
+
+`close.pauses` holds no pause of C of 50 ns or more after 117.63 us, so C
+kept advancing through the failure. The frames that were already in the
+receiver when the burst began carried C until the link went down, and C
+then moved on its cap. The failover is therefore under 0.05 us, the
+logging step, against the 2 us limit.
+
+| figure | `top-latency-limit` | `top-failover-lag-reply` |
+| --- | --- | --- |
+| largest latency from frame arrival | 91.43 us | 91.43 us |
+| largest latency from the hit slot | 91.57 us | 91.57 us |
+| failover | none (no link failed) | < 0.05 us |
+| tags received | 5,842 | 5,658 |
+| lost on link 3 | 0 | 184: 96 while it hunted, 88 within LATE 3, RESTART_DROPS 1 and `link.DROPS` |
+| link 3 down, locked, cleared after the burst | - | 0.32, 8.32, 8.55 us |
+| model check | pass, 0 mismatches | pass, 0 mismatches |
+
+The worst tag (slot 78.58 us) was released when link 3's frame of its
+count arrived at 115.01 us, before the burst, so the failure did not move
+the largest latency. The tags of links 0 to 2 that the failover released
+(slots up to 96.89 us instead of 94.80 us) went into packet 7, which
+ended at 170.13 us in both runs.
+
+A variant with the host's read at 100 us and the burst at 105.8 us, where
+link 3 lagged about 38 us, was run once and is not a target. Its reply
+still waited behind packet 3 and went out at 117.68 us, so no reply was on
+the wire at the failure, and `--need-reply-at-fault` failed it. Its
+failover was also under 0.05 us, and its largest latency was 82.63 us,
+because the failure released the peak's tags 9 us earlier. Apart from
+the pause between its last frame and its take-down, a failure of the link
+that holds C can only end the hold of the other links' tags sooner, so the
+combination does not raise the latency above the run without a failure by
+more than the failover.
+
 ## Checks shown failing
 
 * `slips.py` failed on the run at 0bc58fc (above), on a run folder with
@@ -185,6 +244,9 @@ the end of its last step on the link. The largest latency in that run was
   `close.pauses`.
 * `rates.py --need-reply` failed on `top-failover-lag`, which sends no
   reply during its busy period.
+* `rates.py --need-reply-at-fault` failed on the variant above, whose
+  reply waited behind a data packet, and on `top-latency-limit`, which has
+  no fault.
 
 ## Not run or unchecked
 
@@ -194,8 +256,12 @@ the end of its last step on the link. The largest latency in that run was
   cap are given as a bound.
 * The latency limit was run at a 39.0 us lag, not at 40 us, because the
   lag of a Poisson-fed chip queue cannot be set closer to the liveness
-  limit without the risk of crossing it. A failure of the lagging link
-  during that peak was not combined with the reply frame.
-* `top-chip-slip`, `top-latency-limit` and `top-failover-lag` are not in
-  CI and not in `make top-all`. `failover.py` runs in CI through
+  limit without the risk of crossing it.
+* The failure of the lagging link met the reply at a lag of 29.6 us, not
+  39 us. A reply can only go out between data packets, which ended at
+  105.25 and 117.57 us in this schedule, so it cannot be on the wire when
+  the worst tag is released at 115.01 us.
+* `top-chip-slip`, `top-latency-limit`, `top-failover-lag`,
+  `top-trigger-wander` and `top-failover-lag-reply` are not in CI. `make top-all` runs them through
+  `make top-limits`. `failover.py` runs in CI through
   `top-smoke`.
