@@ -85,6 +85,12 @@ Reset synchronizer
   ``eth_tx`` and ``eth_rx`` chains are set by the board reset or by a
   stretched request flop of the core, through one LUT. The link reset
   ``link_rst_pipe`` (two stages) is set by the core's ``hold`` flop.
+  Inside the core clock, every unit takes core_reset through a registered
+  copy of its own (``tt_reset_copy``, one flop set with core_reset and
+  released one core edge after it). The copies are not crossings. The
+  core side of link k takes its reset from ``lanes[k].receiver_reset_copy``,
+  which also sets ``hold`` and ``hold_link``, and the core side of the
+  Ethernet crossing sequencers from ``eth.crossing_reset_copy``.
 
 Clock start-up control
   While a link is held, ``edge_stop`` stops its edge clock and, one core
@@ -98,9 +104,10 @@ PLL lock status
   through a two-flop synchronizer of the core clock (``lock_meta`` and
   ``lock_seen`` in ``tt_sys_regs``), so it shows LOCK as it was two core
   cycles before the read. The two flops have no reset and keep following
-  LOCK while the core is held in reset. The core leaves reset three core
-  cycles after LOCK rises, and a fall of LOCK resets it at once, so every
-  STATUS read that is answered returns 1 in this bit.
+  LOCK while the core is held in reset. The system block leaves reset four
+  core cycles after LOCK rises (three for core_reset, one for its copy),
+  and a fall of LOCK resets it at once, so every STATUS read that is
+  answered returns 1 in this bit.
 
 Bounds
 ------

@@ -150,11 +150,11 @@ reset           clock          asserted by                                      
 core_reset      clk_core       rst_n low, PLL not locked, core soft request         3 core edges after the last source
 eth_tx_reset    clk_eth_tx     rst_n low, PLL not locked, eth_tx soft request       3 eth_tx edges after the last source
 eth_rx_reset    clk_eth_rx     rst_n low, PLL not locked, eth_rx soft request       3 eth_rx edges after the last source
-link hold k     clk_core       core_reset, link reset request, CONTROL.enable 0,    once the link clock has run 16 cycles under
-                               take-down of the link                                it and no source is left
+link hold k     clk_core       core reset copy, link reset request,                 once the link clock has run 16 cycles under
+                               CONTROL.enable 0, take-down of the link              it and no source is left
 link reset k    link k         link hold k                                          2 link edges after the hold falls
-capture k       clk_core       core_reset, link reset request, start of a link      the start-up sequence below
-                               hold from the running state
+capture k       clk_core       core reset copy, link reset request, start of a      the start-up sequence below
+                               link hold from the running state
 ==============  =============  ===================================================  ============================================
 
 The link reset request is bit 4 + k of the system CONTROL register, and
@@ -162,9 +162,111 @@ CONTROL.enable is the link's own register (``regs/link.rst``). eth_rx_reset
 is released only on edges of ``rgmii_rxc``, so it stays asserted until the
 PHY sends a receive clock. The divide-by-three phase of the time base is
 never reset, so sync_out keeps running through every reset, and trig_out is
-held low while core_reset is asserted. A core reset issues a counter clear
-on all four chips. ``phy_reset_n`` is low during the board reset and for
-10 ms (750,000 core cycles) after it. The soft resets do not reach it.
+held low while the time base's copy of core_reset is asserted. A core reset
+issues a counter clear on all four chips. ``phy_reset_n`` is low during the
+board reset and for 10 ms (750,000 core cycles) after it. The soft resets
+do not reach it.
+
+Core reset copies
+~~~~~~~~~~~~~~~~~
+
+core_reset drives nothing but 30 registered copies of itself
+(``tt_reset_copy``), and every unit of the core domain is reset by its own
+copy. A copy is set asynchronously together with core_reset and released
+on the next core edge after core_reset falls. Every unit therefore leaves
+the reset on the fourth core edge after the last source, and all units on
+the same edge. Each copy is kept as a separate cell through synthesis, so
+the placer puts it near its loads and the core reset no longer crosses the
+die from one register to every unit. A copy also starts set at
+configuration, before its first clock edge.
+
+====================================  ==============================================================
+copy                                  units it resets
+====================================  ==============================================================
+``timebase_reset_copy``               time base (core side) and the counter clear requests of the top
+                                      level
+``regbus_reset_copy``                 register bus
+``sys_regs_reset_copy``               system block
+``drift_reset_copy``                  drift tracker and its register block
+``lanes[k].receiver_reset_copy``      core side of link receiver k (reader, crossing FIFO read side,
+                                      link hold, link register block) and the capture reset of link k
+``lanes[k].decoder_reset_copy``       edge decoder k
+``lanes[k].calibration_reset_copy``   calibration lane k and its register block
+``lanes[k].binner_reset_copy``        drift stage and binner k
+``queue.bank[k].reset_copy``          queue bank k and its write port
+``queue.drain_reset_copy``            close slot, drain pick and output queue
+``queue.register_reset_copy``         queue counters and register block
+``eth.crossing_reset_copy``           core side of the eth_tx and eth_rx crossing reset sequencers
+``eth.packer_reset_copy``             packer
+``eth.control_reset_copy``            command executor
+``eth.registers_reset_copy``          packer and MAC register block
+====================================  ==============================================================
+
+The capture reset of link k is the OR of the receiver's copy, the link
+reset request and the receiver's capture restart. It needs no copy of its
+own, because it already enters the capture through the two-flop
+``hold_sync`` and drives nothing else.
+
+Ports between reset copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port may accept a transfer while the logic behind it is in reset. All
+copies follow core_reset with the same lag, so the two ends of a port on
+different copies leave reset on the same edge, as they did when both were
+on core_reset. A ready or valid flag that still came from core_reset while
+the logic behind it sits on a copy would open one cycle early. Such a flag
+must be taken from the copy, which is asserted whenever core_reset is and
+one edge longer.
+
+The ports below were checked by reading the RTL. Every one of them has both
+ends on copies of core_reset, and no logic of the core domain is left on
+core_reset itself. The core and board scenarios of ``make top-resets`` take
+each of them through a reset in mid-traffic, except the reference request,
+because those scenarios run with the drift tracker off.
+
+=============================================  ==========================  ===============================================
+port                                           ends                        held off until both ends are released by
+=============================================  ==========================  ===============================================
+receiver to decoder (``out_valid``,            receiver, decoder           ``in_ready`` cleared asynchronously by the
+``out_ready``), and the binner's look at                                   decoder's copy, the reader's output register
+this port for restart items                                                cleared by the receiver's copy
+decoder to calibration                         decoder, calibration        ``in_ready`` needs the calibration's running
+                                                                           flag, which rises one edge after its copy
+calibration to binner                          calibration, binner         ``in_ready`` reset low by the binner's copy
+binner to queue bank k (``bank_valid``,        binner, bank k              ``bank_ready`` and the bank's write enable
+``bank_ready``)                                                            follow the bank's copy. They followed the
+                                                                           queue's ``rst`` input before, which now leaves
+                                                                           reset one edge ahead of the bank
+drain to bank k (``pop``) and the close slot   drain, bank k               ``pop`` held at 0 by the drain's copy, C
+                                                                           invalid until the settle count has run
+drain to packer (``out_valid``, ``in_ready``)  drain, packer               output queue emptied by the drain's copy,
+                                                                           ``in_ready`` low in reset
+packer to data ring, executor to reply ring,   packer, executor, crossing  the ring flags need the sequencer in its run
+command ring to executor                       sequencers                  state, which it reaches many cycles after the
+                                                                           crossing copy falls
+executor to register bus (``req_valid``,       executor, register bus      ``req_ready`` low in reset, ``req_valid``
+``req_ready``, ``rsp_valid``)                                              reset low
+register bus to every register block           register bus, each block    select and acknowledge reset low on both sides
+(``reg_sel``, ``reg_ack``)
+counter clear request (``clear_request``,      time base copy on both      ``clear_ready`` low in reset
+``clear_ready``)                               ends
+reference request (``ref_request``,            drift tracker, time base    both reset low
+``ref_sent``)
+system block requests (link reset, counter     system block, receivers,    request registers reset low. The soft reset
+clear, soft resets)                            clear logic, resets         stretchers run on the board reset
+event inputs of every counter                  each source, each block     a block counts only while out of reset, and
+                                                                           every block leaves reset on the same edge
+=============================================  ==========================  ===============================================
+
+The crossings whose core side now sits on a copy were checked in the same
+way. The core side of link k (FIFO read pointer, pointer and status
+synchronizers, offset handshake) and the flops ``hold`` and ``hold_link``
+are all on the receiver's copy, and ``hold_link`` keeps the link side in
+reset until the link clock has run 16 cycles, so both sides of the FIFO
+are held together. The Ethernet crossing sequencers see the crossing copy
+through their own synchronizer and clear both sides of each ring in order,
+as they did with core_reset. The eth_tx and eth_rx reset chains of
+``tt_resets`` do not use core_reset and are unchanged.
 
 Link start-up
 ~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 # Packer, MAC, control path and register bus
 
 ETH_BUILD := $(BUILD)/eth
-ETH_RTL    = $(sort $(wildcard rtl/eth/*.v rtl/regs/*.v))
+ETH_RTL    = $(sort $(wildcard rtl/eth/*.v rtl/regs/*.v) rtl/io/tt_reset_copy.v)
 ETH_MODELS = sim/ecp5/DP16KD.v
 
 .PHONY: eth-lint eth-smoke eth-dpram regbus-smoke ooc-eth
@@ -26,7 +26,8 @@ eth-smoke:
 eth-dpram:
 	@scripts/run_test.sh $@ 600 tests/unit/eth_smoke/run_dpram.sh $(ETH_BUILD)/eth_dpram
 
-# Decode, holes, time-out, self-clearing control, slot latch and clamps, four-state
+# Decode, holes, time-out, self-clearing control, slot latch and clamps, four-state,
+# the select seen by each block, and a planted lingering select
 regbus-smoke:
 	@scripts/run_test.sh $@ 300 tests/unit/regbus_smoke/run.sh $(ETH_BUILD)/regbus_smoke
 

@@ -1,6 +1,6 @@
 # Calendar queue and drain
 
-QUEUE_RTL   := rtl/queue/tt_queue.v rtl/queue/tt_queue_bank.v
+QUEUE_RTL   := rtl/queue/tt_queue.v rtl/queue/tt_queue_bank.v rtl/io/tt_reset_copy.v
 QUEUE_BUILD := $(BUILD)/queue
 QUEUE_SEEDS ?= 1 2 3 4
 

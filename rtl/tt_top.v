@@ -75,9 +75,20 @@ module tt_top (
     wire [191:0] chip_offset;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Give every unit its own registered copy of the core reset, so that the
+    // reset reaches each unit from a register placed near it. Every copy
+    // leaves reset one edge after core_reset, all on the same edge.
+    wire timebase_reset;
+
+    tt_reset_copy timebase_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (core_reset),
+        .reset_out (timebase_reset)
+    );
+
     tt_timebase timebase (
         .clk_core      (clk_core),
-        .core_reset    (core_reset),
+        .core_reset    (timebase_reset),
         .clear_request (clear_request),
         .clear_global  (clear_global),
         .clear_chip    (clear_chip),
@@ -114,9 +125,17 @@ module tt_top (
     wire         reg_timeout;
     wire [11:0]  clamp_events;
 
+    wire regbus_reset;
+
+    tt_reset_copy regbus_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (core_reset),
+        .reset_out (regbus_reset)
+    );
+
     tt_regbus regbus (
         .clk            (clk_core),
-        .rst            (core_reset),
+        .rst            (regbus_reset),
         .req_valid      (bus_req_valid),
         .req_ready      (bus_req_ready),
         .req_write      (bus_req_write),
@@ -142,13 +161,21 @@ module tt_top (
     wire        sys_clear_request;
     wire [3:0]  sys_link_reset;
 
+    wire sys_regs_reset;
+
+    tt_reset_copy sys_regs_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (core_reset),
+        .reset_out (sys_regs_reset)
+    );
+
     tt_sys_regs sys_regs (
         .clk                   (clk_core),
-        .rst                   (core_reset),
+        .rst                   (sys_regs_reset),
         .reg_sel               (reg_sel[0]),
         .reg_write             (reg_write[0]),
-        .reg_addr              (reg_addr[(0)*8 +: 8]),
-        .reg_wdata             (reg_wdata[(0)*32 +: 32]),
+        .reg_addr              (reg_addr[7:0]),
+        .reg_wdata             (reg_wdata[31:0]),
         .reg_ack               (reg_ack[0]),
         .reg_rdata             (reg_rdata[31:0]),
         .pll_locked            (pll_locked),
@@ -180,8 +207,8 @@ module tt_top (
     reg        global_pending;
     integer    k;
 
-    always @(posedge clk_core or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge clk_core or posedge timebase_reset)
+        if (timebase_reset) begin
             locked_before <= 4'd0;
             relock_wanted <= 4'd0;
             relock_pending <= 4'd0;
@@ -229,9 +256,17 @@ module tt_top (
     wire [3:0]  gain_shift;
     wire [3:0]  photon_seen;
 
+    wire drift_reset;
+
+    tt_reset_copy drift_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (core_reset),
+        .reset_out (drift_reset)
+    );
+
     tt_drift_tracker drift (
         .clk            (clk_core),
-        .rst            (core_reset),
+        .rst            (drift_reset),
         .photon_seen    (photon_seen),
         .ref_request    (ref_request),
         .ref_taken      (ref_sent),
@@ -240,8 +275,8 @@ module tt_top (
         .gain_shift     (gain_shift),
         .reg_sel        (reg_sel[9]),
         .reg_write      (reg_write[9]),
-        .reg_addr       (reg_addr[(9)*8 +: 8]),
-        .reg_wdata      (reg_wdata[(9)*32 +: 32]),
+        .reg_addr       (reg_addr[9*8 +: 8]),
+        .reg_wdata      (reg_wdata[9*32 +: 32]),
         .reg_ack        (reg_ack[9]),
         .reg_rdata      (reg_rdata[9*32 +: 32]),
         .clamp_event    (clamp_events[9])
@@ -272,9 +307,19 @@ module tt_top (
 
             wire         capture_restart;
 
+            wire receiver_reset;
+
+            tt_reset_copy receiver_reset_copy (
+                .clk       (clk_core),
+                .reset_in  (core_reset),
+                .reset_out (receiver_reset)
+            );
+
+            // Start the capture from the receiver's copy, because its own
+            // two-flop hold is already the capture's local copy of this reset
             tt_link_capture #(.EDGE_CLOCK(lane % 2)) capture (
                 .clk_core        (clk_core),
-                .link_reset      (core_reset || sys_link_reset[lane] || capture_restart),
+                .link_reset      (receiver_reset || sys_link_reset[lane] || capture_restart),
                 .link_clk_pin    (link_clk[lane]),
                 .link_data_pin   (link_data[6*lane +: 6]),
                 .link_clk        (link_clock),
@@ -300,7 +345,7 @@ module tt_top (
                 .clk_link           (link_clock),
                 .rx_word            (rx_word),
                 .clk_core           (clk_core),
-                .rst_core           (core_reset),
+                .rst_core           (receiver_reset),
                 .slot_count         (slot_count),
                 .ref_pulse          (ref_sent[lane]),
                 .count_clear        (clear_pulse && clear_chips[lane]),
@@ -346,9 +391,17 @@ module tt_top (
             wire [6:0]  decode_pos3;
             wire        decode_good;
 
+            wire decoder_reset;
+
+            tt_reset_copy decoder_reset_copy (
+                .clk       (clk_core),
+                .reset_in  (core_reset),
+                .reset_out (decoder_reset)
+            );
+
             tt_edge_decoder decoder (
                 .clk         (clk_core),
-                .rst         (core_reset),
+                .rst         (decoder_reset),
                 .in_valid    (link_valid),
                 .in_ready    (link_ready),
                 .in_kind     (link_kind),
@@ -375,9 +428,17 @@ module tt_top (
             wire [2:0]  cal_channel;
             wire [16:0] cal_phase;
 
+            wire calibration_reset;
+
+            tt_reset_copy calibration_reset_copy (
+                .clk       (clk_core),
+                .reset_in  (core_reset),
+                .reset_out (calibration_reset)
+            );
+
             tt_calibration calibration (
                 .clk         (clk_core),
-                .rst         (core_reset),
+                .rst         (calibration_reset),
                 .in_valid    (decode_valid),
                 .in_ready    (decode_ready),
                 .in_kind     (decode_kind),
@@ -404,9 +465,17 @@ module tt_top (
             );
 
             // Drift stage and binner
+            wire binner_reset;
+
+            tt_reset_copy binner_reset_copy (
+                .clk       (clk_core),
+                .reset_in  (core_reset),
+                .reset_out (binner_reset)
+            );
+
             tt_binner binner (
                 .clk                (clk_core),
-                .rst                (core_reset),
+                .rst                (binner_reset),
                 .in_valid           (cal_valid),
                 .in_ready           (cal_ready),
                 .in_kind            (cal_kind),
@@ -462,8 +531,8 @@ module tt_top (
         .out_fine      (drain_fine),
         .reg_sel       (reg_sel[10]),
         .reg_write     (reg_write[10]),
-        .reg_addr      (reg_addr[(10)*8 +: 8]),
-        .reg_wdata     (reg_wdata[(10)*32 +: 32]),
+        .reg_addr      (reg_addr[10*8 +: 8]),
+        .reg_wdata     (reg_wdata[10*32 +: 32]),
         .reg_ack       (reg_ack[10]),
         .reg_rdata     (reg_rdata[10*32 +: 32])
     );
@@ -512,8 +581,8 @@ module tt_top (
         .rsp_status      (bus_rsp_status),
         .reg_sel         (reg_sel[11]),
         .reg_write       (reg_write[11]),
-        .reg_addr        (reg_addr[(11)*8 +: 8]),
-        .reg_wdata       (reg_wdata[(11)*32 +: 32]),
+        .reg_addr        (reg_addr[11*8 +: 8]),
+        .reg_wdata       (reg_wdata[11*32 +: 32]),
         .reg_ack         (reg_ack[11]),
         .reg_rdata       (reg_rdata[11*32 +: 32]),
         .clamp_event     (clamp_events[11])

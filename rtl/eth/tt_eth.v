@@ -50,13 +50,40 @@ module tt_eth (
     output wire        clamp_event
 );
 
+    // core reset copies
+    wire crossing_reset, packer_reset, control_reset, registers_reset;
+
+    tt_reset_copy crossing_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (rst_core),
+        .reset_out (crossing_reset)
+    );
+
+    tt_reset_copy packer_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (rst_core),
+        .reset_out (packer_reset)
+    );
+
+    tt_reset_copy control_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (rst_core),
+        .reset_out (control_reset)
+    );
+
+    tt_reset_copy registers_reset_copy (
+        .clk       (clk_core),
+        .reset_in  (rst_core),
+        .reset_out (registers_reset)
+    );
+
     // crossing resets
     wire tx_core_run, tx_core_clear, tx_far_run, tx_far_clear;
     wire rx_core_run, rx_core_clear, rx_far_run, rx_far_clear;
 
     tt_eth_xreset tx_reset (
         .clk_core   (clk_core),
-        .rst_core   (rst_core),
+        .rst_core   (crossing_reset),
         .core_run   (tx_core_run),
         .core_clear (tx_core_clear),
         .clk_far    (clk_eth_tx),
@@ -67,7 +94,7 @@ module tt_eth (
 
     tt_eth_xreset rx_reset (
         .clk_core   (clk_core),
-        .rst_core   (rst_core),
+        .rst_core   (crossing_reset),
         .core_run   (rx_core_run),
         .core_clear (rx_core_clear),
         .clk_far    (clk_eth_rx),
@@ -119,7 +146,7 @@ module tt_eth (
 
     tt_packer packer (
         .clk             (clk_core),
-        .rst             (rst_core),
+        .rst             (packer_reset),
         .in_valid        (in_valid),
         .in_ready        (in_ready),
         .in_slot         (in_slot),
@@ -323,7 +350,7 @@ module tt_eth (
 
     tt_ctrl control (
         .clk              (clk_core),
-        .rst              (rst_core),
+        .rst              (control_reset),
         .command_valid    (command_read_valid),
         .command_slot     (command_read_slot),
         .command_release  (command_release),
@@ -359,7 +386,7 @@ module tt_eth (
 
     tt_packer_regs registers (
         .clk              (clk_core),
-        .rst              (rst_core),
+        .rst              (registers_reset),
         .reg_sel          (reg_sel),
         .reg_write        (reg_write),
         .reg_addr         (reg_addr),

@@ -110,15 +110,40 @@ module tt_queue (
     wire [3:0]   drop_full;
     wire [55:0]  drop_flush;
 
-    assign bank_ready = {4{~rst}};
+    // Reset copies, one per bank, one for the drain and one for the
+    // register block
+    wire [3:0] bank_reset;
+    wire       drain_reset;
+    wire       register_reset;
+
+    tt_reset_copy drain_reset_copy (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (drain_reset)
+    );
+
+    tt_reset_copy register_reset_copy (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (register_reset)
+    );
+
+    // Refuse a write while the bank's own copy holds it in reset
+    assign bank_ready = ~bank_reset;
     assign live_mask  = live;
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : bank
+            tt_reset_copy reset_copy (
+                .clk       (clk),
+                .reset_in  (rst),
+                .reset_out (bank_reset[k])
+            );
+
             tt_queue_bank lane_bank (
                 .clk           (clk),
-                .rst           (rst),
+                .rst           (bank_reset[k]),
                 .flush         (flush),
                 .close_valid   (close_valid),
                 .close_slot    (close_slot),
@@ -126,7 +151,7 @@ module tt_queue (
                 .live_low      (live_low),
                 .live_high     (live_high),
                 .stale_limit   (stale_limit),
-                .in_valid      (bank_valid[k] && !rst),
+                .in_valid      (bank_valid[k] && !bank_reset[k]),
                 .in_slot       (bank_slot[48*k +: 48]),
                 .in_channel    (bank_channel[3*k +: 3]),
                 .in_fine       (bank_fine[17*k +: 17]),
@@ -162,7 +187,7 @@ module tt_queue (
     reg [3:0] joined;
 
     always @(posedge clk) begin
-        if (rst || flush)
+        if (drain_reset || flush)
             joined <= 4'd0;
         else
             joined <= live & (joined | ({4{cap_valid}} &
@@ -209,14 +234,14 @@ module tt_queue (
     // The cap is valid once S has reached 5,750 after a flush or reset, and
     // stays valid through a wrap of S.
     always @(posedge clk) begin
-        if (rst || flush)
+        if (drain_reset || flush)
             cap_valid <= 1'b0;
         else if (settle == 3'd0 && slot_count >= HOLD)
             cap_valid <= 1'b1;
     end
 
     always @(posedge clk) begin
-        if (rst || flush) begin
+        if (drain_reset || flush) begin
             settle      <= 3'd5;
             close_valid <= 1'b0;
         end else begin
@@ -251,9 +276,9 @@ module tt_queue (
     assign win[3] = candidate[3] & (~candidate[0] | ~lower03) & (~candidate[1] | ~lower13) & (~candidate[2] | ~lower23);
 
     wire       can_take = fifo_count + {2'd0, stage_valid} < 3'd4;
-    wire       drain    = !stale_any && !stale_seen && |win && can_take && !(|block) && !rst;
+    wire       drain    = !stale_any && !stale_seen && |win && can_take && !(|block) && !drain_reset;
 
-    assign pop = rst ? 4'd0 : stale_any ? stale_pick : win & {4{drain}};
+    assign pop = drain_reset ? 4'd0 : stale_any ? stale_pick : win & {4{drain}};
 
     // Compare the heads of the next cycle, at most one bank pops. Each pair
     // is compared for every case before the pick, which then only selects.
@@ -296,7 +321,7 @@ module tt_queue (
                          ({36{win[2]}} & heads[107:72]) | ({36{win[3]}} & heads[143:108]);
 
     always @(posedge clk) begin
-        if (rst || flush)
+        if (drain_reset || flush)
             stage_valid <= 1'b0;
         else
             stage_valid <= drain;
@@ -317,7 +342,7 @@ module tt_queue (
     always @(posedge clk) begin
         if (stage_valid)
             fifo[fifo_write] <= {extended, stage_bank, stage_entry[19:0]};
-        if (rst || flush) begin
+        if (drain_reset || flush) begin
             fifo_read  <= 2'd0;
             fifo_write <= 2'd0;
             fifo_count <= 3'd0;
@@ -363,13 +388,13 @@ module tt_queue (
     reg [23:0] restart_seen;
 
     always @(posedge clk) begin
-        full_seen    <= rst ? 4'd0 : binner_full;
-        restart_seen <= rst ? 24'd0 : restart_drops;
+        full_seen    <= register_reset ? 4'd0 : binner_full;
+        restart_seen <= register_reset ? 24'd0 : restart_drops;
     end
 
     always @(posedge clk) begin
         for (binner_lane = 0; binner_lane < 4; binner_lane = binner_lane + 1) begin
-            if (rst) begin
+            if (register_reset) begin
                 binner_full_count[binner_lane] <= 32'd0;
                 restart_count[binner_lane]     <= 32'd0;
             end else begin
@@ -381,7 +406,7 @@ module tt_queue (
 
     always @(posedge clk) begin
         for (drop_lane = 0; drop_lane < 4; drop_lane = drop_lane + 1) begin
-            if (rst) begin
+            if (register_reset) begin
                 late_count[drop_lane]    <= 32'd0;
                 full_count[drop_lane]    <= 32'd0;
                 stale_count[drop_lane]   <= 32'd0;
@@ -410,7 +435,7 @@ module tt_queue (
     wire [12:0] read_maximum   = read_occupancy > occupancy_max[index] ? read_occupancy : occupancy_max[index];
 
     always @(posedge clk) begin
-        if (rst)
+        if (register_reset)
             reg_ack <= 1'b0;
         else
             reg_ack <= request;

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 echo "[unit-bank] compiling"
 iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$out/sim" \
-    "$here/tb_bank.v" "$top"/rtl/queue/*.v || { echo "FAIL: build"; exit 1; }
+    "$here/tb_bank.v" "$top"/rtl/queue/*.v "$top"/rtl/io/tt_reset_copy.v || { echo "FAIL: build"; exit 1; }
 
 echo "[unit-bank] running"
 vvp -n "$out/sim" >"$out/run.log" 2>&1

@@ -11,7 +11,7 @@ echo "[mac-update] compiling tt_eth from $rtl"
 iverilog -g2005 -Wall -Wno-timescale -o "$out/sim" \
     "$here/tb_mac_update.v" "$here/../packer_clear/tb_eth_group.v" \
     "$here/../packer_clear/tb_rgmii_capture.v" \
-    "$rtl"/eth/*.v "$top/sim/ecp5/DP16KD.v" || { echo "FAIL: build"; exit 1; }
+    "$rtl"/eth/*.v "$rtl"/io/tt_reset_copy.v "$top/sim/ecp5/DP16KD.v" || { echo "FAIL: build"; exit 1; }
 
 echo "[mac-update] simulating"
 (cd "$out" && vvp -n sim) | tee "$out/sim.log"

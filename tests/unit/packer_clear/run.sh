@@ -10,7 +10,7 @@ mkdir -p "$out"
 echo "[packer-clear] compiling tt_eth from $rtl"
 iverilog -g2005 -Wall -Wno-timescale -o "$out/sim" \
     "$here/tb_packer_clear.v" "$here/tb_eth_group.v" "$here/tb_rgmii_capture.v" \
-    "$rtl"/eth/*.v "$top/sim/ecp5/DP16KD.v" || { echo "FAIL: build"; exit 1; }
+    "$rtl"/eth/*.v "$rtl"/io/tt_reset_copy.v "$top/sim/ecp5/DP16KD.v" || { echo "FAIL: build"; exit 1; }
 
 echo "[packer-clear] simulating"
 (cd "$out" && vvp -n sim) | tee "$out/sim.log"

@@ -5,7 +5,7 @@ out=${1:-build/queue/smoke}
 mkdir -p "$out"
 echo "[queue-smoke] compiling"
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb" tests/unit/queue_smoke/tb_queue.v \
-    rtl/queue/tt_queue.v rtl/queue/tt_queue_bank.v || exit 1
+    rtl/queue/tt_queue.v rtl/queue/tt_queue_bank.v rtl/io/tt_reset_copy.v || exit 1
 
 fail=0
 for seed in 1 2; do
@@ -18,7 +18,8 @@ done
 
 echo "[queue-smoke] counter clears through the binner and the queue"
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_clear" tests/unit/queue_smoke/tb_clear.v \
-    rtl/lane/tt_binner.v rtl/lane/tt_binner_fifo.v rtl/queue/tt_queue.v rtl/queue/tt_queue_bank.v || exit 1
+    rtl/lane/tt_binner.v rtl/lane/tt_binner_fifo.v rtl/queue/tt_queue.v rtl/queue/tt_queue_bank.v \
+    rtl/io/tt_reset_copy.v || exit 1
 vvp -n "$out/tb_clear" >"$out/clear.log" 2>&1
 status=$?
 grep -E "^\[queue-clear\]|ERROR" "$out/clear.log" | head -n 40
