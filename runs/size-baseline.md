@@ -50,13 +50,26 @@ unit holds an EBR, so the EBR limit is 0 and any EBR added to either unit
 fails the check. The binner's budget of 167 LUT cells is the figure that
 the specification's dead-time section works to.
 
-The register bus and control unit must be measured again at the commit
-that the dead-time change starts from, before any dead-time RTL lands,
-because its register read pipeline was being changed when this baseline
-was taken. An uncommitted version of that pipeline gave 1,111 LUT cells
-and 1,698 FFs for the unit (`tt_regbus` 263 LUT cells and 1,104 FFs), so
-its row will move. `make size-baseline` rewrites both rows, and the binner
-row is unchanged by that as long as the binner RTL is that of 35a83f2.
+## Register bus and control unit at fd89236
+
+The register read pipeline and the reset copies landed in fd89236, which
+is the commit that the dead-time change starts from. `make size-baseline`
+in a clean clone of fd89236 measured both units again. The binner row is
+unchanged, because its RTL is that of 35a83f2, and the register unit now
+holds the bus stages:
+
+| unit | LUT cells | carry | distributed RAM | FFs | DPR16X4 | EBR | LUT limit | EBR limit |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| binner | 1,675 | 658 | 306 | 894 | 51 | 0 | 1,842 (+167) | 0 |
+| register bus and control | 1,112 | 182 | 0 | 1,698 | 0 | 0 | 1,223 (+111) | 0 |
+| `tt_ctrl` | 555 | 32 | 0 | 407 | 0 | 0 | | |
+| `tt_regbus` | 264 | 42 | 0 | 1,104 | 0 | 0 | | |
+| `tt_sys_regs` | 293 | 108 | 0 | 187 | 0 | 0 | | |
+
+`runs/size-baseline.csv` holds these rows. The 35a83f2 table above stays
+as the record of the first measurement. The whole-design baseline below is
+still that of 31d98ea and is replaced by the counts of the `make pnr` run
+of the commit that the dead-time change starts from.
 
 ## Whole design at 31d98ea
 
