@@ -70,7 +70,6 @@ module tt_calibration (
     genvar c;
     integer n;
     integer m;
-    integer d;
 
     // Control registers
 
@@ -103,6 +102,9 @@ module tt_calibration (
     reg  [2:0]  hold_channel;
     reg  [27:0] hold_pos;
     reg         hold_good;
+    reg         hold_photon;
+    reg         hold_lookup;
+    reg         hold_failed;
 
     // Per-channel round state
     reg  [1:0]  round_state [0:7];
@@ -120,44 +122,10 @@ module tt_calibration (
     reg  [7:0]  calibrated  = 8'd0;
     /* verilator lint_on PROCASSINIT */
 
-    wire        issue_take;
     reg         steal;
+    wire        steal_next;
     reg         rebuild_done;
     reg  [2:0]  rebuild_channel;
-
-    // Decide every channel's next hit a cycle ahead. The decision lags the
-    // round state by up to three cycles, which is safe because hits of a
-    // lane move at least four cycles apart (asserted in the testbench).
-    reg  [7:0]  next_begin;
-    reg  [7:0]  next_swap;
-    reg  [7:0]  next_wait;
-    reg  [7:0]  next_count;
-    reg  [7:0]  next_last;
-    reg  [7:0]  next_guard;
-
-    always @(posedge clk)
-        for (d = 0; d < 8; d = d + 1) begin
-            next_swap[d]  <= round_state[d] == ROUND_GUARD && remaining_zero[d];
-            next_wait[d]  <= round_state[d] == ROUND_GUARD && remaining_zero[d] && !rebuilt[d];
-            next_begin[d] <= round_state[d] == ROUND_START ||
-                             (round_state[d] == ROUND_GUARD && remaining_zero[d]);
-            next_count[d] <= round_state[d] == ROUND_COUNT;
-            next_last[d]  <= round_state[d] == ROUND_COUNT && remaining_one[d];
-            next_guard[d] <= round_state[d] == ROUND_GUARD && !remaining_zero[d];
-        end
-
-    reg         hold_photon;
-    reg         hold_lookup;
-    reg         hold_failed;
-    wire        hold_hit    = hold_valid && hold_photon && hold_good && !freeze;
-    wire        hold_error  = hold_valid && hold_failed;
-    wire        hold_swap   = hold_hit && next_swap[hold_channel];
-    wire        hold_wait   = hold_hit && next_wait[hold_channel];
-    wire        hold_begin  = hold_hit && next_begin[hold_channel];
-    wire        hold_count  = hold_hit && next_count[hold_channel];
-    wire        hold_last   = hold_hit && next_last[hold_channel];
-    wire        hold_guard  = hold_hit && next_guard[hold_channel];
-    wire        hold_move   = hold_valid && issue_take && !hold_wait;
 
     // Clear the running flag as soon as reset rises, so that no handshake is
     // offered in a reset cycle. An asynchronous clear keeps rst, which comes
@@ -176,6 +144,30 @@ module tt_calibration (
     // registers alone. A hit still moves every 4 cycles because the hold
     // stage refills while the lookup runs.
     assign in_ready = running && !clearing && !hold_valid;
+
+    // Registered decisions of the item in the hold stage. Freeze is applied
+    // after the registers, so that a write still reaches a hit that moves in
+    // the next cycle.
+    reg         hit_begin;
+    reg         hit_count;
+    reg         hit_last;
+    reg         hit_guard;
+    reg         hit_swap;
+    reg         hit_wait;
+    reg         issue_free;
+    reg  [24:0] remaining_less;
+    reg  [15:0] guard_held;
+    reg         half_held;
+
+    wire        hold_begin = hit_begin && !freeze;
+    wire        hold_count = hit_count && !freeze;
+    wire        hold_last  = hit_last  && !freeze;
+    wire        hold_guard = hit_guard && !freeze;
+    wire        hold_swap  = hit_swap  && !freeze;
+    wire        hold_wait  = hit_wait  && !freeze;
+    wire        hold_hit   = hold_begin || hold_count || hold_guard;
+    wire        hold_error = hold_valid && hold_failed;
+    wire        hold_move  = hold_valid && issue_free && !hold_wait;
 
     always @(posedge clk) begin
         if (rst)
@@ -197,12 +189,43 @@ module tt_calibration (
         end
     end
 
+    // Decide the round step of the item that the hold stage holds in the
+    // next cycle, the arriving one or the one still waiting. The decision
+    // sees the round state a cycle late and the remaining-count flags three
+    // cycles after the move that wrote them, which is safe because hits of a
+    // lane move at least four cycles apart (asserted in the testbench).
+    wire [2:0]  next_channel = hold_valid ? hold_channel : in_channel;
+    wire        next_hit     = hold_valid ? !hold_move && hold_photon && hold_good :
+                                            in_ready && in_valid && in_kind == KIND_PHOTON && in_good;
+    wire [1:0]  next_state   = round_state[next_channel];
+    wire        next_zero    = remaining_zero[next_channel];
+    wire        next_start   = next_state == ROUND_START;
+    wire        next_counts  = next_state == ROUND_COUNT;
+    wire        next_guards  = next_state == ROUND_GUARD;
+
+    always @(posedge clk) begin
+        hit_swap  <= next_hit && next_guards && next_zero;
+        hit_wait  <= next_hit && next_guards && next_zero && !rebuilt[next_channel];
+        hit_begin <= next_hit && (next_start || (next_guards && next_zero));
+        hit_count <= next_hit && next_counts;
+        hit_last  <= next_hit && next_counts && remaining_one[next_channel];
+        hit_guard <= next_hit && next_guards && !next_zero;
+    end
+
+    // Read the channel's count, guard and half a cycle ahead as well. Only a
+    // move writes them, and a move empties the hold stage, so no move comes
+    // in the cycle before another and the values read are still current when
+    // the item moves (asserted in the testbench).
+    always @(posedge clk) begin
+        remaining_less <= remaining[next_channel] - 25'd1;
+        guard_held     <= round_g[next_channel];
+        half_held      <= active_half[next_channel];
+    end
+
     // Advance the round of the hit's channel as the hit moves on
-    wire [24:0] remaining_now   = remaining[hold_channel];
     wire [24:0] remaining_next  = hold_begin ? n_less_one :
-                                  hold_last  ? {9'd0, round_g[hold_channel]} :
-                                               remaining_now - 25'd1;
-    wire        remaining_write = hold_move && (hold_begin || hold_count || hold_guard);
+                                  hold_last  ? {9'd0, guard_held} : remaining_less;
+    wire        remaining_write = hold_move && hold_hit;
 
     reg         flag_write;
     reg  [2:0]  flag_channel;
@@ -278,7 +301,16 @@ module tt_calibration (
     wire [8:0]  issue_bin  = {issue_edge, issue_pos[6:0]};
     wire        issue_inc  = issue_go && issue_histogram;
 
-    assign issue_take = (!issue_valid || issue_last) && occupancy != 4'd8;
+    // Tell a cycle ahead whether the issue stage can take the hold item: it
+    // is empty or in its last edge, and the output queue has room. The
+    // forecast assumes no move in the current cycle. That holds wherever it
+    // is used, because a move empties the hold stage and the forecast counts
+    // only while the stage is full (asserted in the testbench).
+    wire        final_next = issue_go ? issue_edge == 2'd2 : issue_final;
+
+    always @(posedge clk)
+        issue_free <= (!issue_valid || (!steal && issue_final) || (!steal_next && final_next)) &&
+                      (occupancy != 4'd8 || out_pop);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -313,7 +345,7 @@ module tt_calibration (
             issue_lookup    <= hold_lookup;
             issue_histogram <= hold_begin || hold_count;
             issue_request   <= hold_last;
-            issue_half      <= active_half[hold_channel] ^ hold_swap;
+            issue_half      <= half_held ^ hold_swap;
         end
     end
 
@@ -488,6 +520,8 @@ module tt_calibration (
     // The steal is registered to keep it off the move path.
     reg         hist_sent;
 
+    assign steal_next = hist_pending && !hist_sent && !steal && !clearing;
+
     always @(posedge clk) begin
         if (rst) begin
             k_setting     <= K_RESET;
@@ -513,7 +547,7 @@ module tt_calibration (
             reg_clamp     <= 1'b0;
             k_load        <= 1'b0;
             hist_pipe     <= {hist_pipe[1:0], steal};
-            steal         <= hist_pending && !hist_sent && !steal && !clearing;
+            steal         <= steal_next;
             if (steal)
                 hist_sent <= 1'b1;
 

@@ -8,6 +8,7 @@ import copy
 import os
 import pathlib
 import random
+import re
 import subprocess
 import sys
 
@@ -216,6 +217,24 @@ def build_script(seed):
     s.write(GUARD_G, 20)
     s.settle()
     s.read_back([1, 5, 6])
+
+    # Full rate into a mostly stalled binner, with histogram reads in flight,
+    # so that the issue forecast meets a full output queue and stolen cycles
+    start = len(s.items)
+    s.mode(0, 85)
+    s.mixed(2500, [0, 2, 7])
+    s.pause()
+    s.cmd("G")
+    for after in range(100, 2400, 25):
+        s.cmd("A %d" % (start + after))
+        if after % 50:
+            s.cmd("L")
+        else:
+            s.cmd("Z %d" % s.rng.randrange(8))
+            s.write(HIST_ADDR, (s.rng.choice([0, 2, 7]) << 16) | s.rng.randrange(512))
+        s.read(HIST_DATA, "live")
+    s.settle()
+    s.read_back([0, 2, 7])
     return s
 
 
@@ -499,6 +518,11 @@ def main():
     if outputs < 1000:
         failures.append("too few outputs")
         print("FAIL: only %d outputs" % outputs)
+    forecast = re.search(r"issue forecast checked in (\d+) cycles, (\d+) behind a stolen cycle, "
+                         r"(\d+) after a full output queue popped", run.stdout)
+    if not forecast or int(forecast.group(2)) == 0 or int(forecast.group(3)) == 0:
+        failures.append("issue forecast not exercised")
+        print("FAIL: the issue forecast did not meet both a stolen cycle and a full output queue")
     if failures:
         print("FAIL: %d mismatches" % len(failures))
         return 1

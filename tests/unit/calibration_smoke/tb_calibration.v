@@ -138,6 +138,47 @@ module tb_calibration;
             hit_moves = hit_moves + 1;
         end
 
+    // Check the decisions that the lane makes a cycle ahead. The issue
+    // forecast and the count, guard and half read for the hold item are
+    // exact only because no move follows another in the next cycle.
+    reg     moved = 1'b0;
+    reg     full_pop = 1'b0;
+    integer forecasts = 0;
+    integer stolen_forecasts = 0;
+    integer full_forecasts = 0;
+    always @(posedge clk) begin
+        if (dut.hold_move && moved) begin
+            $display("FAIL: moves in consecutive cycles at cycle %0d", cycle);
+            errors = errors + 1;
+        end
+        if (dut.hold_valid) begin
+            forecasts = forecasts + 1;
+            if (dut.issue_valid && dut.issue_final && dut.steal)
+                stolen_forecasts = stolen_forecasts + 1;
+            if (full_pop)
+                full_forecasts = full_forecasts + 1;
+            if (dut.issue_free !== ((!dut.issue_valid || dut.issue_last) && dut.occupancy != 4'd8)) begin
+                $display("FAIL: issue forecast %b is wrong at cycle %0d", dut.issue_free, cycle);
+                errors = errors + 1;
+            end
+        end
+        if (dut.hold_move && (dut.hold_count || dut.hold_guard) &&
+            dut.remaining_less !== dut.remaining[dut.hold_channel] - 25'd1) begin
+            $display("FAIL: stale remaining count for channel %0d at cycle %0d", dut.hold_channel, cycle);
+            errors = errors + 1;
+        end
+        if (dut.hold_move && dut.hold_last && dut.guard_held !== dut.round_g[dut.hold_channel]) begin
+            $display("FAIL: stale guard for channel %0d at cycle %0d", dut.hold_channel, cycle);
+            errors = errors + 1;
+        end
+        if (dut.hold_move && dut.half_held !== dut.active_half[dut.hold_channel]) begin
+            $display("FAIL: stale active half for channel %0d at cycle %0d", dut.hold_channel, cycle);
+            errors = errors + 1;
+        end
+        moved    <= dut.hold_move;
+        full_pop <= dut.occupancy == 4'd8 && dut.out_pop;
+    end
+
     // Log every stolen read cycle with the items that entered the lookup
     // before it, counted from the last reset
     integer moves = 0;
@@ -360,6 +401,8 @@ module tb_calibration;
             $display("FAIL: %0d testbench errors", errors);
         $display("simulation ended at cycle %0d, %0d items in, %0d out, %0d counted hits",
                  cycle, accepted, outputs, hit_moves);
+        $display("issue forecast checked in %0d cycles, %0d behind a stolen cycle, %0d after a full output queue popped",
+                 forecasts, stolen_forecasts, full_forecasts);
         $finish;
     end
 
