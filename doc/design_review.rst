@@ -7,8 +7,10 @@ against the requirements, rows 12 to 16 from a second reading of the plan,
 rows 17 and 18 from the model's analysis, rows 19 to 27 from changes made
 while the units were built, rows 28 to 39 from the unit tests written from
 the specification and the top-level runs, rows 40 to 45 from the slot
-check and its review, and rows 46 to 51 from the sign-off checks. A
-covering test marked "not built yet" does not exist, and the planned test is named instead. Scenarios marked
+check and its review, rows 46 to 51 from the sign-off checks, and rows 52
+to 61 from the review of the dead-time change. A
+covering test marked "not built yet" does not exist, and the planned test is named instead. A case
+marked "to be added" is not yet in the test named. Scenarios marked
 "outside CI" have a make target but no recorded run. Scenario files are in
 ``tests/cases/``, CI test names are those registered in ``mk/*.mk``, and
 run records are in ``runs/``.
@@ -564,3 +566,132 @@ run records are in ``runs/``.
        primitives' behaviour (``sim/netlist/``); the design is unchanged.
      - ``netlist-models``, ``netlist-cells`` (CI), ``netlist-smoke``
        (``runs/netlist-smoke.md``)
+   * - 52
+     - The dead-time rule and its registers as first specified need about
+       315 LUT cells in one binner: 17 DPR16X4 for L, D and a 32-bit count
+       per channel, 35 CCU2C for t - L, its compare and the count, and
+       about 145 LUT4 of age, decision and register port. The budget is 167
+       (a tenth of 1,675), and the specification gave "about 170 LUT cells"
+       with no metric, no unit and no figure for the register unit.
+     - high
+     - The specification derives both budgets in LUT cells after packing,
+       for each binner and for the register unit (Dead-time growth). The
+       function alone does not fit. Three changes to the release 1.0 binner
+       (drifts in distributed RAM, the slot from one subtraction, the drift
+       clamp from the top bits of the sum) remove about 210, which leaves
+       about 105. Further choices that keep the rule are listed, and a
+       measured binner over its limit is listed as a missed target.
+     - ``growth-check`` (outside CI) on the dead-time RTL, not run yet;
+       ``growth-planted`` (CI) checks the check
+   * - 53
+     - Back-to-back reads of a lane's binner registers in a 20 us peak at
+       18.75 M hits/s. Each access closed the binner's input for up to 6
+       cycles, no buffer lies between the binner and the calibration, which
+       has no slack at that rate, and the stops could pile up in the
+       512-entry crossing FIFO.
+     - medium
+     - The access is made in a cycle in which no item is ahead of the
+       offset FIFOs, and the input closes only when no such cycle comes
+       within 4 cycles. At the full hit rate the items are 4 cycles apart,
+       so the input never closes, and a close carried over from before a
+       peak happens once at most. ``reg_ack`` comes at most 8 cycles after
+       ``reg_sel`` rises.
+     - binner-deadtime: back-to-back accesses beside one photon every 4
+       cycles, with the input never closed and every acknowledge within 8
+       cycles (to be added)
+   * - 54
+     - A write of 0x0006_1A80 (400,000 units, meant as 100 us) to
+       DEAD_TIME_c gives D = 0x1A80 and no clamp count under "bits not
+       listed ignore writes", but D = 0xFFFF and a count under the clamp
+       rule.
+     - medium
+     - DEAD_TIME_c takes the whole 32-bit value, as an exception to the
+       general sentence. Any value above 0xFFFF is written as 0xFFFF and
+       counted at clamp input 12 + k. The model clamps the whole word.
+     - binner-deadtime: clamped writes of DEAD_TIME (0x10000, 0x0001_0005,
+       0x8000_0000, 0xFFFF_FFFF); ``model-unit`` (``test_register_map``)
+   * - 55
+     - The age had no width and no saturation. With a 2-bit age that wraps
+       and armed read as the flag and an age below 2, a channel armed at
+       count 100 and quiet while the lane passes four multiples of 2^13
+       slots is armed again, and a tag at count 33,000 reads t - L as about
+       -522,000 units in 20 bits and is suppressed. The full-width rule
+       keeps it.
+     - low
+     - The age stops at 2, and a channel whose age reaches 2 stays disarmed
+       until its next accepted tag, so one bit of age beside the armed flag
+       holds the state. The model ages its state in the same way.
+     - binner-deadtime: long quiet time, watermark age and the 16-bit slot
+       wrap (steps of 1,000 slots past eight multiples); ``model-unit``
+       (``test_wrapping_age_arms_the_channel_again``, which fails the
+       wrapping age, and ``test_lane_count_ages_the_state``)
+   * - 56
+     - D = 400 units, P accepted at 0, A at 1,020 reaching the binner before
+       B at 1,000, then X at 1,410. Lane order keeps A and suppresses B and
+       X, and time order keeps B and X. The specification said that the
+       reordering matters only for D of a few units.
+     - low
+     - The rule is defined in lane order. The specification says that the
+       kept tag can be up to 47 units later than in time order, which moves
+       the end of the dead time by as much, and gives this example.
+     - binner-deadtime: tag reordered within its lane, tag 47 units before
+       L through the drift; ``model-unit``
+       (``test_lane_order_keeps_the_tag_that_arrives_first``)
+   * - 57
+     - With SUPPRESSED_c at 2^32 - 1 a tag inside the dead time is still
+       dropped, but the Overload row said that nothing is dropped, against
+       the table's "every drop is counted".
+     - low
+     - The row says that the tag is suppressed and not counted, and the
+       table's sentence names that exception.
+     - binner-deadtime: SUPPRESSED stops at 2^32 - 1
+   * - 58
+     - A host that reads SUPPRESSED_c and then writes it to clear it loses
+       every suppression between the two accesses, so it cannot keep an
+       exact total over a long run.
+     - low
+     - None in the RTL. A read-and-clear alias needs a 32-bit select on
+       the count's write data, about 35 LUT cells in every binner, a fifth
+       of its growth budget. The registers tell you to read without
+       clearing and take differences, which stay exact for at least 229 s
+       at the full link rate.
+     - binner-deadtime: SUPPRESSED read and cleared while hits are
+       suppressed (a read counts exactly the tags before it, a clear
+       clears exactly those)
+   * - 59
+     - A tag of the old time base between a flush and its restart item can
+       also end in RESTART_DROPS, when it is still in an offset FIFO at the
+       restart item, or in BINNER_FULL, not only in SUPPRESSED_c or
+       FLUSHED. The table of what a clear loses left out SUPPRESSED_c.
+     - low
+     - The specification lists the four outcomes, and the table has rows
+       for SUPPRESSED_c and BINNER_FULL.
+     - binner-deadtime: flush alone keeps the state, its restart item
+       clears it, and the restart drops counted at the end of the run; a
+       full offset FIFO between a flush and its restart item (to be added)
+   * - 60
+     - A binner access whose request is taken in the first cycle after a
+       core reset has its select in cycle 2 and waits for the 8-cycle
+       clear, so ``reg_ack`` comes 7 cycles after the select, against the
+       stated bound of 6.
+     - low
+     - The bound is now 8 cycles after ``reg_sel`` rises for every access,
+       which covers this case, and the binner registers state it.
+     - binner-deadtime: access in the first cycle after reset ends, core
+       reset in mid-traffic, access in its first cycle; its acknowledge
+       check against 8 cycles (to be added)
+   * - 61
+     - L at slot 2^48 - 1 and the next tag at slot 0 after the wrap of S. A
+       model that takes t - L as a plain integer gets about -2^52 and
+       suppresses the tag, and the 20-bit RTL rule gets +16 units and keeps
+       it for D up to 16.
+     - low
+     - t - L is taken modulo 2^52 as a signed number. While a channel is
+       armed that is -47 to 2^18 + 47 units, the same number as the RTL's
+       20-bit form, and the age keeps a channel quiet for 2^47 slots or
+       more from reading as negative.
+     - ``model-unit`` (``test_hit_just_after_the_wrap_of_s``, and
+       ``test_streams_across_the_wrap_of_s_agree``, in which t - L as a
+       plain integer fails); binner-deadtime: long quiet time, watermark
+       age and the 16-bit slot wrap (crosses the wrap of S against a 52-bit
+       reference)

@@ -179,6 +179,41 @@ marked free and must check every other one.
        half.
    * - back-to-back increments of one histogram bin
      - Every increment is counted, at any spacing.
+   * - write to DEAD_TIME_c while tags of channel c reach the binner
+     - The access is made in a cycle in which the binner holds no item
+       ahead of its offset FIFOs. Every tag that the binner took before
+       that cycle is judged with the old D and every tag that it takes from
+       that cycle on with the new D. The write changes neither L nor the
+       armed flag.
+   * - register access to a binner block while its lane runs at the full
+       hit rate
+     - The lane is not stopped, because every window of 4 cycles holds a
+       cycle with no item ahead of the offset FIFOs. ``reg_ack`` comes at
+       most 8 cycles after ``reg_sel`` rises in every case
+       (``regs/binner.rst``).
+   * - write of a value above 0xFFFF to DEAD_TIME_c
+     - The whole 32-bit value is compared, D becomes 0xFFFF and the clamp
+       is counted, also when the low 16 bits alone would be a legal value.
+   * - two tags of one channel in consecutive cycles at the dead-time rule
+     - The second tag is judged against the L that the first one wrote, as
+       in lane order at any spacing.
+   * - read of SUPPRESSED_c while tags of channel c are suppressed
+     - Returns every suppression of the tags that the binner took before
+       the access and none after it. No increment is in flight at the
+       read. A tag suppressed while the count is at 0xFFFFFFFF is not
+       counted.
+   * - write to SUPPRESSED_c while tags of channel c are suppressed
+     - Clears exactly the suppressions of the tags taken before the
+       access. Every later one is counted from 0.
+   * - restart item and photon tags of the same lane at the dead-time rule
+     - In lane order. A tag ahead of the restart item is judged against
+       the old state, and the first tag of each channel after it is
+       accepted.
+   * - a core reset and tags at the dead-time rule
+     - The tags in the binner are dropped, the armed flags, every
+       DEAD_TIME_c and SUPPRESSED_c are 0, and an access waits for the
+       8-cycle clear of the binner block. A request taken in the first cycle
+       after the reset is still acknowledged within 8 cycles of its select.
    * - a reference item and the next item of its lane
      - The next item of the lane, of any channel, uses the drift that the
        reference item wrote.
@@ -339,6 +374,8 @@ access                                 block's ``reg_sel``   ``rsp_valid``
 block acknowledges after n cycles      cycles 2 to n + 2     cycle n + 5
 (n at most 4,095)
 system block (n = 1)                   cycles 2 and 3        cycle 6
+binner block (n at most 8)             cycles 2 to n + 2     cycle 13 at
+                                                             the latest
 address outside every block's extent   never                 cycle 1
 no acknowledge (status 2)              cycles 2 to 4,097     cycle 4,100
 =====================================  ====================  =============
@@ -358,5 +395,7 @@ with the select one cycle earlier.
 .. include:: regs/queue.rst
 
 .. include:: regs/packer.rst
+
+.. include:: regs/binner.rst
 
 .. include:: control.rst

@@ -260,7 +260,7 @@ slot 2^48 - 1 or 2^48 - 2.
 Each FIFO holds 17 tags. At most 16 wait for W (slots W - 1 and W, 8 tags
 each), and the item that advances W adds one before the first release,
 after which one tag leaves per cycle while at most one arrives. The binner
-keeps no counters. It reports a tag that finds its FIFO full
+keeps no drop counters. It reports a tag that finds its FIFO full
 (``full_drop``) and the number of tags that a restart item drops
 (``restart_drops``, the fill of the three FIFOs and a write that the bank
 has not taken) in the cycle after, and the queue block adds them to BINNER_FULL_k and
@@ -268,7 +268,8 @@ RESTART_DROPS_k.
 
 At a global clear the binner raises ``bank_discard``, which covers the
 write and B of each cycle, and lowers it one cycle after the restart item
-of the clear has left its second stage. It also counts the restart items
+of the clear has left its third stage, the count stage of the dead-time
+rule. It also counts the restart items
 between the link reader and that stage (handed over by the reader, not yet
 through the stage). In the cycle after the flush it takes that count, plus
 one for a restart item that the reader still offers, as the number of
@@ -354,6 +355,7 @@ base    block
 0x3000  drift tracker
 0x4000  calendar queue
 0x5000  packer and MAC
+0x6000  binner, lane k at 0x6000 + 0x100 * k
 ======  ===================================================================
 
 Each unit with registers has a block module with the port set::
@@ -453,8 +455,8 @@ file                   contents
                        ``ref_requests``; ``board_resets`` lists the start
                        and end of each board reset in ps
 ``registers.json``     every register read after the run has drained, by
-                       name (``block.NAME``, or ``block.NAME_k`` for link,
-                       lane or bank k)
+                       name (``block.NAME``, ``block.NAME_k`` for link,
+                       lane or bank k, or ``binner.NAME_n`` for channel n)
 ``host.sent``          every frame the host sent: ``<time_ps> <frame hex>``,
                        from the destination MAC to the FCS. The checker reads
                        the writes of system CONTROL and of each link's

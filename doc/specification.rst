@@ -34,8 +34,10 @@ receiver                                                        cycles from the 
 edge decoder              4        core                         8 cycles (``decoder-smoke``)
 calibration               4        core                         9 cycles for a photon or ref item,
                                                                 6 for a token (read from the RTL)
-drift stage and binner    4        core                         4 cycles from the item that makes a
-                                                                tag due (read from the RTL)
+drift stage and binner    4        core                         5 cycles from the item that makes a
+                                                                tag due, with the dead-time stage
+                                                                (4 in the release 1.0 RTL, read
+                                                                from the RTL)
 calendar queue and        1        core                         8 cycles from the write to
 drain                                                           ``out_valid`` for a tag already at or
                                                                 below C in an empty bank
@@ -163,6 +165,8 @@ chip     hits and references that it holds at its clear       not counted
 lane     items that reach the link's reader from the clear    link DROPS
          pulse to the restart frame
 binner   tags that it holds when the restart item arrives     queue RESTART_DROPS
+binner   tags that the dead-time rule suppresses              binner SUPPRESSED_c
+binner   tags that find their offset FIFO full                queue BINNER_FULL
 queue    entries in the banks at the clear, writes presented  queue FLUSHED
          during the flush, and every write from the flush
          until the lane's restart item
@@ -550,6 +554,233 @@ A restart item drops every tag the binner holds, and they are counted.
 Both counts are kept in the queue's register block (BINNER_FULL_k and
 RESTART_DROPS_k).
 
+Dead-time suppression
+~~~~~~~~~~~~~~~~~~~~~
+
+A detector is blind for its recovery time after a detection, so a hit of
+the same channel inside that time is an afterpulse or noise. The binner can
+drop such hits. You set a dead time D for each channel (DEAD_TIME_c in the
+binner registers), and the binner suppresses a photon tag that follows the
+channel's last accepted tag by less than D and counts it in
+SUPPRESSED_c. D = 0, the reset value, turns the rule off for that channel.
+With every D at 0 the stream, the counters and every figure of release 1.0
+are unchanged, except that the binner's latency is one cycle longer.
+
+The rule compares the tag's time as the binner forms it, from the slot and
+fine offset of the drift stage, after calibration and drift. This is the
+time that the record carries, so the host sees the spacing that the rule
+used. The time is truncated to the register's unit of 1/16 slot (250 ps),
+which keeps the slot bits and the top 4 bits of the 17-bit fine time::
+
+    t  = slot * 16 + fine[16:13]              (1/16 slot, 52 bits)
+
+    suppress = photon and D != 0 and armed and (t - L) < D
+    accept   = photon and not suppress
+    on accept:  L = t, armed = 1, age = 0
+
+t - L is taken modulo 2^52 as a signed number. That is the 48-bit slot
+difference of the time base with the 4 fine bits below it, so the rule
+holds across the wrap of S. L is the time of the channel's last accepted
+tag. armed says that the channel has one since its state was last cleared
+and that the lane's count has not passed two multiples of 2^13 slots since
+(see `When the state is cleared`_). A suppressed tag changes none of
+them, so the dead time runs from the last accepted hit and a burst of
+afterpulses cannot stretch it. The detector's recovery starts at the
+detection that the host sees, and a hit exactly D later is the first that
+can be real, so it is accepted. A tag accepted while D is 0 still sets L,
+so a dead time written later counts from the channel's last tag.
+
+Truncation moves the boundary by up to one unit. A hit less than D - 1
+units after L is always suppressed, a hit D units or more after L is
+always kept, and between the two the outcome depends on where both times
+fall inside their 250 ps units. The model truncates in the same way, so
+the outcome is still exact.
+
+Only photon tags take part. A reference item is never suppressed and
+starts no dead time, because the chip injects the reference pulse behind
+the detector. Tokens, which include photon and reference items whose word
+did not decode, are ignored. A restart item clears the state of every
+channel.
+
+Order of the tags
+^^^^^^^^^^^^^^^^^
+
+The rule takes a channel's tags in the order in which they reach the
+binner, which is lane order, and never waits to sort them. The rule is
+defined in lane order, and the model applies it in the same order, so the
+outcome is exact, but it can differ from the outcome of time order. A tag's
+slot lies between coarse - 2 and coarse, and the counts of a lane never
+decrease, so a later tag can carry a time up to 3 slots earlier than the
+last accepted one, 47 units after truncation. While D is not 0 such a tag
+has t - L < 0 and is suppressed, so L never moves back.
+
+When two tags of a channel arrive out of time order and the first to
+arrive is accepted, the other is suppressed if D is 48 units or more, where
+time order would keep the earlier one and suppress the later. The kept tag
+can then be up to 47 units later than the one that time order keeps, and
+the end of the dead time moves later by as much, which changes the outcome
+of a later hit near that end. In the example D is 400 units, and A and B
+lie 20 units apart, close enough for the lane to carry A first.
+
+=====  =======  ==============================  ==============================
+hit    t        lane order (P, A, B, X)         time order (P, B, A, X)
+=====  =======  ==============================  ==============================
+P      0        accepted, L = 0                 accepted, L = 0
+A      1,020    accepted (1,020), L = 1,020     suppressed (20)
+B      1,000    suppressed (-20)                accepted (1,000), L = 1,000
+X      1,410    suppressed (390)                accepted (410)
+=====  =======  ==============================  ==============================
+
+With D below 48 units a tag that arrives after L but lies D or more before
+it is suppressed too, although time order would keep both. Hits of one
+channel arrive out of time order only when they are closer than the errors
+of calibration and drift.
+
+When the state is cleared
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset and a restart item clear the armed flag of every channel. L
+itself is not cleared. Every counter clear, global or of one link, ends
+in a restart item at the lane, and so does the relock after every link
+reset, because the lane discards every item until a restart frame
+arrives. The binner's flush at a global clear is not tied to an item in
+lane order, so it does not clear the state, and the restart item that
+ends every flush does. The items between a flush and its restart item are
+judged as usual. A tag among them is suppressed and counted in
+SUPPRESSED_c, or it is accepted and then counted in exactly one of three
+places: queue FLUSHED when its flagged write reaches the bank, queue
+RESTART_DROPS when it is still in an offset FIFO as the restart item
+arrives, or queue BINNER_FULL when it finds its FIFO full.
+
+A channel can stay quiet for any time, so the state also ages with the
+lane's watermark W. Each channel has an age. Every item counts the
+multiples of 2^13 slots (32.8 us) that its count passes beyond W, from
+bits 16:13 of the two values, and adds them to the age of every channel.
+The age stops at 2. A channel whose age reaches 2 is disarmed and stays
+disarmed until its next accepted tag, however many more multiples pass,
+so one bit of age beside the armed flag holds the state. The count of a
+tag's own item is taken before the tag is judged, and an accepted tag sets
+the age of its channel to 0.
+
+Because of the age, L is needed only near the current time. The RTL
+stores the low 16 bits of L's slot with its 4 fine bits, 20 bits in all,
+and suppresses on the sign of t - D - L modulo 2^20, which is the test
+t - L < D made with one subtraction in the rule stage. This gives exactly
+the rule above, with t - L modulo 2^52, for the following reasons.
+
+* Counting from bits 16:13 is exact while every step of W is below
+  2^16 slots. While a link is locked, an item crosses the FIFO at least
+  every 8 frame periods (112 slots). The FIFO drops frames only while the
+  lane stops taking items. The longest such stop is a rebuild wait at a
+  swap of at most 8 × 519 cycles (55.4 us), and the FIFO covers the first
+  9 us of it. Histogram reads during the wait add one rebuild cycle each,
+  at most one per 12 bus cycles, so a step stays below 16,000 slots
+  (64 us). A corrupted count that passes the CRC leads by at most 14 slots
+  per frame period since the link's last idle frame, at most 5,250 slots
+  after a 20 us peak. Every other jump of the count, at a clear, a link
+  reset or a core reset, comes behind a restart item or with a core reset.
+* L was set by an item of count W_L, and its slot is at least W_L - 2.
+  While the channel is armed at most one multiple of 2^13 lies above W_L
+  and at or below the current count c, so c < W_L + 2^14. A tag's slot is
+  at most c, so -3 < t - L < 2^14 + 3 slots. After truncation t - L lies
+  between -47 and 2^18 + 47 units, and t - D - L at most 65,535 units
+  lower, well inside the ±2^19 units that 20 bits resolve, so the 20-bit
+  and the 52-bit difference are the same number.
+* Once two multiples lie above W_L, c > W_L + 2^13 and
+  t - L > 2^13 - 3 = 8,189 slots. D is at most 65,535 units, below 2^12
+  slots, so the rule would accept the tag even without the age. The age
+  therefore changes no outcome until a channel has been quiet for 2^51
+  units (2^47 slots, about 6.5 days), where t - L modulo 2^52 would turn
+  negative. From there on only the age keeps the rule right, in the RTL
+  and in the model alike.
+
+A single tick at each change of bit 13 of W would not be enough. A
+calibration stall that fills the FIFO at the full link rate lets W step by
+up to about 11,700 slots, past two multiples at once, and the age would then
+miss one of them. A 2-bit age that wraps would not be enough either: a
+channel armed at count 100 and quiet while the lane passes four multiples
+would be armed again, and a tag at count 33,000 would read t - L as about
+-522,000 units in 20 bits and be suppressed.
+
+Suppressed count
+^^^^^^^^^^^^^^^^
+
+SUPPRESSED_c counts every tag of channel c that the rule suppressed. It
+stops at 2^32 - 1, and a tag that the rule suppresses after that is still
+suppressed but no longer counted. A core reset and a write of any value to
+it clear it. Counter clears do not, as they clear no counter of the link
+or queue blocks, and the checker adds the counts from the last core reset.
+
+The block has no read-and-clear alias. To follow the suppressions over a
+long run, you read the count without clearing it and take the difference
+of two reads, which is exact while the later read is below 2^32 - 1. A
+channel is suppressed at most as often as its lane carries hits, 18.75 M
+times a second at the full link rate, so the count takes at least 229 s
+(2^32 / 18.75 M/s) to stop. If you clear it with a write, the suppressions
+between your last read and the write are lost. A read that also cleared
+would need a 32-bit select on the count's write data, because the clear
+writes a 0 that the read port does not give at the same time. That costs
+about 35 LUT cells in every binner, a fifth of its growth budget (see
+`Dead-time growth`_), so the alias is left out.
+
+Pipeline and access
+^^^^^^^^^^^^^^^^^^^
+
+The rule is one stage between the drift stage and the offset FIFOs, which
+adds one cycle to the binner's latency. L, D and the counts are kept in
+distributed RAM, eight entries each. D is read in the drift stage, which
+also forms t - D. The rule stage reads L of its channel asynchronously and
+writes it at the clock edge, so the next item of the same channel reads the
+new L without forwarding, also at the lane's full rate of one item per
+cycle. The count
+is incremented in the stage after, in the same way. The armed flags and
+ages are registers. The lane's W, and with it the release of due tags,
+moves with the rule stage, so the bank watermark never passes a tag that
+is still being judged.
+
+A register access to the binner block shares the ports of D and of the
+counts with the stages. The binner therefore makes it in a cycle in which
+none of its stages from the input register to the count stage holds an
+item, and it keeps taking items while it waits for one. It closes its
+input only when no such cycle has come within 4 cycles, and ``reg_ack``
+comes at most 8 cycles after ``reg_sel`` rises, as the binner registers
+describe. Every item taken before the access cycle has passed the count
+stage at the access, and every item taken in that cycle or later reaches
+the rule after it, so each access is exactly ordered against the tags.
+
+At the full hit rate the lane carries only photons, one per frame period,
+and the calibration passes one every 4 cycles, because each needs four
+lookups. The binner then takes an item every 4 cycles, every window of 4
+cycles holds one cycle with all stages empty (the cycle in which the next
+item is taken), and an access never closes the input, however closely the
+accesses follow one another. The input closes only when two items follow
+each other by less than 4 cycles just before or during the wait. That
+happens only behind an item that needs no lookup (a token, a restart item
+or a word that did not decode) or behind an earlier close of the input (the
+two cycles behind a reference item, or an access), after which the items
+that waited are taken in consecutive cycles. A close lasts at most 4
+cycles, one frame period, in which the calibration finishes at most one
+item, and that item waits at its output.
+
+In a peak, references are withheld and no idle frame is sent, so a close
+can only follow a photon whose word did not decode or carry over from
+before the peak. Closes do not follow one another. The waiting item is
+taken in the cycle in which the input opens again, the next access starts
+at least 6 cycles later (the gap that the bus leaves after a response),
+and by then the items are 4 cycles apart again. A close delays one
+finished item by at most 4 cycles, while the calibration goes on with the
+next hit. That holds while the calibration can keep finished items at its
+output and look up the next one, as its output queue (8 items in flight)
+does in the release 1.0 RTL. Register accesses therefore put no backlog
+into the crossing FIFO during a peak. Below the full rate the link carries
+idle frames, and each idle frame period leaves the calibration 4 spare
+lookup cycles, as many as a close can cost it.
+
+The requirements allow the binner and the register bus and control unit to
+grow by no more than a tenth each for this function. What the rule and its
+registers need, and where it comes from, is derived in
+`Dead-time growth`_.
+
 Calendar queue and drain
 ------------------------
 
@@ -750,7 +981,8 @@ that an eth_tx reset loses are one run of the stream in slot order.
 Overload
 --------
 
-Every drop is counted, and no drop changes the order of what is sent.
+Every drop is counted, except a tag suppressed while its channel's count
+is saturated, and no drop changes the order of what is sent.
 
 ====================================  ======================================  ===========
 cause                                 what is dropped                         counted in
@@ -763,6 +995,9 @@ photon or reference word not good     the tag (the item becomes a token)      ca
 rebuild late at its swap point        nothing, the lane waits                 calibration
 binner FIFO full                      the tag                                 queue block
 restart item                          the tags held in the binner             queue block
+hit inside its channel's dead time    the tag (suppressed)                    binner block
+hit inside its dead time while        the tag (suppressed, count stopped)     not counted
+SUPPRESSED_c is at 2^32 - 1
 old time base after a global clear    the write                               queue
 slot below C                          the write (late)                        queue
 slot more than 40 us ahead of S       the write (out of range)                queue
@@ -796,7 +1031,9 @@ calibration                     four lookups per hit at one per cycle, 18.75 M h
                                 lane exactly, so this stage has no slack and the crossing
                                 FIFO absorbs the phase wander and the histogram read-back
                                 cycles
-binner                          one tag per cycle, two idle cycles behind each reference item
+binner                          one tag per cycle, two idle cycles behind each reference item,
+                                and at most 4 per access to the binner's registers, none at
+                                the full hit rate
 queue                           one write per bank and one drain read per cycle
 Ethernet                        1,472 / (1,472 + 66) × 1 Gb/s / 32 bits = 29.9 M words/s
 tags on the wire                29.9 M words/s × 364/368 (3 header words and the first
@@ -910,6 +1147,117 @@ left out the packet in flight and gave 69.4 us, which the run exceeded.
 ``top-sustained`` gives 51.2 us at 20 M hits/s over 1 ms, inside the
 53.8 us bound without a backlog.
 
+Dead-time growth
+~~~~~~~~~~~~~~~~
+
+The requirements let dead-time suppression grow the binner and the
+register bus and control unit by no more than a tenth each. The bar holds
+for each unit against its own baseline, in LUT cells after nextpnr's
+packing (TRELLIS_COMB, so carry cells and distributed RAM count) and in
+EBR. The binner is one lane's ``tt_binner`` with its offset FIFOs and its
+new register block, so each of the four binners must stay under the
+limit. The register unit is ``tt_ctrl``, ``tt_regbus`` with its block
+stages and ``tt_sys_regs``. ``runs/size-baseline.md`` gives the baselines
+out of context:
+
+==========================  =========  ===  ========================
+unit                        LUT cells  EBR  limit
+==========================  =========  ===  ========================
+binner, each lane           1,675      0    1,842 (+167), no EBR
+register bus and control    1,233      0    1,356 (+123), no EBR
+==========================  =========  ===  ========================
+
+The register unit's row moves when it is measured again with the
+pipelined register bus, before the dead-time RTL is added.
+
+The table below counts what the specified state and logic need in one
+binner. A DPR16X4 (16 words of 4 bits) packs to 6 LUT cells with its write
+port, and a carry chain takes one CCU2C of 2 LUT cells for every 2 bits.
+The LUT4 figures of the selects, the clamp, the age and the decision are
+those of the logic alone as ``synth_ecp5 -nowidelut`` maps it. The others
+are counted by hand.
+
+=====================================================  ==============  =========
+part                                                   resources       LUT cells
+=====================================================  ==============  =========
+L, 8 × 20 bits                                         5 DPR16X4       30
+D, 8 × 16 bits                                         4 DPR16X4       24
+SUPPRESSED_c, 8 × 32 bits                              8 DPR16X4       48
+t - L in 20 bits and its compare with D                18 CCU2C        36
+count + 1, stopping at 2^32 - 1                        17 CCU2C        34
+D != 0, high bits and sign of t - L, the decision      7 LUT4          7
+age step from bits 16:13, armed flags and ages of      59 LUT4         59
+the eight channels, their select
+clamp of the written word                              22 LUT4         22
+read data select, 32 bits                              32 LUT4         32
+RAM address selects and write enables                  about 10 LUT4   10
+access wait, input close, 8-cycle clear                about 15 LUT4   15
+total                                                                  about 315
+=====================================================  ==============  =========
+
+The function alone, with a 32-bit count for every channel, needs about
+315 LUT cells, nearly twice the 167 that the bar allows, so it cannot meet
+the bar on its own. The bar applies to the whole binner, though, and three
+parts of the release 1.0 binner can be made smaller without changing what
+they do:
+
+===================================  ============================================  =========
+change                               what it removes                               LUT cells
+===================================  ============================================  =========
+the eight drifts in distributed      an 18-bit 8:1 read select (108 LUT4) for      about 75
+RAM instead of registers             5 DPR16X4 (30)
+the slot from one subtraction of     a 48-bit 3:1 select of the candidate slots    about 95
+the whole tag time                   (96 LUT4). The coarse - 1 chain and the
+                                     wider subtraction cancel.
+the drift clamp from the top bits    two 20-bit compare chains (40)                about 40
+of the sum
+total                                                                              about 210
+===================================  ============================================  =========
+
+With them the binner grows by about 105 LUT cells against its 167. The
+figure that counts is the one that ``make unit-size`` measures on the
+dead-time RTL, and ``growth-check`` compares it with the limits. On the
+dead-time RTL it gives 1,779 LUT cells and no EBR, 104 LUT cells above the
+baseline (``runs/ooc-binner.md``). If the measured binner is over its
+limit, these choices reduce it further, and none of them changes the rule:
+
+===================================  =========  ===============================================
+choice                               LUT cells  cost to the function
+===================================  =========  ===============================================
+one 32-bit count per lane, in        about 50   the host sees the suppressions of a lane, not
+registers, instead of one per                   of each channel
+channel
+24-bit counts                        about 25   a count stops after 0.9 s at the full link rate
+16-bit counts                        about 55   a count stops after 3.5 ms at the full link
+                                                rate, so you must clear it often and lose the
+                                                suppressions between read and clear
+the clamp of the written word in     22         the register unit grows by 22
+the bus, shared by the four lanes
+a count kept as two 16-bit halves,   none       each half still needs its RAM and its chain
+the high half counted a cycle later
+===================================  =========  ===============================================
+
+If the binner is still over its limit with the choices taken, the bar is
+listed as missed with its measured figure and cause.
+
+The register unit grows by the four binner blocks on the bus:
+
+==================================================  =========
+part                                                LUT cells
+==================================================  =========
+four block stages, each 75 FFs and 3 LUT4 as        12
+``tt_reg_stage`` synthesizes alone
+registered OR of the lane groups, 33 bits from 6    about 66
+blocks instead of 4, in each of two groups
+decoding of base 0x6000 and the binner extent       about 5
+four more clamp inputs to CLAMP_COUNT               about 8
+total                                               about 90
+==================================================  =========
+
+That is within the 123 LUT cells of the 35a83f2 baseline, and it must also
+fit a tenth of the baseline measured again. The stages add about 300 FFs,
+which the bar does not count.
+
 Requirements met by the rules above
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -926,5 +1274,6 @@ Requirements met by the rules above
 State of the RTL
 ----------------
 
-This section compares the specification with the RTL. No difference is
-open at the time of writing.
+This section compares the specification with the RTL.
+
+No difference is open at the time of writing.

@@ -57,4 +57,5 @@ are given in ``drain_protocol.rst``. A flush or core reset also empties the
 output queue and the register stage in front of it. Those one to five
 entries have already left their banks and are not counted. A tag that
 reaches a binner and never becomes a write is counted in BINNER_FULL or
-RESTART_DROPS, unless a core reset drops it.
+RESTART_DROPS, or in SUPPRESSED_c of the binner block, unless a core reset
+drops it.

@@ -75,6 +75,7 @@ bit    block
 9      drift tracker
 10     calendar queue (never pulses)
 11     packer and MAC
+12-15  binner, lane k
 =====  ==============================
 
 Address decoding
@@ -95,6 +96,7 @@ calibration k, k = 0 to 3   0x2000 + 0x100k   64
 drift tracker               0x3000            256
 calendar queue              0x4000            256
 packer and MAC              0x5000            23
+binner k, k = 0 to 3        0x6000 + 0x100k   64
 ==========================  ================  ===============
 
 Inside its extent a block acknowledges every offset, and an offset that it
