@@ -6,7 +6,7 @@ import os
 import sys
 from collections import Counter, defaultdict
 
-from . import files, losses, packets, scenario as scenario_module
+from . import files, losses, packets, registers, scenario as scenario_module
 from . import lane as lane_model
 from .frames import FRAME_PS
 from .frontend import SLOT_PS
@@ -70,10 +70,8 @@ class Run:
         self.leds = files.read_leds(path("sim.log")) if os.path.exists(path("sim.log")) else None
 
 
-def host_events(frames):
-    """(time_ps, kind, link) of every request that a command frame wrote into system CONTROL."""
-    names = {0: "counter_clear", 1: "eth_tx_reset", 2: "eth_rx_reset", 3: "core_reset"}
-    events = []
+def command_writes(frames):
+    """(time_ps, address, value) of every register write in the host's command frames, in packet order."""
     for time_ps, frame in frames:
         try:
             _source, port, payload = packets.parse_udp_frame(frame)
@@ -87,21 +85,26 @@ def host_events(frames):
             continue
         for n in range(count):
             operation, value = words[2 + 2 * n], words[3 + 2 * n]
-            address = operation & 0xFFFF
-            if not operation >> 31:
-                continue
+            if operation >> 31:
+                yield time_ps, operation & 0xFFFF, value
 
-            # a link disabled through its own CONTROL is held in reset like a requested link reset
-            if address in LINK_CONTROL and not value & 1:
-                events.append((time_ps, "link_reset", LINK_CONTROL.index(address)))
-            if address != CONTROL_ADDRESS:
-                continue
-            for bit, name in names.items():
-                if value >> bit & 1:
-                    events.append((time_ps, name, None))
-            for link in range(4):
-                if value >> (4 + link) & 1:
-                    events.append((time_ps, "link_reset", link))
+
+def host_events(frames):
+    """(time_ps, kind, link) of every request that a command frame wrote into system CONTROL."""
+    names = {0: "counter_clear", 1: "eth_tx_reset", 2: "eth_rx_reset", 3: "core_reset"}
+    events = []
+    for time_ps, address, value in command_writes(frames):
+        # a link disabled through its own CONTROL is held in reset like a requested link reset
+        if address in LINK_CONTROL and not value & 1:
+            events.append((time_ps, "link_reset", LINK_CONTROL.index(address)))
+        if address != CONTROL_ADDRESS:
+            continue
+        for bit, name in names.items():
+            if value >> bit & 1:
+                events.append((time_ps, name, None))
+        for link in range(4):
+            if value >> (4 + link) & 1:
+                events.append((time_ps, "link_reset", link))
     return events
 
 
@@ -378,28 +381,98 @@ def link_down(fault):
     return MAY if most >= BAD_FRAMES else CANNOT
 
 
+# A write to a binner register during traffic reaches the binner at a time that the logs do not show
+DEAD_TIME_WINDOW_PS = COMMAND_PS
+
+
+class DeadTimes:
+    """Dead time of each of the 32 channels over the run, from the scenario's setup and the host's writes.
+
+    A write sent before the traffic clear applies to every photon, because
+    the clear follows it on the bus. A later write applies from its
+    command's time, and a photon within DEAD_TIME_WINDOW_PS of a write that
+    changes its channel's dead time cannot be judged, so the check fails. A
+    core reset sets every dead time to 0 at the global clear that it issues,
+    after which the lane takes no frame of the old time base.
+    """
+
+    def __init__(self, run, timeline):
+        self.problems = timeline.problems
+        self.reported = set()
+        origin = timeline.clears[0]["time"] if timeline.clears else 0.0
+        self.changes = [[(-math.inf, value)] for value in registers.dead_times(run.scenario.get("registers", {}))]
+        self.windows = [[] for _ in range(32)]
+        self.count_clears = [[] for _ in range(32)]
+
+        # order every change by the time it reaches the binner; a write sent during a core reset lands after it
+        spans = [(request_ps, clear["time"]) for request_ps, clear in timeline.core_resets]
+        events = [(clear_ps, -1, None, 0, None) for _request_ps, clear_ps in spans]
+        for order, (time_ps, address, value) in enumerate(command_writes(run.host or [])):
+            register = registers.BY_ADDRESS.get(address)
+            if register is None or register.block != "binner":
+                continue
+            n = registers.channel_of(register)
+            window = (-math.inf, origin, time_ps) if time_ps < origin else \
+                (time_ps - DEAD_TIME_WINDOW_PS, time_ps + DEAD_TIME_WINDOW_PS, time_ps)
+            if register.name.startswith("binner.SUPPRESSED_"):
+                self.count_clears[n].append(window)
+                continue
+            when = max([time_ps] + [clear_ps for request_ps, clear_ps in spans if request_ps <= time_ps < clear_ps])
+            events.append((when, order, n, register.store(value)[0], window if time_ps >= origin else None))
+        for when, _order, n, value, window in sorted(events, key=lambda event: event[:2]):
+            for channel in range(32) if n is None else (n,):
+                if value != self.changes[channel][-1][1] and window is not None:
+                    self.windows[channel].append(window)
+                self.changes[channel].append((when, value))
+
+    def value(self, n, time_ps):
+        """Dead time that a photon of channel n sent at time_ps meets in the binner."""
+        for start, end, write_ps in self.windows[n]:
+            if start <= time_ps <= end and (n, write_ps) not in self.reported:
+                self.reported.add((n, write_ps))
+                self.problems.append(f"channel {n}: DEAD_TIME_{n} changes at {write_ps / 1e6:.3f} us while its photons "
+                                     f"reach the binner, so the checker cannot tell which value each one met")
+        value = 0
+        for change_ps, change in self.changes[n]:
+            if change_ps > time_ps:
+                break
+            value = change
+        return value
+
+    def counted(self, n, times):
+        """Smallest and largest SUPPRESSED_n after the last write that cleared it, from the suppression times."""
+        if not self.count_clears[n]:
+            return len(times), len(times)
+        start, end, _write_ps = self.count_clears[n][-1]
+        return sum(1 for time_ps in times if time_ps > end), sum(1 for time_ps in times if time_ps >= start)
+
+
 class Alternative:
-    """One possible history of a channel: its calibration, its drift and the spans it stopped taking.
+    """One possible history of a channel: its calibration, drift, dead-time state and the spans it stopped taking.
 
     The score adds up how far each of its cut points lies from where a
     receiver most likely cuts, so that the likeliest histories are kept.
     """
 
-    __slots__ = ("calibration", "drift", "stopped", "score", "requests", "swaps")
+    __slots__ = ("calibration", "drift", "dead", "stopped", "score", "requests", "swaps", "suppressions")
 
-    def __init__(self, calibration, drift=0, stopped=frozenset(), score=0.0, requests=(), swaps=()):
+    def __init__(self, calibration, drift=0, stopped=frozenset(), score=0.0, requests=(), swaps=(), dead=None,
+                 suppressions=()):
         self.calibration = calibration
         self.drift = drift
+        self.dead = lane_model.DeadTime() if dead is None else dead
         self.stopped = stopped
         self.score = score
         self.requests = list(requests)
         self.swaps = list(swaps)
+        self.suppressions = list(suppressions)
 
     def copy(self, stopped, score):
-        return Alternative(self.calibration.copy(), self.drift, stopped, score, self.requests, self.swaps)
+        return Alternative(self.calibration.copy(), self.drift, stopped, score, self.requests, self.swaps,
+                           self.dead.copy(), self.suppressions)
 
     def state(self):
-        return self.calibration.state() + (self.drift,)
+        return self.calibration.state() + (self.drift, self.dead.state(), len(self.suppressions))
 
 
 def unique(alternatives):
@@ -427,6 +500,7 @@ class LinkResult:
         self.requests = []
         self.swap_times = []
         self.sent = []
+        self.suppressed = []
 
 
 def run_link(run, timeline, link, present):
@@ -444,6 +518,7 @@ def run_link(run, timeline, link, present):
     frames = run.frames[link]
     if not frames or frames[0][5] != "R":
         return result
+    dead_times = DeadTimes(run, timeline)
     channels = [[Alternative(lane_model.ChannelCalibration(calibration["k"], calibration["G"]))] for _ in range(8)]
     spans = timeline.spans[link]
     epoch = 0
@@ -470,13 +545,19 @@ def run_link(run, timeline, link, present):
                         record[2], record[3] = {record[1]}, "binner"
             segment = []
 
-            # a reset span clears every history's histograms and drift
+            # a reset span clears every history's histograms, drift and suppressed count
             for span in ending:
                 if span.reset:
                     for alternatives in channels:
                         for alternative in alternatives:
                             alternative.calibration.core_reset()
                             alternative.drift = 0
+                            alternative.suppressions = []
+
+            # the restart item clears the dead-time state of every channel
+            for alternatives in channels:
+                for alternative in alternatives:
+                    alternative.dead.clear()
             if ending:
                 for c in range(8):
                     channels[c] = unique(channels[c])
@@ -510,6 +591,14 @@ def run_link(run, timeline, link, present):
             if kind == lane_model.PHOTON and good:
                 result.lost.append((here[0].cause, time_ps))
             continue
+
+        # the lane's count ages the dead-time state of every channel; tokens between frames add up the same
+        if watermark is not None:
+            multiples = lane_model.passed_multiples(watermark, coarse)
+            if multiples:
+                for histories in channels:
+                    for history in histories:
+                        history.dead.tick(multiples)
         watermark = coarse
 
         if not good:
@@ -517,6 +606,7 @@ def run_link(run, timeline, link, present):
             if not here:
                 result.decode_errors[0] += 1
             continue
+        dead_time = dead_times.value(link * 8 + channel, time_ps) if kind == lane_model.PHOTON else 0
 
         if here:
             # a taken prefix: every history may stop before this frame or take it
@@ -531,7 +621,7 @@ def run_link(run, timeline, link, present):
                 branched.append(alternative.copy(alternative.stopped | numbers,
                                                  alternative.score + max(0.0, nominal - time_ps)))
                 alternative.score += max(0.0, time_ps - nominal)
-                tag = apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps)
+                tag = apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps, dead_time)
                 if tag is not None:
                     tags.add(output_tag(link, tag))
                 branched.append(alternative)
@@ -550,20 +640,24 @@ def run_link(run, timeline, link, present):
         if kind == lane_model.PHOTON:
             result.photons += 1
             if len(alternatives) > 1:
-                predicted = [output_tag(link, peek(alternative, coarse, channel, pos)) for alternative in alternatives]
+                predicted = [peek(alternative, coarse, channel, pos, dead_time) for alternative in alternatives]
+                predicted = [None if tag is None else output_tag(link, tag) for tag in predicted]
                 if len(set(predicted)) > 1:
-                    kept = [a for a, tag in zip(alternatives, predicted) if present[tag]]
+                    # a history that suppresses the photon stands when no other history's tag arrived
+                    kept = [a for a, tag in zip(alternatives, predicted) if tag is not None and present[tag]]
+                    kept = kept or [a for a, tag in zip(alternatives, predicted) if tag is None]
                     if kept:
                         alternatives = channels[channel] = kept
                         result.settled += 1
             tag = None
             for number, alternative in enumerate(alternatives):
-                value = apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps)
+                value = apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps, dead_time)
                 if number == 0:
                     tag = value
-            record = [epoch, output_tag(link, tag), None, None, time_ps]
-            records.append(record)
-            segment.append(record)
+            if tag is not None:
+                record = [epoch, output_tag(link, tag), None, None, time_ps]
+                records.append(record)
+                segment.append(record)
         else:
             result.refs += 1
             for alternative in alternatives:
@@ -580,11 +674,13 @@ def run_link(run, timeline, link, present):
         result.rebuilds[1] += max(rebuilds)
         result.swaps[0] += min(swaps)
         result.swaps[1] += max(swaps)
+        counts = [dead_times.counted(link * 8 + c, a.suppressions) for a in channels[c]]
+        result.suppressed.append((min(low for low, _high in counts), max(high for _low, high in counts)))
     return result
 
 
-def apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps):
-    """Take one good photon or reference into a history; return the photon's tag."""
+def apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps, dead_time=0):
+    """Take one good photon or reference into a history; return the photon's tag, None when it is suppressed."""
     if kind == lane_model.PHOTON:
         calibration = alternative.calibration
         rebuilds, swaps = calibration.rebuilds, calibration.swaps
@@ -594,6 +690,9 @@ def apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps):
         if calibration.swaps != swaps:
             alternative.swaps.append(time_ps)
         t = (coarse << lane_model.FINE_BITS) - phase + alternative.drift
+        if alternative.dead.judge(t, dead_time):
+            alternative.suppressions.append(time_ps)
+            return None
         return t >> lane_model.FINE_BITS, channel, t & lane_model.FINE_MASK
     phase = alternative.calibration.lookup(pos)
     if drift_unit.drift_enable:
@@ -601,9 +700,31 @@ def apply(drift_unit, alternative, kind, coarse, channel, pos, time_ps):
     return None
 
 
-def peek(alternative, coarse, channel, pos):
+def peek(alternative, coarse, channel, pos, dead_time=0):
     t = (coarse << lane_model.FINE_BITS) - alternative.calibration.peek(pos) + alternative.drift
+    if alternative.dead.suppresses(t, dead_time):
+        return None
     return t >> lane_model.FINE_BITS, channel, t & lane_model.FINE_MASK
+
+
+def suppressed_text(result):
+    return " ".join(f"{low}" if low == high else f"{low}..{high}" for low, high in result.suppressed or [(0, 0)] * 8)
+
+
+def suppressed_counts(run, results):
+    """Compare every binner SUPPRESSED_n with the model's range; return problem lines."""
+    problems = []
+    for result in results:
+        for c, (low, high) in enumerate(result.suppressed or [(0, 0)] * 8):
+            key = f"binner.SUPPRESSED_{result.link * 8 + c}"
+            if run.registers is None:
+                if high:
+                    problems.append(f"registers.json is missing, so {key} cannot be compared with {low}..{high}")
+            elif key not in run.registers:
+                problems.append(f"registers.json lacks {key}")
+            elif not low <= run.registers[key] <= high:
+                problems.append(f"{key} = {run.registers[key]}, the model suppresses {low}..{high}")
+    return problems
 
 
 def signed(slot):
@@ -807,7 +928,7 @@ def check(outdir, log=print):
         log(f"[check] link {result.link}: {len(run.frames[result.link])} frames, {result.corrupted} corrupted, "
             f"{result.photons} certain photons, {result.refs} refs, {result.decode_errors[1]} decode errors, "
             f"rebuilds {result.rebuilds[0]}, swaps {result.swaps[0]}, {result.settled} histories settled by "
-            f"received tags"
+            f"received tags, suppressed per channel {suppressed_text(result)}"
             + (f", spans: {span_text}" if span_text else ""))
         if result.overflow:
             notes.append(f"link {result.link}: more than {MAX_ALTERNATIVES} possible histories of a channel "
@@ -817,6 +938,7 @@ def check(outdir, log=print):
             f"first at {stream['first_ps'] / 1e6:.3f} us")
 
     accounting = losses.account(run, timeline, results, comparison, by_epoch, log)
+    accounting += suppressed_counts(run, results)
     for note in notes + comparison.notes:
         log(f"[check] note: {note}")
     mismatches = [f"problem: {text}" for text in problems + accounting] + comparison.mismatches

@@ -13,6 +13,15 @@ SLOT_MASK = (1 << 48) - 1
 WORD_MASK = (1 << 128) - 1
 RUN_MASK = (1 << 121) - 1
 
+# Dead times count in 1/16 slot, the slot and the top 4 bits of the fine time. Those times wrap with S at 2^52.
+DEAD_TIME_SHIFT = 13
+DEAD_TIME_BITS = 52
+DEAD_TIME_MASK = (1 << DEAD_TIME_BITS) - 1
+
+# The dead-time state ages by the multiples of 2^13 slots that the lane's count passes, and two disarm it
+AGE_SHIFT = 13
+AGE_LIMIT = 2
+
 
 def _runs(bits):
     """Bit i set where bits i..i+7 are all set, for i in 0..120."""
@@ -143,6 +152,56 @@ class ChannelCalibration:
         return phase
 
 
+class DeadTime:
+    """Dead-time state of one channel: the time L of its last accepted tag, valid while armed, and its age."""
+
+    __slots__ = ("armed", "last", "age")
+
+    def __init__(self, armed=False, last=0, age=0):
+        self.armed = armed
+        self.last = last
+        self.age = age
+
+    def copy(self):
+        return DeadTime(self.armed, self.last, self.age)
+
+    def state(self):
+        """What decides later outcomes; L and the age do not matter while the channel is not armed."""
+        return (self.last, self.age) if self.armed else None
+
+    def since(self, t):
+        """t - L in 1/16 slot for a photon of fine time t, taken modulo 2^52 as a signed number."""
+        difference = ((t >> DEAD_TIME_SHIFT) - self.last) & DEAD_TIME_MASK
+        return difference - (1 << DEAD_TIME_BITS) if difference >> (DEAD_TIME_BITS - 1) else difference
+
+    def suppresses(self, t, dead_time):
+        """Whether a photon of fine time t lies inside the dead time, without changing the state."""
+        return dead_time != 0 and self.armed and self.since(t) < dead_time
+
+    def judge(self, t, dead_time):
+        """Suppress the photon of fine time t, or take it as the last accepted tag; return True when suppressed."""
+        if self.suppresses(t, dead_time):
+            return True
+        self.armed = True
+        self.last = (t >> DEAD_TIME_SHIFT) & DEAD_TIME_MASK
+        self.age = 0
+        return False
+
+    def tick(self, multiples):
+        """Age by the multiples of 2^13 slots that the lane's count passed; the age stops at 2 and disarms."""
+        self.age = min(AGE_LIMIT, self.age + multiples)
+        if self.age == AGE_LIMIT:
+            self.armed = False
+
+    def clear(self):
+        self.armed = False
+
+
+def passed_multiples(watermark, coarse):
+    """Multiples of 2^13 slots that an item's count passes beyond the lane's watermark W, across the wrap of S."""
+    return ((coarse >> AGE_SHIFT) - (watermark >> AGE_SHIFT)) & (SLOT_MASK >> AGE_SHIFT)
+
+
 def extend(c20, slot_counter, offset=0):
     """Extended coarse count of a 20-bit chip count against the slot counter S."""
     rel = slot_counter - offset
@@ -155,7 +214,8 @@ def extend(c20, slot_counter, offset=0):
 class Lane:
     """Decoder, calibration, drift stage and binner of one link."""
 
-    def __init__(self, index=0, k=10, guard=64, drift_enable=False, drift_shift=4, expected_phase=1 << 16):
+    def __init__(self, index=0, k=10, guard=64, drift_enable=False, drift_shift=4, expected_phase=1 << 16,
+                 dead_time=0):
         self.index = index
         self.calibration = [ChannelCalibration(k, guard) for _ in range(8)]
         self.drift_enable = drift_enable
@@ -164,6 +224,11 @@ class Lane:
             expected_phase = [expected_phase] * 8
         self.expected_phase = list(expected_phase)
         self.drift = [0] * 8
+        if isinstance(dead_time, int):
+            dead_time = [dead_time] * 8
+        self.dead_time = list(dead_time)
+        self.dead = [DeadTime() for _ in range(8)]
+        self.suppressed = [0] * 8
         self.fifos = (deque(), deque(), deque())
         self.watermark = None
         self.output = []
@@ -174,10 +239,14 @@ class Lane:
         self.restart_drops = 0
 
     def core_reset(self):
-        """Clear histograms, hit counts, drifts and held tags; keep the tables and active halves."""
+        """Clear histograms, hit counts, drifts, dead times and held tags; keep the tables and active halves."""
         for calibration in self.calibration:
             calibration.core_reset()
         self.drift = [0] * 8
+        self.dead_time = [0] * 8
+        for dead in self.dead:
+            dead.clear()
+        self.suppressed = [0] * 8
         self.fifos = (deque(), deque(), deque())
         self.watermark = None
         self.output = []
@@ -187,8 +256,13 @@ class Lane:
         return sorted((tag for fifo in self.fifos for tag in fifo), key=lambda tag: tag[0])
 
     def push(self, kind, coarse, channel=0, word=0):
-        """Take one item in lane order; return the tag (slot, channel, fine) of a photon, else None."""
+        """Take one item in lane order; return the tag (slot, channel, fine) of an accepted photon, else None."""
         tag = None
+        if self.watermark is not None:
+            multiples = passed_multiples(self.watermark, coarse)
+            if multiples:
+                for dead in self.dead:
+                    dead.tick(multiples)
         if kind == PHOTON:
             pos0, pos1, pos2, pos3, good = decode(word)
             if good:
@@ -208,6 +282,8 @@ class Lane:
         elif kind == RESTART:
             self.restart_drops += sum(len(fifo) for fifo in self.fifos)
             self.fifos = (deque(), deque(), deque())
+            for dead in self.dead:
+                dead.clear()
         self._mark(coarse)
         return tag
 
@@ -223,6 +299,9 @@ class Lane:
 
     def _bin(self, coarse, channel, phase):
         t = (coarse << FINE_BITS) - phase + self.drift[channel]
+        if self.dead[channel].judge(t, self.dead_time[channel]):
+            self.suppressed[channel] += 1
+            return None
         slot = t >> FINE_BITS
         tag = (slot, channel, t & FINE_MASK)
         self.fifos[coarse - slot].append(tag)

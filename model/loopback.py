@@ -8,7 +8,7 @@ import random
 import sys
 from collections import Counter
 
-from . import files, lane as lane_model, losses, packets, scenario as scenario_module
+from . import files, lane as lane_model, losses, packets, registers as register_map, scenario as scenario_module
 from .frames import FRAME_PS
 from .frontend import SLOT_PS
 
@@ -264,7 +264,8 @@ def run(outdir, log=print, take_lossy=False, events=(), seed=0):
         registers["packer.PACKETS"] = sum(len(packets.packetize(tags)) for tags in streams[after:])
     for link in range(4):
         registers[losses.name("queue", "FLUSHED", link)] = flushed[link]
-    values = {register: int(registers.get(register, 0)) for register in losses.COUNTERS}
+    suppressed = [f"binner.SUPPRESSED_{n}" for n in range(32)]
+    values = {register: int(registers.get(register, 0)) for register in losses.COUNTERS + suppressed}
     with open(os.path.join(outdir, "registers.json"), "w") as handle:
         json.dump(values, handle, indent=2, sort_keys=True)
 
@@ -290,8 +291,9 @@ def run_receiver(scenario, plan, link, sent, flags, accepted, streams, flushed, 
     """Lane, binner and bank of one link; fill the streams and return the link's counters."""
     calibration = scenario["calibration"]
     drift = scenario["drift"]
+    dead_times = register_map.dead_times(scenario.get("registers", {}))
     lane = lane_model.Lane(link, calibration["k"], calibration["G"], drift["enable"], drift["g"],
-                           drift["expected_phase"])
+                           drift["expected_phase"], dead_times[8 * link:8 * link + 8])
     counts = Counter()
     name = losses.name
     released = []
@@ -370,6 +372,8 @@ def run_receiver(scenario, plan, link, sent, flags, accepted, streams, flushed, 
     counts[name("calibration", "REBUILDS", link)] = sum(c.rebuilds for c in lane.calibration)
     counts[name("calibration", "SWAPS", link)] = sum(c.swaps for c in lane.calibration)
     counts[name("calibration", "STALL_CYCLES", link)] = losses.stall_estimate(timing)[0]
+    for c in range(8):
+        counts[f"binner.SUPPRESSED_{8 * link + c}"] = lane.suppressed[c]
     for register in base:
         counts[register] -= base[register]
     return counts

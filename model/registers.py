@@ -52,6 +52,7 @@ BLOCKS = [
     ("drift", 0x3000, 0, 1, 256),
     ("queue", 0x4000, 0, 1, 256),
     ("packer", 0x5000, 0, 1, 23),
+    ("binner", 0x6000, 0x100, 4, 64),
 ]
 
 SYSTEM = [
@@ -125,6 +126,12 @@ PACKER = [
     ["PACKETS", "RECORDS", "MARKERS", "STALLS", "TX_DROPS", "FCS_ERRORS", "ARP_REPLIES", "COMMANDS", "MALFORMED",
      "RX_DROPS", "COMMAND_FULL", "COMMAND_DROPS", "REPLY_DROPS", "STALE"])]
 
+# Binner blocks, one per lane, each register once per channel at the offset plus 4 * channel. The names carry
+# the record's channel number 8 * lane + channel. DEAD_TIME clamps the whole written word, so any value above
+# 0xFFFF stores 0xFFFF and counts a clamp.
+BINNER_PER_CHANNEL = [("DEAD_TIME", 0x00, SETTING, 0xFFFF, 0, 0xFFFF), ("SUPPRESSED", 0x20, COUNTER, FULL)]
+DEAD_TIME_MAX = 0xFFFF
+
 # Counters that only the host's own frames move, so the host knows their value
 CONTROL_COUNTERS = ["system.CLAMP_COUNT", "system.UNMAPPED_COUNT", "system.TIMEOUT_COUNT", "packer.FCS_ERRORS",
                     "packer.ARP_REPLIES", "packer.COMMANDS", "packer.MALFORMED", "packer.RX_DROPS",
@@ -137,7 +144,7 @@ def _make(block, base, rows, suffix=""):
         name, offset, access, kind, reset, mask = row[:6]
         low, high = row[6:8] if len(row) > 6 else (0, FULL)
         registers.append(Register(f"{block}.{name}{suffix}", block, base + offset, access, kind, reset, mask,
-                                  low, high, write_clears=(block in ("link", "drift") and kind == COUNTER),
+                                  low, high, write_clears=(block in ("link", "drift", "binner") and kind == COUNTER),
                                   keep=(block == "link" and name == "CONTROL")))
     return registers
 
@@ -160,6 +167,10 @@ def _build():
                     for k in range(4)]
         table += _make("queue", 0x4000, rows)
     table += _make("packer", 0x5000, PACKER)
+    for lane in range(4):
+        for name, offset, kind, mask, *limits in BINNER_PER_CHANNEL:
+            rows = [(f"{name}_{8 * lane + c}", offset + 4 * c, "RW", kind, 0, mask, *limits) for c in range(8)]
+            table += _make("binner", 0x6000 + 0x100 * lane, rows)
     return table
 
 
@@ -174,6 +185,23 @@ def lookup(name):
         return BY_NAME[name]
     except KeyError:
         raise KeyError(f"no register {name}") from None
+
+
+def dead_times(values):
+    """Dead time of each of the 32 channels after writing values, a map of register names or address strings."""
+    times = [0] * 32
+    for target, value in values.items():
+        text = str(target)
+        register = decode(int(text, 0)) if text.lower().startswith("0x") or text.isdigit() else lookup(text)
+        if isinstance(register, Register) and register.name.startswith("binner.DEAD_TIME_"):
+            number = int(value, 0) if isinstance(value, str) else int(value)
+            times[channel_of(register)] = register.store(number)[0]
+    return times
+
+
+def channel_of(register):
+    """Record channel number of a per-channel binner register."""
+    return int(register.name.rsplit("_", 1)[1])
 
 
 def decode(address):

@@ -115,15 +115,15 @@ module tt_top (
     wire         bus_rsp_valid;
     wire [31:0]  bus_rsp_rdata;
     wire [1:0]   bus_rsp_status;
-    wire [11:0]  reg_sel;
-    wire [11:0]  reg_write;
-    wire [95:0]  reg_addr;
-    wire [383:0] reg_wdata;
-    wire [11:0]  reg_ack;
-    wire [383:0] reg_rdata;
+    wire [15:0]  reg_sel;
+    wire [15:0]  reg_write;
+    wire [127:0] reg_addr;
+    wire [511:0] reg_wdata;
+    wire [15:0]  reg_ack;
+    wire [511:0] reg_rdata;
     wire         reg_unmapped;
     wire         reg_timeout;
-    wire [11:0]  clamp_events;
+    wire [15:0]  clamp_events;
 
     wire regbus_reset;
 
@@ -496,7 +496,14 @@ module tt_top (
                 .bank_mark          (bank_mark[48*lane +: 48]),
                 .bank_discard       (bank_discard[lane]),
                 .full_drop          (binner_full[lane]),
-                .restart_drops      (binner_restart_drops[6*lane +: 6])
+                .restart_drops      (binner_restart_drops[6*lane +: 6]),
+                .reg_sel            (reg_sel[12 + lane]),
+                .reg_write          (reg_write[12 + lane]),
+                .reg_addr           (reg_addr[(12 + lane)*8 +: 8]),
+                .reg_wdata          (reg_wdata[(12 + lane)*32 +: 32]),
+                .reg_ack            (reg_ack[12 + lane]),
+                .reg_rdata          (reg_rdata[(12 + lane)*32 +: 32]),
+                .reg_clamp          (clamp_events[12 + lane])
             );
         end
     endgenerate

@@ -7,6 +7,7 @@ module tt_regbus #(
     parameter DRIFT_WORDS = 256,
     parameter QUEUE_WORDS = 256,
     parameter PACKER_WORDS = 23,
+    parameter BINNER_WORDS = 64,
     parameter TIMEOUT_CYCLES = 4096
 ) (
     input  wire         clk,
@@ -23,13 +24,13 @@ module tt_regbus #(
     output reg  [1:0]   rsp_status,
 
     // blocks: 0 system, 1-4 link k, 5-8 calibration k, 9 drift, 10 queue,
-    // 11 packer, each with its own copy of the request
-    output wire [11:0]  reg_sel,
-    output wire [11:0]  reg_write,
-    output wire [95:0]  reg_addr,
-    output wire [383:0] reg_wdata,
-    input  wire [11:0]  reg_ack,
-    input  wire [383:0] reg_rdata,
+    // 11 packer, 12-15 binner k, each with its own copy of the request
+    output wire [15:0]  reg_sel,
+    output wire [15:0]  reg_write,
+    output wire [127:0] reg_addr,
+    output wire [511:0] reg_wdata,
+    input  wire [15:0]  reg_ack,
+    input  wire [511:0] reg_rdata,
 
     output reg          unmapped_event,
     output reg          timeout_event
@@ -50,11 +51,11 @@ module tt_regbus #(
     wire [31:0] unit_index = {26'd0, unit_word};
     wire        aligned = (req_addr[1:0] == 2'b00);
     wire        single = (req_addr[11:10] == 2'b00);
-    reg  [11:0] hit;
+    reg  [15:0] hit;
     reg  [7:0]  hit_addr;
 
     always @(*) begin
-        hit = 12'd0;
+        hit = 16'd0;
         hit_addr = word;
         case (group)
             4'h0: hit[0] = single && word_index < SYSTEM_WORDS;
@@ -71,28 +72,33 @@ module tt_regbus #(
             4'h3: hit[9] = single && word_index < DRIFT_WORDS;
             4'h4: hit[10] = single && word_index < QUEUE_WORDS;
             4'h5: hit[11] = single && word_index < PACKER_WORDS;
+            4'h6: begin
+                hit_addr = {2'b00, unit_word};
+                if (unit < 4'd4)
+                    hit[4'd12 + {2'd0, unit[1:0]}] = unit_index < BINNER_WORDS;
+            end
             default: ;
         endcase
         if (!aligned)
-            hit = 12'd0;
+            hit = 16'd0;
     end
 
     // one request at a time
     reg         busy;
     reg  [12:0] wait_cycles;
-    reg  [11:0] start;
+    reg  [15:0] start;
     reg         cancel;
     reg         request_write;
     reg  [7:0]  request_addr;
     reg  [31:0] request_wdata;
 
     // one stage per block
-    wire [11:0]  stage_ack;
-    wire [383:0] stage_rdata;
+    wire [15:0]  stage_ack;
+    wire [511:0] stage_rdata;
 
     genvar b;
     generate
-        for (b = 0; b < 12; b = b + 1) begin : stage
+        for (b = 0; b < 16; b = b + 1) begin : stage
             tt_reg_stage block_stage (
                 .clk       (clk),
                 .rst       (rst),
@@ -116,10 +122,10 @@ module tt_regbus #(
     // Merge the returns in three registered groups by placement: the shared
     // blocks, lanes 0 and 1, lanes 2 and 3. A stage returns zero data unless
     // it acknowledges a read, so the merge is a plain OR.
-    localparam [11:0] SHARED_BLOCKS = 12'b1110_0000_0001;
-    localparam [11:0] LANE01_BLOCKS = 12'b0000_0110_0110;
-    localparam [11:0] LANE23_BLOCKS = 12'b0001_1001_1000;
-    localparam [35:0] GROUP_BLOCKS = {LANE23_BLOCKS, LANE01_BLOCKS, SHARED_BLOCKS};
+    localparam [15:0] SHARED_BLOCKS = 16'b0000_1110_0000_0001;
+    localparam [15:0] LANE01_BLOCKS = 16'b0011_0000_0110_0110;
+    localparam [15:0] LANE23_BLOCKS = 16'b1100_0001_1001_1000;
+    localparam [47:0] GROUP_BLOCKS = {LANE23_BLOCKS, LANE01_BLOCKS, SHARED_BLOCKS};
 
     reg  [2:0]  merged_ack;
     reg  [95:0] merged_rdata;
@@ -131,8 +137,8 @@ module tt_regbus #(
         merged_ack = 3'd0;
         merged_rdata = 96'd0;
         for (group_index = 0; group_index < 3; group_index = group_index + 1)
-            for (block_index = 0; block_index < 12; block_index = block_index + 1)
-                if (GROUP_BLOCKS[12*group_index + block_index]) begin
+            for (block_index = 0; block_index < 16; block_index = block_index + 1)
+                if (GROUP_BLOCKS[16*group_index + block_index]) begin
                     merged_ack[group_index] = merged_ack[group_index] | stage_ack[block_index];
                     merged_rdata[32*group_index +: 32] = merged_rdata[32*group_index +: 32]
                                                        | stage_rdata[32*block_index +: 32];
@@ -152,7 +158,7 @@ module tt_regbus #(
     assign req_ready = !busy && !rst;
 
     always @(posedge clk) begin
-        start <= 12'd0;
+        start <= 16'd0;
         cancel <= 1'b0;
         rsp_valid <= 1'b0;
         unmapped_event <= 1'b0;
@@ -160,7 +166,7 @@ module tt_regbus #(
 
         if (!busy) begin
             if (req_valid && req_ready) begin
-                if (hit == 12'd0) begin
+                if (hit == 16'd0) begin
                     // answer a hole at once
                     rsp_valid <= 1'b1;
                     rsp_rdata <= 32'd0;
@@ -199,7 +205,7 @@ module tt_regbus #(
 
         if (rst) begin
             busy <= 1'b0;
-            start <= 12'd0;
+            start <= 16'd0;
             cancel <= 1'b0;
             rsp_valid <= 1'b0;
             unmapped_event <= 1'b0;

@@ -23,7 +23,7 @@ module tt_sys_regs (
     input  wire [15:0] stream_sequence,
 
     // events to count
-    input  wire [11:0] clamp_events,
+    input  wire [15:0] clamp_events,
     input  wire        unmapped_event,
     input  wire        timeout_event,
 
@@ -50,7 +50,7 @@ module tt_sys_regs (
     reg [31:0] unmapped_count;
     reg [31:0] timeout_count;
     reg [31:0] scratch;
-    reg [3:0]  clamp_sum;
+    reg [4:0]  clamp_sum;
     integer    i;
 
     // Synchronize the PLL lock flag. The flops have no reset, so that they
@@ -69,14 +69,14 @@ module tt_sys_regs (
     end
 
     always @(*) begin
-        clamp_sum = 4'd0;
-        for (i = 0; i < 12; i = i + 1)
-            clamp_sum = clamp_sum + {3'd0, clamp_events[i]};
+        clamp_sum = 5'd0;
+        for (i = 0; i < 16; i = i + 1)
+            clamp_sum = clamp_sum + {4'd0, clamp_events[i]};
     end
 
     // count events
     always @(posedge clk) begin
-        clamp_count <= clamp_count + {28'd0, clamp_sum};
+        clamp_count <= clamp_count + {27'd0, clamp_sum};
         if (unmapped_event)
             unmapped_count <= unmapped_count + 32'd1;
         if (timeout_event)

@@ -252,6 +252,10 @@ def register_figures(path):
         figures[name] = [read(f"{name}_{k}") for k in range(4)]
     for name in ("link.DROPS", "drift.PULSES", "drift.WITHHELD", "calibration.SWAPS", "calibration.STALL_CYCLES"):
         figures[name] = [read(f"{name}_{k}") for k in range(4)]
+
+    # Sum the dead-time suppressions of each link's eight channels
+    if any(name.startswith("binner.SUPPRESSED_") for name in values):
+        figures["binner.SUPPRESSED"] = [sum(read(f"binner.SUPPRESSED_{8 * k + c}") for c in range(8)) for k in range(4)]
     return figures
 
 

@@ -168,6 +168,10 @@ def write_config(outdir, scenario, chips, host_entries=None):
         lines += ["hold_hits 1", "host_schedule host.schedule", f"reply_timeout_ps {REPLY_TIMEOUT_PS}"]
         latest = max((entry["delay_ps"] for entry in host_entries if entry["anchor"] == "clear"), default=0)
         host_ps = latest + HOST_ENTRY_PS * len(host_entries)
+
+        # Wait for the traffic clear behind every setup frame before giving up on the chips' clear
+        setup = sum(1 for entry in host_entries if entry["phase"] == "setup")
+        lines.append(f"clear_deadline_ps {START_ALLOWANCE_PS + HOST_ENTRY_PS * setup}")
     lines.append(f"max_ps {RESET_PS + START_ALLOWANCE_PS + duration_ps + 2 * DRAIN_PS + host_ps}")
     for timing in chips["chips"]:
         phase = float(timing["phase_offset_ps"])

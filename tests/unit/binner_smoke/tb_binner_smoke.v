@@ -41,7 +41,9 @@ module tb_binner_smoke;
         .gain_shift(gain_shift),
         .bank_valid(bank_valid), .bank_ready(bank_ready), .bank_slot(bank_slot),
         .bank_channel(bank_channel), .bank_fine(bank_fine), .bank_mark(bank_mark),
-        .bank_discard(bank_discard), .full_drop(full_drop), .restart_drops(restart_drops)
+        .bank_discard(bank_discard), .full_drop(full_drop), .restart_drops(restart_drops),
+        .reg_sel(1'b0), .reg_write(1'b0), .reg_addr(8'd0), .reg_wdata(32'd0),
+        .reg_ack(), .reg_rdata(), .reg_clamp()
     );
 
     integer errors = 0;
@@ -293,7 +295,7 @@ module tb_binner_smoke;
         repeat (10) @(posedge clk);
         coarse = 48'd5;
         send(2'd3, 3'd0, 17'd0);
-        repeat (4) @(posedge clk);
+        repeat (5) @(posedge clk);
         if (restart_drop_count !== model_restart_drops || model_restart_drops - before != 13)
             fail("restart drop count");
         if (bank_mark != 48'd3) begin

@@ -29,12 +29,12 @@ module tb_drift_smoke;
     wire        rsp_valid;
     wire [31:0] rsp_rdata;
     wire [1:0]  rsp_status;
-    wire [11:0] reg_sel;
-    wire [11:0] reg_write;
-    wire [95:0] reg_addr;
-    wire [383:0] reg_wdata;
-    wire [11:0] reg_ack;
-    wire [383:0] reg_rdata;
+    wire [15:0] reg_sel;
+    wire [15:0] reg_write;
+    wire [127:0] reg_addr;
+    wire [511:0] reg_wdata;
+    wire [15:0] reg_ack;
+    wire [511:0] reg_rdata;
     wire        unmapped_event, timeout_event;
     wire        drift_clamp;
 
@@ -57,7 +57,7 @@ module tb_drift_smoke;
         .reg_wdata(reg_wdata[31:0]), .reg_ack(reg_ack[0]), .reg_rdata(reg_rdata[31:0]),
         .pll_locked(1'b1), .link_locked(4'hF), .link_live(4'hF),
         .slot_count(48'd0), .stream_sequence(16'd1),
-        .clamp_events({2'd0, drift_clamp, 9'd0}),
+        .clamp_events({6'd0, drift_clamp, 9'd0}),
         .unmapped_event(unmapped_event), .timeout_event(timeout_event),
         .counter_clear_request(unused_clear), .core_reset_request(unused_core),
         .eth_tx_reset_request(unused_tx), .eth_rx_reset_request(unused_rx),
@@ -65,9 +65,9 @@ module tb_drift_smoke;
     );
 
     assign reg_ack[8:1] = 8'd0;
-    assign reg_ack[11:10] = 2'd0;
+    assign reg_ack[15:10] = 6'd0;
     assign reg_rdata[287:32] = 256'd0;
-    assign reg_rdata[383:320] = 64'd0;
+    assign reg_rdata[511:320] = 192'd0;
 
     // Tracker and time base
     reg  [3:0]  photon_seen = 4'd0;

@@ -40,13 +40,13 @@ module tb_eth_top (
     wire [1:0]  rsp_status;
     // Blocks 1 to 10 are absent here, so their selects and requests go nowhere.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0] reg_sel;
-    wire [11:0] reg_write;
-    wire [95:0] reg_addr;
-    wire [383:0] reg_wdata;
+    wire [15:0] reg_sel;
+    wire [15:0] reg_write;
+    wire [127:0] reg_addr;
+    wire [511:0] reg_wdata;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [11:0] reg_ack;
-    wire [383:0] reg_rdata;
+    wire [15:0] reg_ack;
+    wire [511:0] reg_rdata;
     wire        packer_clamp, unmapped_event, timeout_event;
 
     tt_eth eth (
@@ -125,7 +125,7 @@ module tb_eth_top (
         .link_live             (live_mask),
         .slot_count            (48'h123456789ABC),
         .stream_sequence       (stream_sequence),
-        .clamp_events          ({packer_clamp, 11'd0}),
+        .clamp_events          ({4'd0, packer_clamp, 11'd0}),
         .unmapped_event        (unmapped_event),
         .timeout_event         (timeout_event),
         .counter_clear_request (counter_clear_request),
@@ -137,6 +137,8 @@ module tb_eth_top (
 
     // absent blocks never acknowledge, so every access to them times out
     assign reg_ack[10:1] = 10'd0;
+    assign reg_ack[15:12] = 4'd0;
     assign reg_rdata[351:32] = 320'd0;
+    assign reg_rdata[511:384] = 128'd0;
 
 endmodule

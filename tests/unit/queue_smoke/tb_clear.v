@@ -98,7 +98,9 @@ module tb_clear;
         .drift_enable(1'b0), .expected_phase(17'd0), .gain_shift(4'd0),
         .bank_valid(bank_valid), .bank_ready(bank_ready), .bank_slot(bank_slot),
         .bank_channel(bank_channel), .bank_fine(bank_fine), .bank_mark(bank_mark),
-        .bank_discard(bank_discard), .full_drop(full_drop), .restart_drops(restart_drops)
+        .bank_discard(bank_discard), .full_drop(full_drop), .restart_drops(restart_drops),
+        .reg_sel(1'b0), .reg_write(1'b0), .reg_addr(8'd0), .reg_wdata(32'd0),
+        .reg_ack(), .reg_rdata(), .reg_clamp()
     );
 
     // Queue with lane 0 alone

@@ -122,12 +122,12 @@ module tb_regbus;
     wire [31:0] rsp_rdata;
     wire [1:0]  rsp_status;
 
-    wire [11:0]  reg_sel;
-    wire [11:0]  reg_write;
-    wire [95:0]  reg_addr;
-    wire [383:0] reg_wdata;
-    wire [11:0]  reg_ack;
-    wire [383:0] reg_rdata;
+    wire [15:0]  reg_sel;
+    wire [15:0]  reg_write;
+    wire [127:0] reg_addr;
+    wire [511:0] reg_wdata;
+    wire [15:0]  reg_ack;
+    wire [511:0] reg_rdata;
     wire         unmapped_event, timeout_event;
 
     tt_regbus bus (
@@ -153,7 +153,7 @@ module tb_regbus;
 
     // system block
     reg  [47:0] slot_count = 48'h0000FFFFFFF0;
-    reg  [11:0] clamp_events = 12'd0;
+    reg  [15:0] clamp_events = 16'd0;
     wire        counter_clear_request, core_reset_request, eth_tx_reset_request, eth_rx_reset_request;
     wire [3:0]  link_reset_request;
 
@@ -210,6 +210,23 @@ module tb_regbus;
         end
     endgenerate
 
+    // stand-ins for the binner blocks
+    generate
+        for (g = 12; g <= 15; g = g + 1) begin : binner_standin
+            tb_block_standin block (
+                .clk       (clk),
+                .reg_sel   (reg_sel[g]),
+                .reg_write (reg_write[g]),
+                .reg_addr  (reg_addr[8*g +: 8]),
+                .reg_wdata (reg_wdata[32*g +: 32]),
+                .reg_ack   (reg_ack[g]),
+                .reg_rdata (reg_rdata[32*g +: 32]),
+                .delay     (16'd0),
+                .silent    (1'b0)
+            );
+        end
+    endgenerate
+
     // packer block for its clamp
     wire packer_clamp;
     wire [47:0] local_mac, data_mac;
@@ -253,7 +270,7 @@ module tb_regbus;
 
     // a monitor on every block's select
     generate
-        for (g = 0; g < 12; g = g + 1) begin : monitor
+        for (g = 0; g < 16; g = g + 1) begin : monitor
             tb_select_monitor #(.INDEX(g)) check (
                 .clk     (clk),
                 .rst     (rst),
@@ -286,7 +303,7 @@ module tb_regbus;
         if (eth_tx_reset_request) tx_pulses = tx_pulses + 1;
         if (eth_rx_reset_request) rx_pulses = rx_pulses + 1;
         if (link_reset_request != 4'd0) link_pulses = link_pulses + 1;
-        clamp_events <= {11'd0, packer_clamp};
+        clamp_events <= {15'd0, packer_clamp};
     end
 
     // four-state check of the control outputs after reset
@@ -427,7 +444,7 @@ module tb_regbus;
         expect_latency(16'h002C, 1);
         expect(16'h0400, 32'h0, 2'd1);
         expect(16'h1400, 32'h0, 2'd1);
-        expect(16'h6000, 32'h0, 2'd1);
+        expect(16'h6400, 32'h0, 2'd1);
         expect(16'h0002, 32'h0, 2'd1);
         expect(16'h505C, 32'h0, 2'd1);
         access(1'b1, 16'hF000, 32'h12345678);
@@ -445,6 +462,12 @@ module tb_regbus;
             base = (k <= 4) ? 16'h1000 + 16'h0100 * (k - 1)
                  : (k <= 8) ? 16'h2000 + 16'h0100 * (k - 5)
                  : 16'h3000 + 16'h1000 * (k - 9);
+            expect(base + 16'h0008, {k[7:0], 16'hA5C3, 8'h02}, 2'd0);
+            expect_latency(base + 16'h0008, 6);
+        end
+        for (k = 12; k <= 15; k = k + 1) begin
+            base = 16'h6000 + 16'h0100 * (k - 12);
+            access(1'b1, base + 16'h00FC, {8'd0, k[7:0], 16'hA5C3});
             expect(base + 16'h0008, {k[7:0], 16'hA5C3, 8'h02}, 2'd0);
             expect_latency(base + 16'h0008, 6);
         end
@@ -559,7 +582,7 @@ module tb_regbus;
         rst = 1'b1;
         repeat (3) @(posedge clk);
         #1;
-        if (reg_sel !== 12'd0) begin
+        if (reg_sel !== 16'd0) begin
             $display("FAIL select %h during reset", reg_sel);
             failures = failures + 1;
         end
@@ -605,6 +628,7 @@ module tb_regbus;
         `SUM_MONITOR(0) `SUM_MONITOR(1) `SUM_MONITOR(2) `SUM_MONITOR(3)
         `SUM_MONITOR(4) `SUM_MONITOR(5) `SUM_MONITOR(6) `SUM_MONITOR(7)
         `SUM_MONITOR(8) `SUM_MONITOR(9) `SUM_MONITOR(10) `SUM_MONITOR(11)
+        `SUM_MONITOR(12) `SUM_MONITOR(13) `SUM_MONITOR(14) `SUM_MONITOR(15)
         $display("[regbus-smoke] %0d select windows checked, %0d acknowledged, %0d mapped responses",
                  windows, acked_windows, mapped_responses);
         failures = failures + monitor_errors;

@@ -65,9 +65,9 @@ Every key except `links` has a default. The calibration and drift defaults are t
 | `drift.interval_us` | 64 | reference interval per chip, at least 64 |
 | `drift.path_ps`, `drift.path_period_us` | 0, 200 | amplitude and period of the path delay drift |
 | `drift.ramp_ps`, `drift.ramp_us` | 0, `duration_us` | change of the path delay over the ramp, and the ramp's length from the clear |
-| `chips` | drawn | optional list of four pin timings, as in `chips.json`: `phase_offset_ps` (0 to 4000) and `skew_ps` (six values below 1000 in size), and optionally `link` (its place in the list), `wander_ps`, `wander_period_us`, `start_count` and `send_delay_us` |
+| `chips` | drawn | optional list of four pin timings, as in `chips.json`: `phase_offset_ps` (0 to 4000) and `skew_ps` (six values below 1000 in size), and optionally `link` (its place in the list), `wander_ps`, `wander_period_us`, `start_count`, `send_delay_us` and `trigger_delay_ps` (0 to 19,999, the trigger pair's delay to the chip) |
 | `faults` | none | list of fault windows, below |
-| `registers` | none | register names (or addresses as strings such as `"0x4060"`) and the values that the host writes during setup |
+| `registers` | none | register names (or addresses as strings such as `"0x4060"`) and the values that the host writes during setup; `binner.DEAD_TIME_n` sets the dead time of channel n (8 * lane + channel) for the lanes of the model, the loopback and the checker |
 | `host` | none | timed host actions, each with `at_us` and some of `write`, `read`, `sweep`, `restore`, `arp`, `frame`, `reset`, `board_reset_us` and `dropped` (`command` or `reply`), read by `model/host.py`, which also checks the reset and frame names |
 | `holds` | none | list of eth_tx holds by the testbench, each with `domain` (`eth_tx`), `start_us` and `length_us` |
 | `first_cycle` | none | list of `action` (an index into `host`) and `domain` (`core`, `eth_tx` or `eth_rx`): that action must start on the first RXC edge after the domain's reset ends |
@@ -105,6 +105,7 @@ Each event below opens a span on a link. The receiver takes a prefix of the span
 | link reset, or a link disabled through its CONTROL | 2 us before the command to the relock clear | the relock clear |
 | lossy fault window | 2 us before the window to the relock clear, or the window and its recovery time when no relock follows | the relock clear |
 | link not locked at the traffic clear (`sim.log`) | the traffic clear to the first relock clear | the traffic clear |
+| reference request read across a wandering sampler edge (a `trigger_wander` window in `rx.summary.json`) that a relock clear follows before the next such request | the request to that relock clear | the relock clear |
 
 The scenario's `holds` (eth_tx held in reset by the testbench, see `tests/top/README.rst`) widen the eth_tx zone below by the length of the hold.
 
@@ -122,7 +123,11 @@ At the end of every epoch the tags of the last 25,000 slots (100 us) are optiona
 
 ### Histories of a channel
 
-A photon or reference in a span may or may not have been taken, and that changes the channel's histogram and drift. The checker follows every history of each channel, up to 32, keeping those whose cut lies nearest to the likeliest cut (300 ns before a clear edge, 250 ns after a failure, 3 us after a reset command). At each later photon whose tag differs between histories it keeps the histories whose tag arrived. The rebuild count, swap count and stall estimate come from the history that remains first. When more than 32 histories are possible the checker says so, and a later mismatch may come from a history it dropped.
+A photon or reference in a span may or may not have been taken, and that changes the channel's histogram, drift and dead-time state. The checker follows every history of each channel, up to 32, keeping those whose cut lies nearest to the likeliest cut (300 ns before a clear edge, 250 ns after a failure, 3 us after a reset command). At each later photon whose tag differs between histories it keeps the histories whose tag arrived, or, when none arrived, those that suppress the photon. The rebuild count, swap count and stall estimate come from the history that remains first. When more than 32 histories are possible the checker says so, and a later mismatch may come from a history it dropped.
+
+### Dead times
+
+The checker applies the dead-time rule of the specification at full width, in the order of `link{k}.sent`, with t - L taken modulo 2^52 and the state aged by the multiples of 2^13 slots that the link's counts pass (the tokens that `link{k}.sent` does not list add up to the same age). Each channel starts with the dead time of the scenario's `registers` and follows every write of `host.sent` to a binner register. A write sent before the traffic clear applies to every photon. A later write applies from its command, and a photon of the channel sent within 100 us of a write that changes its dead time fails the check, because the logs do not show which value it met. Every restart frame clears the state of the link's channels, and a core reset sets every dead time to 0 from the global clear that it issues. A suppressed photon has no tag, and `binner.SUPPRESSED_n` must lie within the model's count over the remaining histories, counted from the last core reset and from the last write to the counter (a photon within 100 us of that write may or may not count).
 
 ### Loss accounting
 
@@ -152,13 +157,14 @@ A frame that the testbench corrupts must fail the CRC for the comparison to hold
 
 ### Loopback
 
-`model.loopback` writes every file that the checker reads, so the checker's rules can be tried without the testbench. Its `run` function takes a list of events (`counter_clear`, `core_reset`, `link_reset` with `link`, `eth_tx_reset`, each with `at_us` after the traffic clear). The chips drop what they hold at each clear, the receiver stops taking frames 150 to 450 ns before a clear edge, a link stays down from a reset or lossy fault to a relock 15 to 30 us later, the binner drops its held tags at each restart and counts them in `RESTART_DROPS_k`, a tag whose slot is above S - 5,750 at a clear is flushed, and an eth_tx reset drops the packet it meets. It writes the counters that these losses move into `registers.json`, the commands into `host.sent` and the lock LEDs into `sim.log`. `test_losses.py` runs it with several clears at random points, a core reset, a link reset with an eth_tx reset and a 20 us send delay, and shows that each of these fails: a gap, an old tag in a new stream, a wrong flush count, a missing counter, `BINNER_FULL`, `RANGE`, `RESTART_DROPS` or `packer.STALE` raised without a cause, and lost packet records that `packer.RECORDS` does not count. `test_check.py` runs sampler stops and CRC bursts on either side of the take-down limits, and `test_scenario.py` loads every scenario in `tests/cases` and refuses planted typos.
+`model.loopback` writes every file that the checker reads, so the checker's rules can be tried without the testbench. Its `run` function takes a list of events (`counter_clear`, `core_reset`, `link_reset` with `link`, `eth_tx_reset`, each with `at_us` after the traffic clear). The chips drop what they hold at each clear, the receiver stops taking frames 150 to 450 ns before a clear edge, a link stays down from a reset or lossy fault to a relock 15 to 30 us later, the binner drops its held tags at each restart and counts them in `RESTART_DROPS_k`, a tag whose slot is above S - 5,750 at a clear is flushed, and an eth_tx reset drops the packet it meets. It writes the counters that these losses move into `registers.json`, the commands into `host.sent` and the lock LEDs into `sim.log`. `test_losses.py` runs it with several clears at random points, a core reset, a link reset with an eth_tx reset and a 20 us send delay, and shows that each of these fails: a gap, an old tag in a new stream, a wrong flush count, a missing counter, `BINNER_FULL`, `RANGE`, `RESTART_DROPS` or `packer.STALE` raised without a cause, and lost packet records that `packer.RECORDS` does not count. `test_check.py` runs sampler stops and CRC bursts on either side of the take-down limits, and `test_scenario.py` loads every scenario in `tests/cases` and refuses planted typos. The loopback also applies the scenario's dead times and writes `binner.SUPPRESSED_n`. `test_dead_time.py` tests the rule at the boundary, one unit inside it, for a reordered tag, with D = 0 and across restarts and core resets, runs the loopback with three dead times and shows that a suppressed count one off, raised without a dead time or missing fails, and so do a dead time changed during traffic and a count cleared by a write after it. It also compares the binner's reduced state (16 slot bits of L, an age from bits 16:13 of the counts that stops at 2) with the full-width rule on random streams with steps of up to 16,000 slots and on streams across the wrap of S, and shows that one tick per change of bit 13, a 2-bit age that wraps and t - L as a plain integer each go wrong. It checks the whole-word clamp of a DEAD_TIME write and the reordered example of the specification, in which lane order keeps a different tag than time order.
 
 ## Readings of the microarchitecture
 
 The model takes these readings where the document leaves a choice.
 - k and G are latched with hit 1 of each round, which is the swap for every round but the first.
 - A restart item drops every tag that the binner holds and sets W to its own count.
+- A photon that passes the dead-time rule becomes the channel's last accepted tag, even if its FIFO is full. The model's FIFOs have no limit.
 - A reference item whose word is not good updates no drift and is counted apart from photon decode errors.
 - When two binner FIFOs hold the same head slot, the one with the smaller offset o = coarse - slot goes first.
 - The packer closes a packet when the next tag and the marker it needs would not fit in 368 words, so a packet never ends in a marker.

@@ -83,3 +83,73 @@ The flag that drops writes between a global clear and the lane's restart
 item (9e559e0) was timed alone from a clean clone of 6776991 with `make
 ooc-binner` on four seeds: 109.5 to 112.6 MHz against the 100 MHz target
 (106.0 to 116.0 before).
+
+## With dead-time suppression
+
+The binner with the dead-time rule and its register block (all in
+`tt_binner.v`, so the file list of `make ooc-binner` is unchanged) was
+timed with `make ooc-binner` on seeds 1 to 4. The binner of 7361fa8, the
+release 1.0 binner, was run the same way with the same tools for the
+figures before. Sizes are TRELLIS_COMB after packing, as `make unit-size`
+counts them.
+
+| version | seed 1 | seed 2 | seed 3 | seed 4 | TRELLIS_COMB | critical path end |
+| --- | --- | --- | --- | --- | --- | --- |
+| release 1.0 binner (7361fa8) | 112.60 | 109.84 | 109.47 | 111.64 | 1,676 | release loop |
+| rule as t - L, then a compare with D | 98.50 | 106.21 | 104.59 | 98.76 | 1,768 | sync reset of an age flag |
+| t - D formed in the drift stage | 85.80 | 110.10 | 101.57 | 104.77 | 1,774 | write enable of L |
+| age step and channel decode a stage ahead | 109.63 | 105.26 | 107.05 | 108.13 | 1,775 | release loop |
+| final, access in a free cycle | 105.21 | 104.29 | 105.08 | 106.42 | 1,779 | t - D register |
+
+The rule alone needs about 315 LUT cells, so three parts of the release
+1.0 binner were made smaller first, without changing what they do. The
+eight drifts moved from registers into distributed RAM. A channel whose
+drift was cleared reads one of 8 entries that hold 0 from configuration,
+so the 18-bit 8:1 read select is gone. The slot and fine time now come
+from one 65-bit subtraction of the whole tag time, which removes the
+48-bit 3:1 select of the candidate slots and the coarse - 1 chain, and
+the drift clamp is taken from the top bits of the sum instead of two
+compare chains. Together these take the binner from 1,676 to 1,459 LUT
+cells without the rule, and that version passes the release 1.0
+`binner-smoke`, which compares the stream with its model with drift
+tracking on. The clamp was also checked against the old expression on
+every 20-bit sum. The rule, its state and the register block then add
+320 LUT cells.
+
+The first version of the rule subtracted L in the rule stage and then
+compared the difference with D, two carry chains in series behind the
+read of L, and it failed on seeds 1 and 4 (10.15 ns on seed 1, 6.47 ns of
+it routing). Forming t - D in the drift stage leaves one chain in the rule
+stage, but seed 1 then failed on the age step: from the previous item's
+count bits through the armed select and the decision into the write
+enable of L, 11 LUT levels and 8.58 ns of routing. The age step, the
+photon's channel decode and D != 0 are now registered in the drift stage,
+so the decision is one LUT behind the sign of t - D - L. The last change,
+the access in a free cycle, moved the worst path on every seed into the
+drift stage:
+
+```
+seed 2, 9.59 ns (3.62 ns logic, 5.97 ns routing)
+drift_written_TRELLIS_FF_Q_7.Q -> 3 LUT4 (zero entry select) -> drift DPRAM read
+  -> time_a CCU2C chain, bits 0 to 32 -> t - D CCU2C chain -> dead_end_b_TRELLIS_FF_Q_18.DI
+```
+
+The release loop itself is unchanged. The worst seed keeps 4.3 % over
+100 MHz, against 9.5 % before.
+
+| resource | before | after |
+| --- | --- | --- |
+| LUT4 after synthesis | 710 | 649 |
+| CCU2C | 281 | 297 |
+| TRELLIS_DPR16X4 | 51 | 73 |
+| TRELLIS_FF | 894 | 921 |
+| TRELLIS_COMB after packing | 1,676 | 1,779 |
+
+`make unit-size` gives the binner 1,779 LUT cells and no EBR, 104 LUT
+cells (6.2 %) over its baseline of 1,675 and 63 under the limit of 1,842.
+The register bus and control unit measures 1,112 LUT cells at 7361fa8 and
+1,203 with the four binner blocks on the bus, 91 more (8.2 %).
+
+The figures are out of context, so the routes to the calibration unit,
+the queue and the register bus are not included, and hold is unchecked.
+`make pnr` was not run with this RTL.
