@@ -625,9 +625,22 @@ def apply_to_line(raw, code, kind, original, mutated):
     return raw[:tokens[first][1]] + mutated + raw[tokens[last][2]:], 1
 
 
+def line_ranges(specs):
+    """Line ranges by file from PATH:FIRST-LAST arguments."""
+    ranges = {}
+    for spec in specs:
+        match = re.fullmatch(r"(.+):(\d+)-(\d+)", spec)
+        if not match or int(match.group(2)) > int(match.group(3)):
+            raise MutateError(f"--lines {spec}: expected PATH:FIRST-LAST")
+        ranges.setdefault(match.group(1), []).append((int(match.group(2)), int(match.group(3))))
+    return ranges
+
+
 def draw(args):
     rows = read_table()
     registered = registered_tests(ROOT)
+    ranges = line_ranges(args.lines)
+    override = " ".join(args.tests.split()) if args.tests else None
     rng = random.Random(args.seed)
     taken = {(row["file"], row["anchor"]) for row in rows}
     next_number = max([id_number(row["id"]) for row in rows] +
@@ -637,16 +650,24 @@ def draw(args):
     # Group the candidate lines by unit, reading the committed files only
     groups = {}
     sources = {}
-    for name in committed_design_files(args.commit):
+    names = committed_design_files(args.commit)
+    missing = sorted(set(ranges) - set(names))
+    if missing:
+        raise MutateError(f"--lines names {', '.join(missing)}, not a design file of {args.commit}")
+    for name in names:
+        if ranges and name not in ranges:
+            continue
         text = subprocess.run(["git", "-C", str(ROOT), "show", f"{args.commit}:{name}"],
                               capture_output=True, text=True, check=True).stdout
         source = Source(ROOT / name, text)
         sources[name] = source
         unit, tests = unit_of(name)
-        for test in tests:
+        for test in override.split() if override else tests:
             if test not in registered:
                 raise MutateError(f"{name}: catching test {test} is not registered in mk/*.mk")
         for index in eligible_lines(source):
+            if ranges and not any(first <= index + 1 <= last for first, last in ranges[name]):
+                continue
             if (name, source.norm[index]) in taken:
                 continue
             if source.norm.count(source.norm[index]) != 1:
@@ -665,8 +686,10 @@ def draw(args):
     added = []
     for unit in plan:
         for _ in range(200):
+            if not groups[unit]:
+                raise MutateError(f"unit {unit} has no line left to draw from")
             name, index = rng.choice(groups[unit])
-            key = " ".join(unit_of(name)[1])
+            key = override or " ".join(unit_of(name)[1])
             source = sources[name]
             used = {text for text in re.findall(r'SITE "([^"]+)"', source.text)} if source.kind == "lpf" else None
             choices = mutations_of(source, index, used, pins, rng)
@@ -1075,6 +1098,9 @@ def main():
     drawing.add_argument("--count", type=int, default=10)
     drawing.add_argument("--constraint-rows", type=int, default=2)
     drawing.add_argument("--commit", default="HEAD", help="draw from the files of this commit")
+    drawing.add_argument("--lines", action="append", default=[], metavar="PATH:FIRST-LAST",
+                         help="draw only from these lines of the commit, repeatable")
+    drawing.add_argument("--tests", help="catching tests of every drawn row instead of those of its unit")
     drawing.add_argument("--dry-run", action="store_true")
 
     for name, text in (("run", "run the named rows"), ("check", "run every row and require a catch")):

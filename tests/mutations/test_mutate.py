@@ -162,6 +162,18 @@ class Verdicts(unittest.TestCase):
         self.assertEqual(mutate.judge(mutate.MutateError("x"), passing)[0], "error")
 
 
+class Ranges(unittest.TestCase):
+    def test_ranges_by_file(self):
+        ranges = mutate.line_ranges(["rtl/a.v:10-20", "rtl/a.v:30-30", "rtl/b.v:1-5"])
+        self.assertEqual(ranges, {"rtl/a.v": [(10, 20), (30, 30)], "rtl/b.v": [(1, 5)]})
+        self.assertEqual(mutate.line_ranges([]), {})
+
+    def test_bad_range(self):
+        for spec in ("rtl/a.v", "rtl/a.v:20-10", "rtl/a.v:x-3"):
+            with self.assertRaisesRegex(mutate.MutateError, "PATH:FIRST-LAST"):
+                mutate.line_ranges([spec])
+
+
 class Bookkeeping(unittest.TestCase):
     def setUp(self):
         self.folder = tempfile.TemporaryDirectory()
