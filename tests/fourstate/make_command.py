@@ -10,16 +10,33 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import host, packets, registers  # noqa: E402
-from model.registers import CONSTANT, SETTING  # noqa: E402
+from model.registers import CONSTANT, COUNTER, SETTING  # noqa: E402
 
 TAG = 0x46535401
 FULL = 0xFFFFFFFF
 
-# Registers read by each case
+# Marks the end of a frame in a command file, followed by the inter-frame gap
+FRAME_END = 0x100
+
+
+def binner_lanes(first, last):
+    return [register.name for register in registers.TABLE
+            if register.block == "binner" and 0x6000 + 0x100 * first <= register.address < 0x6100 + 0x100 * last]
+
+
+# Command frames of each case, as the registers that each one reads
 CASES = {
-    "identity": ["system.IDENTITY"],
-    "counters": [register.name for register in registers.TABLE if register.block == "packer"],
+    "identity": [["system.IDENTITY"]],
+    "counters": [[register.name for register in registers.TABLE if register.block == "packer"] +
+                 ["system.CLAMP_COUNT"],
+                 binner_lanes(0, 1),
+                 binner_lanes(2, 3)],
 }
+
+# No hit and no write reach the design in these runs, so these counts must
+# read 0 and not only be free of X
+IDLE_ZERO = {"system.CLAMP_COUNT"} | {register.name for register in registers.TABLE
+                                      if register.block == "binner" and register.kind == COUNTER}
 
 
 def write_hex(path, values, width, case):
@@ -27,32 +44,43 @@ def write_hex(path, values, width, case):
     path.write_text(header + "".join(f"{value:0{width}x}\n" for value in values))
 
 
-def make_case(out, case, names):
+def make_case(out, case, frames):
     values = {register.name: register.reset for register in registers.TABLE}
     unit_mac = (values["packer.LOCAL_MAC_HIGH"] << 32) | values["packer.LOCAL_MAC_LOW"]
     unit_ip = values["packer.LOCAL_IP"]
     unit_port = values["packer.CONTROL_PORT"]
 
-    # Build the command frame on the wire
-    targets = [registers.lookup(name) for name in names]
-    operations = [{"write": False, "address": target.address, "data": 0} for target in targets]
-    words = host.command_words(operations, TAG)
-    payload = struct.pack(f">{len(words)}I", *words)
-    frame = packets.udp_frame(payload, host.mac_bytes(host.HOST_MAC), host.mac_bytes(unit_mac),
-                              host.ip_bytes(host.HOST_IP), host.ip_bytes(unit_ip), host.HOST_PORT, unit_port)
-    wire = host.PREAMBLE + frame
-    write_hex(out / f"{case}.command.hex", wire, 2, case)
+    wire = []
+    replies = [len(frames)]
+    for index, names in enumerate(frames):
+        if not 0 < len(names) <= host.MAX_OPERATIONS:
+            sys.exit(f"[make_command] FAIL {case}: frame {index} reads {len(names)} registers, "
+                     f"1 to {host.MAX_OPERATIONS} fit in one command")
 
-    # Expect the header back, status OK, and the reset value of every
-    # constant and setting. Counters and status are checked for X only.
-    expected = [words[0], FULL, TAG, FULL]
-    for target in targets:
-        known = target.kind in (CONSTANT, SETTING)
-        expected += [target.address, FULL, target.reset if known else 0, FULL if known else 0]
-    fields = [host.HOST_MAC >> 32, host.HOST_MAC & 0xFFFFFFFF, unit_port, host.HOST_PORT, len(words)]
-    write_hex(out / f"{case}.reply.hex", fields + expected, 8, case)
-    print(f"[make_command] {case}: {len(wire)} bytes on the wire, {len(names)} reads, "
-          f"{len(words)} reply words")
+        # Build the command frame on the wire
+        targets = [registers.lookup(name) for name in names]
+        operations = [{"write": False, "address": target.address, "data": 0} for target in targets]
+        words = host.command_words(operations, TAG + index)
+        payload = struct.pack(f">{len(words)}I", *words)
+        frame = packets.udp_frame(payload, host.mac_bytes(host.HOST_MAC), host.mac_bytes(unit_mac),
+                                  host.ip_bytes(host.HOST_IP), host.ip_bytes(unit_ip), host.HOST_PORT, unit_port)
+        on_wire = host.PREAMBLE + frame
+        wire += list(on_wire) + [FRAME_END]
+
+        # Expect the header back, status OK, and the reset value of every
+        # constant and setting. Other counters and status are checked for X only.
+        expected = [words[0], FULL, TAG + index, FULL]
+        for target in targets:
+            known = target.kind in (CONSTANT, SETTING) or target.name in IDLE_ZERO
+            value = 0 if target.name in IDLE_ZERO else target.reset
+            expected += [target.address, FULL, value if known else 0, FULL if known else 0]
+        replies += [host.HOST_MAC >> 32, host.HOST_MAC & 0xFFFFFFFF, unit_port, host.HOST_PORT, len(words)]
+        replies += expected
+        print(f"[make_command] {case}: frame {index}, {len(on_wire)} bytes on the wire, {len(names)} reads, "
+              f"{len(words)} reply words")
+
+    write_hex(out / f"{case}.command.hex", wire, 3, case)
+    write_hex(out / f"{case}.reply.hex", replies, 8, case)
 
 
 def main():
@@ -61,8 +89,8 @@ def main():
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for case, names in CASES.items():
-        make_case(out, case, names)
+    for case, frames in CASES.items():
+        make_case(out, case, frames)
 
 
 if __name__ == "__main__":

@@ -13,30 +13,37 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "fourstate"
 CASES = ROOT / "tests" / "cases" / "fourstate"
 
-# The planted fault removes the reset of a receiver's lock flag, which
-# drives led
-PLANT_FILE = "rtl/link/tt_link_rx.v"
-PLANT_LINE = "            locked_core       <= 1'b0;\n"
-PLANT_PORT = "led"
+# Planted faults: the file, the line and its replacement, and the failure
+# line that must name the fault. "lock" removes the reset of a receiver's
+# lock flag, which drives led. "dead-time" leaves the binner's dead times
+# without their clear after reset, so a DEAD_TIME read returns X.
+PLANTS = {
+    "lock": ("rtl/link/tt_link_rx.v", "            locked_core       <= 1'b0;\n", "",
+             r"\bled = ", "locked_core keeps no reset"),
+    "dead-time": ("rtl/lane/tt_binner.v", "        if (clearing || (access && reg_write && dead_word))\n",
+                  "        if (access && reg_write && dead_word)\n",
+                  r"binner \d reg_rdata = ", "dead_time is not cleared after reset"),
+}
 
 
 def say(text):
     print(f"[fourstate] {text}", flush=True)
 
 
-def planted_copy(work):
-    original = (ROOT / PLANT_FILE).read_text()
-    if original.count(PLANT_LINE) != 1:
-        say(f"FAIL: {PLANT_FILE} does not hold the planted line exactly once")
+def planted_copy(work, plant):
+    name, line, replacement, _, description = PLANTS[plant]
+    original = (ROOT / name).read_text()
+    if original.count(line) != 1:
+        say(f"FAIL: {name} does not hold the planted line exactly once")
         sys.exit(1)
-    target = work / "planted" / pathlib.Path(PLANT_FILE).name
+    target = work / "planted" / pathlib.Path(name).name
     target.parent.mkdir(parents=True, exist_ok=True)
-    target.write_text(original.replace(PLANT_LINE, ""))
-    say(f"planted {target}: locked_core keeps no reset")
+    target.write_text(original.replace(line, replacement))
+    say(f"planted {target}: {description}")
     return target
 
 
-def simulate(work, sources, case, end_us, limit):
+def simulate(work, sources, case, end_us, repeat_us, limit):
     binary = work / "tb_fourstate.vvp"
     command = ["iverilog", "-g2005", "-Wall", "-Wno-timescale", "-Wno-sensitivity-entire-array",
                "-s", "tb_fourstate", "-o", str(binary)] + [str(name) for name in sources]
@@ -53,6 +60,7 @@ def simulate(work, sources, case, end_us, limit):
     try:
         process = subprocess.Popen(["vvp", "-n", str(binary), f"+command={CASES / (case + '.command.hex')}",
                                     f"+reply={CASES / (case + '.reply.hex')}", f"+end_us={end_us}",
+                                    f"+repeat_us={repeat_us}",
                                     f"+snapshot={work / 'snapshot.vcd'}"],
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
@@ -103,8 +111,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--end-us", type=int, default=60)
     parser.add_argument("--limit", type=int, default=600, help="wall-clock seconds for the simulation")
+    parser.add_argument("--repeat-us", type=int, default=0, help="send the commands again at this time")
     parser.add_argument("--case", default="identity", help="command and reply files in tests/cases/fourstate")
-    parser.add_argument("--plant", action="store_true", help="run on the planted fault, which must fail")
+    parser.add_argument("--plant", choices=sorted(PLANTS), help="run on a planted fault, which must fail")
     args = parser.parse_args()
     work = pathlib.Path(args.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -119,12 +128,12 @@ def main():
             say(f"FAIL: {CASES / name} is missing, run tests/fourstate/make_command.py")
             sys.exit(1)
     if args.plant:
-        replaced = planted_copy(work)
-        rtl = [replaced if name == ROOT / PLANT_FILE else name for name in rtl]
+        replaced = planted_copy(work, args.plant)
+        rtl = [replaced if name == ROOT / PLANTS[args.plant][0] else name for name in rtl]
     models = sorted((ROOT / "sim" / "ecp5").glob("*.v"))
     bench = [HERE / "tb_fourstate.v", HERE / "fourstate_chip.v"]
 
-    status, lines = simulate(work, bench + rtl + models, args.case, args.end_us, args.limit)
+    status, lines = simulate(work, bench + rtl + models, args.case, args.end_us, args.repeat_us, args.limit)
     # List the registers still unknown at the end, for the record only
     snapshot = work / "snapshot.vcd"
     if snapshot.exists():
@@ -140,13 +149,14 @@ def main():
         say("FAIL: the run printed both PASS and FAIL lines")
         sys.exit(1)
 
-    # Judge the planted run by the port that it names
+    # Judge the planted run by the signal that it names
     if args.plant:
-        named = [line for line in failures if re.search(rf"\b{PLANT_PORT} = ", line)]
+        pattern = PLANTS[args.plant][3]
+        named = [line for line in failures if re.search(pattern, line)]
         if passed or not named:
-            say(f"FAIL: the planted fault was not caught on {PLANT_PORT}")
+            say(f"FAIL: the planted fault was not caught by a failure matching '{pattern}'")
             sys.exit(1)
-        say(f"PASS: the planted fault fails the run on {PLANT_PORT}")
+        say(f"PASS: the planted fault fails the run: {named[0]}")
         return
     if not passed:
         say("FAIL: the four-state run failed")

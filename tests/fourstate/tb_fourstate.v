@@ -217,6 +217,75 @@ module tb_fourstate;
         if (powered && ^phy_reset_n === 1'bx)
             flag_port(8, "phy_reset_n", "X or Z after power-up", {7'd0, phy_reset_n});
 
+    // Binner outputs on every core edge while the binner's own reset is low,
+    // and its read data whenever it acknowledges
+    integer binner_bad [0:3];
+    time    binner_first [0:3];
+    integer binner_reads [0:3];
+    integer binner_items [0:3];
+    integer binner_restarts [0:3];
+
+    initial
+        for (port = 0; port < 4; port = port + 1) begin
+            binner_bad[port] = 0;
+            binner_first[port] = 0;
+            binner_reads[port] = 0;
+            binner_items[port] = 0;
+            binner_restarts[port] = 0;
+        end
+
+    task flag_binner;
+        input integer      index;
+        input [8*16-1:0]   name;
+        input [8*32-1:0]   rule;
+        input [63:0]       value;
+        begin
+            binner_bad[index] = binner_bad[index] + 1;
+            if (binner_bad[index] == 1) begin
+                binner_first[index] = $time;
+                $display("[fourstate] FAIL %0.3f us: binner %0d %0s = %h, %0s", $time / 1.0e6, index, name,
+                         value, rule);
+            end
+        end
+    endtask
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : binner_checks
+            always @(posedge dut.clk_core)
+                if (core_live) begin
+                    if (dut.lanes[lane].binner.rst !== 1'b0 && dut.lanes[lane].binner.rst !== 1'b1)
+                        flag_binner(lane, "rst", "X or Z after core release", {63'd0, dut.lanes[lane].binner.rst});
+                    else if (dut.lanes[lane].binner.rst === 1'b0) begin
+                        if (^{dut.lanes[lane].binner.in_ready, dut.lanes[lane].binner.bank_valid,
+                              dut.lanes[lane].binner.bank_discard, dut.lanes[lane].binner.full_drop,
+                              dut.lanes[lane].binner.reg_ack, dut.lanes[lane].binner.reg_clamp} === 1'bx)
+                            flag_binner(lane, "control", "X or Z after its reset",
+                                        {58'd0, dut.lanes[lane].binner.in_ready, dut.lanes[lane].binner.bank_valid,
+                                         dut.lanes[lane].binner.bank_discard, dut.lanes[lane].binner.full_drop,
+                                         dut.lanes[lane].binner.reg_ack, dut.lanes[lane].binner.reg_clamp});
+                        if (^dut.lanes[lane].binner.restart_drops === 1'bx)
+                            flag_binner(lane, "restart_drops", "X or Z after its reset",
+                                        {58'd0, dut.lanes[lane].binner.restart_drops});
+                        if (^dut.lanes[lane].binner.bank_mark === 1'bx)
+                            flag_binner(lane, "bank_mark", "X or Z after its reset",
+                                        {16'd0, dut.lanes[lane].binner.bank_mark});
+                        if (dut.lanes[lane].binner.in_valid === 1'b1 && dut.lanes[lane].binner.in_ready === 1'b1) begin
+                            binner_items[lane] = binner_items[lane] + 1;
+                            if (dut.lanes[lane].binner.in_kind === 2'd3)
+                                binner_restarts[lane] = binner_restarts[lane] + 1;
+                        end
+                        if (dut.lanes[lane].binner.reg_ack === 1'b1) begin
+                            binner_reads[lane] = binner_reads[lane] + 1;
+                            if (^dut.lanes[lane].binner.reg_rdata === 1'bx)
+                                flag_binner(lane, "reg_rdata", "X or Z on an acknowledge",
+                                            {32'd0, dut.lanes[lane].binner.reg_rdata});
+                        end
+                    end
+                end
+        end
+    endgenerate
+
     // RGMII receive clock, free-running from power-up
     initial begin
         rgmii_rxc = 1'b0;
@@ -224,11 +293,19 @@ module tb_fourstate;
         forever #4000 rgmii_rxc = !rgmii_rxc;
     end
 
-    // Command frame, centred on the RXC edges
-    reg [7:0]      command [0:511];
+    // Command frames, centred on the RXC edges. A 0x100 entry in the file
+    // ends a frame, and 12 idle bytes follow it.
+    localparam [8:0] FRAME_END = 9'h100;
+    localparam integer GAP_BYTES = 12;
+
+    reg [8:0]      command [0:4095];
     reg [8*256-1:0] command_file;
-    integer        command_bytes;
+    integer        command_entries;
+    integer        command_frames;
     integer        sent;
+    integer        gap;
+    integer        repeat_us;
+    integer        passes;
     reg            sending;
     reg [7:0]      current;
 
@@ -237,29 +314,72 @@ module tb_fourstate;
         rgmii_rxd = 4'd0;
         sending = 1'b0;
         sent = 0;
-        command_bytes = 0;
+        gap = 0;
+        passes = 0;
+        command_entries = 0;
+        command_frames = 0;
         if (!$value$plusargs("command=%s", command_file)) begin
             $display("[fourstate] FAIL: no +command= file given");
             $finish;
         end
         $readmemh(command_file, command);
-        while (command_bytes < 512 && ^command[command_bytes] !== 1'bx)
-            command_bytes = command_bytes + 1;
-        if (command_bytes < 72) begin
-            $display("[fourstate] FAIL: %0s holds %0d bytes", command_file, command_bytes);
+        while (command_entries < 4096 && ^command[command_entries] !== 1'bx) begin
+            if (command[command_entries] == FRAME_END)
+                command_frames = command_frames + 1;
+            command_entries = command_entries + 1;
+        end
+        if (command_frames == 0 || command[command_entries - 1] != FRAME_END ||
+            command_entries < 73 * command_frames) begin
+            $display("[fourstate] FAIL: %0s holds %0d entries in %0d frames", command_file, command_entries,
+                     command_frames);
             $finish;
         end
+        if (!$value$plusargs("repeat_us=%d", repeat_us))
+            repeat_us = 0;
+
+        // Send every frame after the reset, and again after the links are live
         #(SEND_PS);
-        @(negedge rgmii_rxc);
-        sending = 1'b1;
-        $display("[fourstate] %0.3f us: command frame of %0d bytes starts on RGMII receive",
-                 $time / 1.0e6, command_bytes);
+        start_pass;
+        if (repeat_us > 0) begin
+            if (repeat_us * 64'd1000000 > $time)
+                #(repeat_us * 64'd1000000 - $time);
+            if (sending) begin
+                $display("[fourstate] FAIL %0.3f us: the first pass of commands is still being sent",
+                         $time / 1.0e6);
+                failures = failures + 1;
+            end else
+                start_pass;
+        end
     end
+
+    task start_pass;
+        begin
+            @(negedge rgmii_rxc);
+            sent = 0;
+            gap = 0;
+            sending = 1'b1;
+            passes = passes + 1;
+            $display("[fourstate] %0.3f us: %0d command frames in %0d bytes start on RGMII receive",
+                     $time / 1.0e6, command_frames, command_entries - command_frames);
+            $display("[fourstate] %0.3f us: binner items so far %0d %0d %0d %0d, restart items %0d %0d %0d %0d",
+                     $time / 1.0e6, binner_items[0], binner_items[1], binner_items[2], binner_items[3],
+                     binner_restarts[0], binner_restarts[1], binner_restarts[2], binner_restarts[3]);
+        end
+    endtask
 
     always @(negedge rgmii_rxc) begin
         #2000;
-        if (sending && sent < command_bytes) begin
-            current = command[sent];
+        if (sending && gap > 0) begin
+            gap = gap - 1;
+            rgmii_rxd = 4'd0;
+            rgmii_rx_ctl = 1'b0;
+        end else if (sending && sent < command_entries && command[sent] == FRAME_END) begin
+            sent = sent + 1;
+            gap = GAP_BYTES - 1;
+            rgmii_rxd = 4'd0;
+            rgmii_rx_ctl = 1'b0;
+        end else if (sending && sent < command_entries) begin
+            current = command[sent][7:0];
             rgmii_rxd = current[3:0];
             rgmii_rx_ctl = 1'b1;
         end else begin
@@ -277,10 +397,16 @@ module tb_fourstate;
         end
     end
 
-    // Expected reply: destination MAC, ports, word count, then a value and
-    // a mask for every payload word
-    reg [31:0]      expected [0:143];
+    // Expected replies: their number, then for each one the destination MAC,
+    // ports, word count, and a value and a mask for every payload word
+    localparam integer MAX_REPLIES = 8;
+
+    reg [31:0]      expected [0:1023];
+    integer         reply_base [0:MAX_REPLIES-1];
+    integer         reply_count;
     integer         reply_words;
+    integer         base;
+    integer         block;
     reg [8*256-1:0] reply_file;
 
     initial begin
@@ -289,10 +415,23 @@ module tb_fourstate;
             $finish;
         end
         $readmemh(reply_file, expected);
-        reply_words = expected[4];
-        if (^expected[4] === 1'bx || reply_words < 4 || reply_words > 66) begin
-            $display("[fourstate] FAIL: %0s holds no usable word count", reply_file);
+        reply_count = expected[0];
+        if (^expected[0] === 1'bx || reply_count < 1 || reply_count > MAX_REPLIES) begin
+            $display("[fourstate] FAIL: %0s holds no usable reply count", reply_file);
             $finish;
+        end
+
+        // Find each reply's block and check its word count
+        base = 1;
+        for (block = 0; block < reply_count; block = block + 1) begin
+            reply_base[block] = base;
+            reply_words = expected[base + 4];
+            if (^expected[base + 4] === 1'bx || reply_words < 4 || reply_words > 66 ||
+                base + 5 + 2 * reply_words > 1024) begin
+                $display("[fourstate] FAIL: %0s holds no usable word count for reply %0d", reply_file, block);
+                $finish;
+            end
+            base = base + 5 + 2 * reply_words;
         end
     end
 
@@ -386,7 +525,9 @@ module tb_fourstate;
             for (i = 0; i < 7; i = i + 1)
                 preamble_good = preamble_good && frame[i] == 8'h55;
             is_reply = {frame[20], frame[21]} == 16'h0800 && frame[31] == 8'd17 &&
-                       {frame[42], frame[43]} == expected[2][15:0];
+                       {frame[42], frame[43]} == expected[3][15:0];
+            base = reply_base[replies % reply_count];
+            reply_words = expected[base + 4];
 
             if (frame_unknown) begin
                 frame_bad("carries X or Z");
@@ -401,19 +542,22 @@ module tb_fourstate;
                                                 frame[frame_bytes - 3], frame[frame_bytes - 4]})
                 frame_bad("fails its FCS");
             else if (is_reply) begin
-                if ({frame[8], frame[9]} != expected[0][15:0] || word_at(10) != expected[1] ||
-                    {frame[44], frame[45]} != expected[3][15:0])
+                if ({frame[8], frame[9]} != expected[base][15:0] || word_at(10) != expected[base + 1] ||
+                    {frame[44], frame[45]} != expected[base + 3][15:0])
                     frame_bad("is a reply to the wrong host");
                 else begin
                     // compare the payload under its masks
                     reply_bytes = 42 + 4 * reply_words < 60 ? 60 : 42 + 4 * reply_words;
                     payload_good = frame_bytes == 8 + reply_bytes + 4;
+                    if (!payload_good)
+                        $display("[fourstate]     reply %0d has %0d bytes, expected %0d", replies,
+                                 frame_bytes, 8 + reply_bytes + 4);
                     for (i = 0; i < reply_words && payload_good; i = i + 1)
-                        if ((word_at(50 + 4 * i) & expected[6 + 2 * i]) !==
-                            (expected[5 + 2 * i] & expected[6 + 2 * i])) begin
+                        if ((word_at(50 + 4 * i) & expected[base + 6 + 2 * i]) !==
+                            (expected[base + 5 + 2 * i] & expected[base + 6 + 2 * i])) begin
                             payload_good = 1'b0;
                             $display("[fourstate]     reply word %0d is %h, expected %h under mask %h", i,
-                                     word_at(50 + 4 * i), expected[5 + 2 * i], expected[6 + 2 * i]);
+                                     word_at(50 + 4 * i), expected[base + 5 + 2 * i], expected[base + 6 + 2 * i]);
                         end
                     if (!payload_good)
                         frame_bad("is a reply with the wrong payload");
@@ -447,7 +591,10 @@ module tb_fourstate;
         if (!$value$plusargs("end_us=%d", end_us))
             end_us = 60;
         while ($time < end_us * 64'd1000000) begin
-            #(PROGRESS_PS);
+            if (end_us * 64'd1000000 - $time < PROGRESS_PS)
+                #(end_us * 64'd1000000 - $time);
+            else
+                #(PROGRESS_PS);
             $display("[fourstate] %0.3f us: led %b, %0d transmit frames, %0d replies",
                      $time / 1.0e6, led, frames, replies);
         end
@@ -474,6 +621,14 @@ module tb_fourstate;
             report_port(6, "phy_mdc", 1);
             report_port(7, "phy_mdio", 1);
             report_port(8, "phy_reset_n", 1);
+            for (port = 0; port < 4; port = port + 1)
+                if (binner_bad[port] == 0)
+                    $display("[fourstate]     binner %0d  %12.3f us  %14d  -, %0d accesses, %0d items", port,
+                             core_release / 1.0e6, 0, binner_reads[port], binner_items[port]);
+                else
+                    $display("[fourstate]     binner %0d  %12.3f us  %14d  %0.3f us, %0d accesses, %0d items", port,
+                             core_release / 1.0e6, binner_bad[port], binner_first[port] / 1.0e6,
+                             binner_reads[port], binner_items[port]);
             $display("[fourstate] chip clears %0d %0d %0d %0d, reference requests left unanswered %0d %0d %0d %0d",
                      chips[0].model.clears, chips[1].model.clears, chips[2].model.clears, chips[3].model.clears,
                      chips[0].model.requests, chips[1].model.requests, chips[2].model.requests,
@@ -482,8 +637,9 @@ module tb_fourstate;
                 $display("[fourstate] FAIL: a domain never left reset (core %b, eth_tx %b)", core_live, tx_live);
                 failures = failures + 1;
             end
-            if (replies != 1) begin
-                $display("[fourstate] FAIL: %0d good replies on RGMII transmit, expected 1", replies);
+            if (replies != reply_count * passes || passes != (repeat_us > 0 ? 2 : 1)) begin
+                $display("[fourstate] FAIL: %0d good replies on RGMII transmit after %0d passes, expected %0d",
+                         replies, passes, reply_count * (repeat_us > 0 ? 2 : 1));
                 failures = failures + 1;
             end
             if (lock_time == 0 || led !== 8'hFF) begin
@@ -499,6 +655,8 @@ module tb_fourstate;
             end
             for (port = 0; port < PORTS; port = port + 1)
                 failures = failures + bad_events[port];
+            for (port = 0; port < 4; port = port + 1)
+                failures = failures + binner_bad[port];
             if (failures == 0)
                 $display("[fourstate] PASS at %0.3f us: no unknown output, reply at %0.3f us, links locked at %0.3f us",
                          $time / 1.0e6, reply_time / 1.0e6, lock_time / 1.0e6);
