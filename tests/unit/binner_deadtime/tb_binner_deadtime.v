@@ -97,6 +97,13 @@ module tb_binner_deadtime;
                 $display("FAIL: stopped at the first error of the planted run");
                 $finish;
             end
+
+            // Stop a broken run early, because each unmatched tag slows the
+            // search of every later bank write
+            if (errors == 100) begin
+                $display("FAIL: stopped after %0d errors", errors);
+                $finish;
+            end
         end
     endtask
 
@@ -1306,6 +1313,50 @@ module tb_binner_deadtime;
         join
         settle;
         read_all;
+
+        // A core reset must disarm every channel by itself, so no restart item
+        // follows it here, and L still holds the hit before the reset. The
+        // counts stay below 2^13 slots, so that no age disarms the channel.
+        next_case("core reset disarms every channel without a restart item");
+        restart(48'd100);
+        base = {coarse + 48'd10, 4'd0};
+        set_dead(3'd5, 400);
+        photon_at(3'd5, base, 13'd0, KEPT);
+        photon_at(3'd5, base + 10, 13'd0, SUPPRESSED);
+        settle;
+        in_valid <= 1'b0;
+        rst <= 1'b1;
+        repeat (3) @(posedge clk);
+        rst <= 1'b0;
+        set_dead(3'd5, 400);
+        photon_at(3'd5, base + 100, 13'd0, KEPT);
+        photon_at(3'd5, base + 110, 13'd0, SUPPRESSED);
+        settle;
+        read_all;
+
+        // Clear SUPPRESSED_5 while suppressions of a saturated channel 4 pass
+        // the count stage during the wait for the free cycle
+        next_case("saturated count stays while another count is cleared");
+`ifdef SUPPRESSED_COUNT
+        set_dead(3'd4, 400);
+        #1;
+        `SUPPRESSED_COUNT[4] = 32'hFFFF_FFFF;
+        ref_count[4] = 32'hFFFF_FFFF;
+        base = {coarse + 48'd10, 4'd0};
+        photon_at(3'd4, base, 13'd0, KEPT);
+        fork
+            begin
+                for (n = 1; n < 40; n = n + 1) photon_at(3'd4, base + n, 13'd0, SUPPRESSED);
+            end
+            begin
+                repeat (4) access(1'b1, 8'd13, 32'd0);
+            end
+        join
+        access(1'b0, 8'd12, 32'd0);
+        if (read_data !== 32'hFFFF_FFFF) fail("saturated SUPPRESSED moved while another count was cleared");
+        settle;
+        read_all;
+`endif
 
         // Every kept tag was written or dropped at a restart item
         #1;

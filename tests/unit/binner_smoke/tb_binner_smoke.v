@@ -53,6 +53,14 @@ module tb_binner_smoke;
 
     always @(posedge clk) cycle <= cycle + 1;
 
+    // Stop a run that hangs, such as one in which the binner never takes an
+    // item. A passing run takes about 7,800 cycles.
+    always @(posedge clk)
+        if (cycle == 100000) begin
+            $display("FAIL: no end within %0d cycles", cycle);
+            $finish;
+        end
+
     task fail;
         input [8*80-1:0] text;
         begin
