@@ -4,7 +4,7 @@ COVERAGE := $(PYTHON) scripts/coverage.py
 COVERAGE_BUILD = $(BUILD)/coverage
 COVERAGE_JOBS ?= 8
 
-# Every scenario on tt_top, top-standin being the one left out because it runs another top
+# Every scenario on tt_top. top-standin runs another top and top-netlist-smoke the netlist, so both are left out.
 COVERAGE_SCENARIOS := top-smoke top-control top-control-errors top-drift-short \
                       top-crc-burst top-clock-stop top-dark top-false-lock \
                       top-chip-clock-stop top-chip-clock-stop-short top-skew-rejoin top-skew-rejoin-short \
@@ -13,7 +13,12 @@ COVERAGE_SCENARIOS := top-smoke top-control top-control-errors top-drift-short \
                       top-reset-board top-reset-core top-reset-link0 top-reset-link1 top-reset-link2 top-reset-link3 \
                       top-reset-eth-tx top-reset-eth-rx top-mid-clear top-eth-tx-hold \
                       top-clears-apart top-clears-close top-crc-burst-hits top-small-k top-drift-ramp \
-                      top-losses-core top-losses-link top-losses-eth-tx top-losses-eth-rx
+                      top-losses-core top-losses-link top-losses-eth-tx top-losses-eth-rx \
+                      top-trigger-wander top-failover-lag-reply \
+                      top-deadtime top-peak-deadtime top-sustained-deadtime \
+                      top-deadtime-reset-board top-deadtime-reset-core top-deadtime-reset-link0 \
+                      top-deadtime-reset-link1 top-deadtime-reset-link2 top-deadtime-reset-link3 \
+                      top-deadtime-reset-eth-tx top-deadtime-reset-eth-rx
 COVERAGE_RUNS := $(addprefix coverage-run-,$(COVERAGE_SCENARIOS))
 
 .PHONY: coverage coverage-report coverage-selftest $(COVERAGE_RUNS)

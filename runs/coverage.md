@@ -215,3 +215,66 @@ start values. The 49 lines left are those listed above plus two new ones:
 | file | lines | reason |
 | --- | --- | --- |
 | rtl/io/tt_resets.v | 93, 94 | The release of the PHY reset after 750,000 core cycles (10 ms). No scenario runs that long (the longest runs about 3 ms). `io-resets` runs the same count with 8 cycles. |
+
+## Dead-time suppression at 03d3478
+
+The scenario list now holds 55 scenarios, every one of `tests/cases/top/`
+on `tt_top` except `top-standin` and `top-netlist-smoke`, which runs the
+synthesized netlist. The eleven dead-time scenarios (`top-deadtime`,
+`top-peak-deadtime`, `top-sustained-deadtime` and the eight
+`top-deadtime-reset-*`) and the two later limit scenarios
+(`top-trigger-wander`, `top-failover-lag-reply`) were added. The run came
+from a clean clone of 03d3478 with this list:
+
+    make coverage BUILD=<build folder> COVERAGE_JOBS=6
+
+It took 11 minutes of wall time on the shared machine.
+
+    [coverage] merging 55 coverage files into .../coverage/report/merged.dat
+    [coverage] 49 uncovered lines listed in .../coverage/report/uncovered.txt
+    [coverage] total 2864 of 2913 lines, 98.32 %, threshold 90.0 %
+
+The figure is above the 90 % limit, but the target failed, because two
+runs failed their own checks. `top-reset-core` and `top-reset-eth-rx`
+stopped with
+
+    [run_top] FAIL: host[1] starts 238122.7 ns after the core reset ends, not on the first RXC edge
+
+Their first-cycle packet now starts at 240.155 us, 12 ns before the reset
+in mid-traffic ends at 240.167 us, so it is checked against the power-up
+reset. `make top-reset-core top-reset-eth-rx` on the plain model fails in
+the same way at 03d3478, so the coverage build is not the cause. The
+packet times in the two scenario files were placed from an earlier run and
+were not moved here.
+
+| file | covered | coverable | percent |
+| --- | ---: | ---: | ---: |
+| rtl/lane/tt_binner.v | 175 | 175 | 100.0 |
+| rtl/regs/tt_regbus.v | 73 | 79 | 92.4 |
+| rtl/regs/tt_sys_regs.v | 62 | 63 | 98.4 |
+| rtl/queue/tt_queue.v | 143 | 144 | 99.3 |
+| total | 2,864 | 2,913 | 98.3 |
+
+Every line that dead-time suppression added is covered, in `tt_binner.v`
+and in the group 6 decode of `tt_regbus.v`. The same runs merged without
+the eleven dead-time scenarios also give 2,864 lines, because the register
+sweep of `top-control` writes every DEAD_TIME and its traffic reaches every
+binner line. Line coverage does not show whether a tag was suppressed,
+which is left to the checks of the dead-time scenarios.
+
+The 49 lines left differ from the release list as follows.
+
+| file | lines | change |
+| --- | --- | --- |
+| rtl/lane/tt_calibration.v | 642 | the DECODE_ERRORS count of line 608, moved |
+| rtl/regs/tt_regbus.v | 190 to 194, 203 | TIMEOUT, moved by the pipelined read-back, and the cancel of the block's stage at the time-out. Every block of `tt_top` answers. |
+| rtl/link/tt_link_rx.v | 386, 387 | now covered, by `top-trigger-wander` |
+| rtl/queue/tt_queue.v | 452 | newly uncovered: a read of the free queue offset 0x0C |
+| rtl/regs/tt_sys_regs.v | 114 | newly uncovered: a write to a read-only system register |
+
+Lines 452 and 114 are old lines that no run of this set reaches, as the
+per-run counts show. Before the pipelined read-back every block decoded
+the shared address of every access, so accesses to other blocks passed
+through these default arms. Each block now sees only its own accesses, and
+no scenario reads queue offset 0x0C or writes a read-only system register.
+That cause was read from the RTL and not checked with a run.
