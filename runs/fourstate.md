@@ -150,3 +150,62 @@ change, `lint-rtl`, `io-lint`, `io-capture`, `io-clocks`, `io-resets`,
 * `phy_reset_n` is known from 1 ps only because Icarus arms the reset
   synchronizers before the PLL model's LOCK start value propagates at
   time 0.
+
+## Binner registers
+
+Since 9c3bfec `fourstate-counters` reads every register of the four binner
+blocks and system CLAMP_COUNT besides the packer registers. The 88 reads
+go in three command frames (the packer and CLAMP_COUNT, the binners of
+lanes 0 and 1, those of lanes 2 and 3), which are sent at 12 us, after
+the reset, and again at 48 us. By then every link has locked and been
+cleared, and each binner has taken 7 or 8 items, among them one restart
+item, so the second pass reads the blocks after traffic has passed
+through them. DEAD_TIME_n must read its reset value 0, and SUPPRESSED_n
+and CLAMP_COUNT must read 0, because no hit and no write reaches the
+design. The other counters are still checked for X only.
+
+Every four-state run now also watches the four binners on each core edge
+once their own reset copy is low. `in_ready`, `bank_valid`,
+`bank_discard`, `full_drop`, `restart_drops`, `bank_mark`, `reg_ack` and
+`reg_clamp` must never hold X or Z, and `reg_rdata` none in a cycle with
+`reg_ack`.
+
+`fourstate-planted-dead-time` (outside CI) runs the same case on a copy
+of `tt_binner.v` whose dead-time write leaves out the clear after reset,
+so DEAD_TIME stays X in Icarus. It passes only when a failure line names
+a binner's `reg_rdata`. The four targets were run side by side on
+9c3bfec with
+
+    make -k -j4 fourstate fourstate-planted fourstate-counters fourstate-planted-dead-time BUILD=<build folder>
+
+| target | outcome | wall time | detail |
+| --- | --- | ---: | --- |
+| `fourstate` | pass | 59 s | reply at 13.2 us, no binner event |
+| `fourstate-planted` | pass (the run fails as required) | 54 s | `led` unknown at the core release |
+| `fourstate-counters` | pass | 65 s | 6 replies as expected, 32 accesses and 63 or 64 items per binner, no X |
+| `fourstate-planted-dead-time` | pass (the run fails as required) | 72 s | X on the first DEAD_TIME read of each binner, and 4 of the 6 replies carry X |
+
+`fourstate-counters` took 63 s for its single frame before, so the change
+adds a few seconds to CI. From its log:
+
+    [fourstate] 48.002 us: binner items so far 8 8 7 7, restart items 1 1 1 1
+    [fourstate] 66.370 us: reply of 310 bytes, 66 payload words as expected, first read data 00000000
+    [fourstate]     binner 0         2.033 us               0  -, 32 accesses, 64 items
+    [fourstate] PASS at 72.000 us: no unknown output, reply at 66.370 us, links locked at 15.593 us
+
+and from the planted run:
+
+    [fourstate] FAIL 18.847 us: binner 0 reg_rdata = 000000000000xxxx, X or Z on an acknowledge
+    [fourstate] FAIL 24.442 us: transmit frame of 318 bytes carries X or Z
+    [fourstate]     UDP payload word 3 = 0000xxxx
+
+The packer counters that read X at 5b45837 read known values since
+fe73df7, which starts the receiver's event flags at 0, and
+`fourstate-counters` has passed in CI since then.
+
+The binner's count RAM and drift RAM start at 0 from their `initial`
+blocks, as the device does after configuration, so a missing clear of
+either after reset does not show in this run. The last accepted times have
+neither a start value nor a clear and are only read for an armed channel.
+No photon reaches a binner, so the rule, the armed flags and the age
+never judge a tag here, and no core reset is made in mid-run.
