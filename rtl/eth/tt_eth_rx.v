@@ -112,11 +112,16 @@ module tt_eth_rx (
     reg  [31:0] store_data;
     reg  [1:0]  lane;
     reg  [6:0]  payload_word;
+    reg         payload_room;
     reg         in_payload;
     reg         ip_window;
 
-    // drop a frame that meets a stopped crossing in its payload
-    assign cut_payload = state == FRAME && rx_valid && !run && (in_payload || position == 6'd41);
+    // Drop a frame that meets a stopped crossing in its payload. cut_window
+    // follows state == FRAME && (in_payload || position == 41) a cycle
+    // ahead, to keep the decode off the lost count.
+    reg         cut_window;
+
+    assign cut_payload = cut_window && rx_valid && !run;
 
     always @(posedge clk) begin
         store <= 1'b0;
@@ -147,6 +152,7 @@ module tt_eth_rx (
                     ip_window <= 1'b0;
                     lane <= 2'd0;
                     payload_word <= 7'd0;
+                    payload_room <= 1'b1;
                     state <= FRAME;
                 end else if (!rx_preamble || rx_error) begin
                     state <= DISCARD;
@@ -228,8 +234,9 @@ module tt_eth_rx (
                     // store the command payload in the slot
                     if (in_payload) begin
                         lane <= lane + 2'd1;
-                        if (lane == 2'd3 && payload_word != 7'd66) begin
+                        if (lane == 2'd3 && payload_room) begin
                             payload_word <= payload_word + 7'd1;
+                            payload_room <= (payload_word != 7'd65);
                             store <= have_slot;
                             store_addr <= {slot, payload_word + 7'd4};
                             store_data <= shifted[31:0];
@@ -251,6 +258,10 @@ module tt_eth_rx (
             frame_end <= 1'b0;
         end
     end
+
+    always @(posedge clk)
+        cut_window <= state == FRAME && rx_valid && !rst && !cut_payload
+                      && (cut_window || position == 6'd40);
 
     // judge the frame once it has ended
     wire [7:0]  count = magic[7:0];

@@ -43,6 +43,7 @@ module tt_eth_tx (
     localparam [7:0] KIND_ARP = 8'd2;
 
     reg  [2:0]   state;
+    reg          launch;
     reg          from_reply;
     reg          favor_reply;
     reg  [2:0]   load_step;
@@ -102,6 +103,13 @@ module tt_eth_tx (
     reg          in_header;
     reg          has_payload;
     reg          fetch_first;
+
+    // position decodes, registered a byte ahead
+    reg          at_sfd;
+    reg          at_first;
+    reg          at_sum_high;
+    reg          at_sum_low;
+    reg          at_last;
     wire [PREFIX_BYTES*8-1:0] ip_prefix = {
         dest_mac, source_mac, 16'h0800,
         8'h45, 8'h00, ip_length, ident, 16'h4000, 8'd64, 8'd17, 16'h0000,
@@ -125,6 +133,7 @@ module tt_eth_tx (
     reg          byte_enable;
     reg          byte_error;
     reg          byte_first;
+    reg          byte_sfd;
     reg          byte_fcs;
     reg  [1:0]   byte_fcs_index;
 
@@ -157,7 +166,9 @@ module tt_eth_tx (
         byte_enable <= 1'b0;
         byte_error <= 1'b0;
         byte_first <= 1'b0;
+        byte_sfd <= 1'b0;
         byte_fcs <= 1'b0;
+        launch <= 1'b0;
 
         if (gap != 4'd0)
             gap <= gap - 4'd1;
@@ -192,11 +203,10 @@ module tt_eth_tx (
                 end
                 if (load_step >= 3'd3)
                     load_word[load_step[1:0] - 2'd3] <= read_word;
-                if (load_step == 3'd4) begin
+                if (load_step == 3'd4)
                     load_arp <= from_reply && load_word[0][31:24] == KIND_ARP;
-                    load_words <= (from_reply && load_word[0][31:24] == KIND_ARP) ? 9'd0
-                                                                                  : load_word[0][8:0];
-                end
+                if (load_step == 3'd5)
+                    load_words <= load_arp ? 9'd0 : load_word[0][8:0];
                 if (load_step == 3'd6)
                     state <= READY;
             end
@@ -222,38 +232,37 @@ module tt_eth_tx (
                 end
                 udp_length <= {5'd0, load_words, 2'd0} + 16'd8;
                 ip_length <= {5'd0, load_words, 2'd0} + 16'd28;
-                if (gap == 4'd0)
+                if (gap == 4'd0) begin
                     state <= LAUNCH;
-                else
+                    launch <= 1'b1;
+                end else begin
                     state <= READY;
+                end
             end
 
-            LAUNCH: begin
-                // load the headers from the latched fields
-                prefix <= is_arp ? arp_prefix : ip_prefix;
-                pad_left <= (words >= 9'd5) ? 5'd0 : 5'd18 - {words[2:0], 2'd0};
-                position <= 6'd1;
-                in_header <= 1'b0;
-                has_payload <= (words != 9'd0);
-                fetch_first <= 1'b0;
-                sending <= 1'b1;
+            LAUNCH:
                 state <= PREFIX;
-            end
 
             PREFIX: begin
                 position <= position + 6'd1;
+                at_sfd <= (position == 6'd7);
+                at_first <= (position == 6'd8);
+                at_sum_high <= (position == 6'd32) && !is_arp;
+                at_sum_low <= (position == 6'd33) && !is_arp;
+                at_last <= (position == 6'd49);
                 byte_enable <= 1'b1;
-                byte_first <= (position == 6'd9);
+                byte_first <= at_first;
                 if (in_header) begin
                     byte_value <= prefix[PREFIX_BYTES*8-1 -: 8];
                     prefix <= prefix << 8;
                 end else begin
-                    byte_value <= (position == 6'd8) ? 8'hD5 : 8'h55;
-                    in_header <= (position == 6'd8);
+                    byte_value <= at_sfd ? 8'hD5 : 8'h55;
+                    byte_sfd <= at_sfd;
+                    in_header <= at_sfd;
                 end
-                if (position == 6'd33 && !is_arp)
+                if (at_sum_high)
                     byte_value <= checksum[15:8];
-                if (position == 6'd34 && !is_arp)
+                if (at_sum_low)
                     byte_value <= checksum[7:0];
                 fetch_first <= (position == 6'd45) && has_payload;
                 if (fetch_first)
@@ -261,7 +270,7 @@ module tt_eth_tx (
                 next_index <= 9'd1;
                 last_word <= (words == 9'd1);
                 lane <= 2'd0;
-                if (position == 6'd50) begin
+                if (at_last) begin
                     word <= read_word;
                     if (has_payload)
                         state <= PAYLOAD;
@@ -320,6 +329,24 @@ module tt_eth_tx (
             end
         endcase
 
+        // Load the headers from the latched fields. The launch register
+        // marks the LAUNCH cycle, so that the constant loads of the
+        // headers reset from a register and not from a state decode.
+        if (launch) begin
+            prefix <= is_arp ? arp_prefix : ip_prefix;
+            pad_left <= (words >= 9'd5) ? 5'd0 : 5'd18 - {words[2:0], 2'd0};
+            position <= 6'd1;
+            at_sfd <= 1'b0;
+            at_first <= 1'b0;
+            at_sum_high <= 1'b0;
+            at_sum_low <= 1'b0;
+            at_last <= 1'b0;
+            in_header <= 1'b0;
+            has_payload <= (words != 9'd0);
+            fetch_first <= 1'b0;
+            sending <= 1'b1;
+        end
+
         // drop the frame in flight when the crossing stops
         if (!run) begin
             if (sending) begin
@@ -332,11 +359,13 @@ module tt_eth_tx (
             data_release <= 1'b0;
             reply_release <= 1'b0;
             sending <= 1'b0;
+            launch <= 1'b0;
             state <= IDLE;
         end
 
         if (rst) begin
             state <= IDLE;
+            launch <= 1'b0;
             sending <= 1'b0;
             gap <= 4'd0;
             favor_reply <= 1'b0;
@@ -352,7 +381,7 @@ module tt_eth_tx (
     wire [31:0] crc_next;
 
     tt_eth_crc32 frame_crc (
-        .crc_in  (byte_first ? 32'hFFFFFFFF : crc),
+        .crc_in  (crc),
         .data    (byte_value),
         .crc_out (crc_next)
     );
@@ -371,8 +400,13 @@ module tt_eth_tx (
             out_byte = byte_value;
     end
 
+    // Preset the CRC while the SFD is out, to keep the preset mux off the
+    // CRC logic. Every FCS follows a first byte, so the preset is harmless
+    // when a stop cuts the frame after the SFD.
     always @(posedge clk) begin
-        if (byte_enable && !byte_fcs && (byte_first || crc_started))
+        if (byte_sfd)
+            crc <= 32'hFFFFFFFF;
+        else if (byte_enable && !byte_fcs && (byte_first || crc_started))
             crc <= crc_next;
         txd_rise <= byte_enable ? out_byte[3:0] : 4'd0;
         txd_fall <= byte_enable ? out_byte[7:4] : 4'd0;

@@ -241,3 +241,127 @@ packer's input queue sits in registers and drops tags more than 25,000
 slots behind S: tt_packer 141.4 MHz against 100 MHz (412 FF, 652 LUT),
 tt_eth clk_core 138.4, eth_tx 173.5 and eth_rx 182.6 MHz. The other
 Ethernet units lie between 165 and 179 MHz.
+
+## After the core reset copies (fd89236)
+
+With the core reset copies in, `tt_eth` failed on every seed although the
+transmitter and receiver had not changed. The placement moved, and two
+long decode paths went over. In the transmitter the
+header byte choice compared `position` with 8, 33 and 34 in line, six LUT
+levels in front of `byte_value`. In the receiver the stop check compared
+`position` with 41 in front of the clock enable of the lost count, seven
+LUT levels.
+
+```
+seed 1, clk_eth_tx 160.49 MHz (FAIL at 166.00 MHz)
+clk-to-q  0.46  0.46 Source transmitter.position_TRELLIS_FF_Q_3.Q
+logic     0.21  1.70 Source transmitter.byte_first_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_Z.F
+logic     0.21  6.11 Source transmitter.in_header_..._LUT4_D_Z_LUT4_D.F
+setup     0.00  6.23 Source transmitter.byte_value_TRELLIS_FF_Q_6.DI
+1.71 ns logic, 4.52 ns routing
+
+seed 3, clk_eth_rx 158.23 MHz (FAIL at 166.00 MHz)
+clk-to-q  0.46  0.46 Source receiver.position_TRELLIS_FF_Q_5.Q
+logic     0.21  1.66 Source receiver.in_payload_LUT4_B_D_LUT4_Z_C_LUT4_D_Z_LUT4_Z.F
+logic     0.21  5.98 Source receiver.lost_TRELLIS_FF_Q_CE_LUT4_Z.F
+setup     0.00  6.32 Source receiver.lost_TRELLIS_FF_Q_1.CE
+1.71 ns logic, 4.61 ns routing
+```
+
+The transmitter now registers each compare of `position` one byte ahead
+(`at_sfd`, `at_first`, `at_sum_high`, `at_sum_low` and `at_last`), with
+`!is_arp` folded into the checksum marks. The CRC register is preset to all
+ones while the SFD is on the output (`byte_sfd`) instead of through a mux
+on the CRC input, and `load_words` is taken one load step later from the
+registered ARP flag. The receiver keeps `cut_window`, which equals
+`state == FRAME && (in_payload || position == 41)` and is formed a cycle
+ahead, and `payload_room`, which equals `payload_word != 66`, so the lost
+count and the store strobe no longer decode the counters.
+
+With these changes alone `tt_eth` passed on seed 1, but `tt_eth_tx` by
+itself failed on seeds 2 and 3 (163.53 and 157.95 MHz). The LAUNCH state
+loads the constant bits of `prefix` and the new marks through one shared
+LSR net, decoded from the one-hot state in three LUT levels:
+
+```
+seed 3, tt_eth_tx alone
+clk-to-q  0.46  0.46 Source state_TRELLIS_FF_Q_2.Q
+logic     0.21  1.56 Source in_header_LUT4_D_Z_LUT4_Z.F
+logic     0.21  2.95 Source in_header_LUT4_D_Z_LUT4_D.F
+logic     0.21  4.61 Source prefix_TRELLIS_FF_Q_2_LSR_LUT4_Z.F
+routing   1.37  5.97 Net prefix_TRELLIS_FF_Q_2_LSR (65,59) -> (68,48)
+setup     0.36  6.33 Source in_header_TRELLIS_FF_Q.LSR
+```
+
+The LAUNCH loads now follow a `launch` register, which is set in READY
+together with the state and cleared by a stop or a reset, so that LSR net
+is driven straight from a flip-flop.
+
+| run | clk_eth_tx (166) | clk_core (100) | clk_eth_rx (166) | tt_eth_tx alone | tt_eth_rx alone |
+| --- | --- | --- | --- | --- | --- |
+| seed 1, before | 160.49 MHz, fail | 140.73 MHz | 177.81 MHz | 196.27 MHz | 180.51 MHz |
+| seed 2, before | 181.49 MHz | 131.20 MHz | 163.67 MHz, fail | 190.95 MHz | 183.59 MHz |
+| seed 3, before | 162.44 MHz, fail | 123.90 MHz | 158.23 MHz, fail | 209.91 MHz | 188.64 MHz |
+| seed 1, after | 185.49 MHz | 121.92 MHz | 200.08 MHz | 252.65 MHz | 198.65 MHz |
+| seed 2, after | 185.56 MHz | 140.67 MHz | 213.13 MHz | 221.98 MHz | 200.88 MHz |
+| seed 3, after | 186.92 MHz | 135.30 MHz | 200.56 MHz | 224.97 MHz | 195.85 MHz |
+
+The rows before the fix are the runs at 0e1d03e, whose `tt_eth`,
+`tt_eth_tx` and `tt_eth_rx` sources are those of the parent of this change.
+The rows after it come from `make ooc-eth ETH_SEED=1`, `2` and `3`, each in
+an empty `BUILD` folder. No core logic changed, so the lower clk_core of
+seed 1 is placement spread. `tt_eth_tx` went from 1,004 to 1,011 FF and
+from 1,146 to 1,125 COMB, `tt_eth_rx` from 880 to 882 FF and from 752 to
+745 COMB, and `tt_eth` from 3,916 to 3,925 FF and from 3,950 to 3,947
+COMB.
+
+The critical eth_tx path of `tt_eth` is now the buffer read address, from
+the state through five LUT levels to the LSR of `reply_addr` or
+`data_addr` (5.35 to 5.39 ns on the three seeds). The eth_rx paths are a
+field compare, the frame length check and a `position` decode, 4.69 to
+5.00 ns.
+
+```
+seed 1, clk_eth_tx 185.49 MHz
+clk-to-q  0.46  0.46 Source transmitter.state_TRELLIS_FF_Q_3.Q
+logic     0.21  1.68 Source transmitter.fetch_first_LUT4_C_D_LUT4_Z.F
+logic     0.21  4.52 Source transmitter.reply_addr_TRELLIS_FF_Q_LSR_LUT4_Z.F
+setup     0.36  5.39 Source transmitter.reply_addr_TRELLIS_FF_Q.LSR
+1.86 ns logic, 3.54 ns routing
+
+seed 3, clk_eth_rx 200.56 MHz
+clk-to-q  0.46  0.46 Source receiver.position_TRELLIS_FF_Q_5.Q
+logic     0.21  1.32 Source receiver.ip_good_TRELLIS_FF_Q_CE_LUT4_Z_A_LUT4_Z.F
+logic     0.21  4.09 Source receiver.position_TRELLIS_FF_Q_LSR_LUT4_Z.F
+setup     0.36  4.99 Source receiver.position_TRELLIS_FF_Q.LSR
+1.86 ns logic, 3.13 ns routing
+```
+
+### Verification
+
+| check | result |
+| --- | --- |
+| RGMII stream before and after, `TB_TX_TRACE` | identical, 70,438 active cycles, for both initial-value seeds of eth-smoke |
+| old and new units in lockstep | no difference in 260 million cycles |
+| `make eth-lint eth-smoke eth-dpram lint-rtl` | pass |
+| `make top-smoke top-control top-control-errors` | pass |
+
+The lockstep run simulated the previous `tt_eth_tx` and `tt_eth_rx` next to
+the new ones in one Verilator model with the same inputs and compared every
+output on every edge. The inputs were random data and reply descriptors
+(ARP and command replies, 0 to 511 payload words), random received frames
+(ARP requests, command frames with good and bad headers, FCS errors,
+RX_ER, runts, truncated frames and frames over 2,047 bytes), a ring that
+is sometimes full, and random resets and stops of the crossing, including
+stops of one to three cycles. It was seen to fail on four planted faults:
+the cut window a byte early, the payload limit a word early, no CRC preset,
+and `launch` kept through a stop. That model was a scratch build and is
+not part of the repository. The test targets were run on an export of the
+committed tree with the two changed files.
+
+Of the registers that were there before, two now hold other values at
+times. The CRC register holds all ones while the first header byte is on
+the output, where it held a stale value that the input mux ignored, and
+`load_words` is loaded one cycle later, still a cycle before READY reads
+it. No whole-design placement was run, and no hold or
+crossing check was made out of context.
