@@ -69,6 +69,7 @@ module tt_top (
     wire [47:0]  slot_count;
     wire         clear_pulse;
     wire [3:0]   clear_chips;
+    wire         clear_is_global;
     /* verilator lint_off UNUSEDSIGNAL */
     // The receivers store their own offsets at the clear pulse
     wire [1:0]   ref_phase;
@@ -99,12 +100,11 @@ module tt_top (
         .slot          (slot_count),
         .clear_pulse   (clear_pulse),
         .clear_chips   (clear_chips),
+        .clear_all     (clear_is_global),
         .chip_offset   (chip_offset),
         .sync_out      (sync_out),
         .trig_out      (trig_out)
     );
-
-    wire clear_is_global = clear_pulse && clear_chips == 4'b1111;
 
     // Register bus
     wire         bus_req_valid;

@@ -14,6 +14,7 @@ module tt_timebase #(
     output reg [47:0]  slot,
     output reg         clear_pulse,
     output reg [3:0]   clear_chips,
+    output reg         clear_all,
     output     [191:0] chip_offset,
     output     [3:0]   sync_out,
     output     [3:0]   trig_out
@@ -179,9 +180,11 @@ module tt_timebase #(
             slot <= 48'd0;
             clear_pulse <= 1'b0;
             clear_chips <= 4'b0000;
+            clear_all <= 1'b0;
             offsets <= 192'd0;
         end else begin
             clear_pulse <= 1'b0;
+            clear_all <= 1'b0;
             if (next_phase_0) begin
                 if (clear_step == 4'd10 && clear_global_active)
                     slot <= 48'd0;
@@ -192,6 +195,10 @@ module tt_timebase #(
             if (clear_step == 4'd10) begin
                 clear_pulse <= 1'b1;
                 clear_chips <= active_chips;
+
+                // Decode a clear of every chip here, so that the flush
+                // reaches the queue, binners and packer from a register
+                clear_all <= active_chips == 4'b1111;
                 for (chip = 0; chip < 4; chip = chip + 1)
                     if (active_chips[chip])
                         offsets[48 * chip +: 48] <= clear_global_active ? 48'd0 : slot + 48'd10;

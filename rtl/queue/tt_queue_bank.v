@@ -133,7 +133,11 @@ module tt_queue_bank (
     wire       issue      = unread && heads_next != HEADS;
     wire       fresh      = reading && left == 2'd0;
 
-    wire [12:0] occupancy_next = occupancy + {12'd0, write2} - {12'd0, pop};
+    // Form both counts before the pop is known, so that the drain's late pick
+    // only selects between them
+    wire [12:0] occupancy_kept   = occupancy + {12'd0, write2};
+    wire [12:0] occupancy_popped = occupancy + {12'd0, write2} - 13'd1;
+    wire [12:0] occupancy_next   = pop ? occupancy_popped : occupancy_kept;
     wire        empty_write    = write2 && occupancy == 13'd0;
 
     assign head      = head0;

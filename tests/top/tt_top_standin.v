@@ -106,6 +106,7 @@ module tt_top_standin #(
         .slot          (slot_count),
         .clear_pulse   (clear_pulse),
         .clear_chips   (),
+        .clear_all     (),
         .chip_offset   (),
         .sync_out      (sync_out),
         .trig_out      (trig_out)

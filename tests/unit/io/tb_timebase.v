@@ -19,6 +19,7 @@ module tb_timebase;
     wire [47:0]  slot;
     wire         clear_pulse;
     wire [3:0]   clear_chips;
+    wire         clear_all;
     wire [191:0] chip_offset;
     wire [3:0]   sync_out;
     wire [3:0]   trig_out;
@@ -36,6 +37,7 @@ module tb_timebase;
         .slot          (slot),
         .clear_pulse   (clear_pulse),
         .clear_chips   (clear_chips),
+        .clear_all     (clear_all),
         .chip_offset   (chip_offset),
         .sync_out      (sync_out),
         .trig_out      (trig_out)
@@ -70,6 +72,13 @@ module tb_timebase;
         #(PERIOD / 2);
         if (cycle > 2 && sync_out !== {4{second_expected}})
             fail("sync, second half");
+    end
+
+    // Check the registered global clear against the clear pulse and its chips
+    always @(posedge clk_core) begin
+        #1;
+        if (clear_all !== (clear_pulse && clear_chips == 4'b1111))
+            fail("clear_all differs from a clear pulse of every chip");
     end
 
     // Check S steps by 10 per reference period, or restarts at a clear

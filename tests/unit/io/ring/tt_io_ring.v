@@ -68,6 +68,7 @@ module tt_io_ring (
     wire [47:0]  slot;
     wire         clear_pulse;
     wire [3:0]   clear_chips;
+    wire         clear_all;
     wire [191:0] chip_offset;
     wire         clear_ready;
 
@@ -84,6 +85,7 @@ module tt_io_ring (
         .slot          (slot),
         .clear_pulse   (clear_pulse),
         .clear_chips   (clear_chips),
+        .clear_all     (clear_all),
         .chip_offset   (chip_offset),
         .sync_out      (sync_out),
         .trig_out      (trig_out)
@@ -91,7 +93,7 @@ module tt_io_ring (
 
     reg timebase_fold;
     always @(posedge clk_core)
-        timebase_fold <= ^{ref_sent, ref_phase, slot, clear_pulse, clear_chips, chip_offset, clear_ready};
+        timebase_fold <= ^{ref_sent, ref_phase, slot, clear_pulse, clear_chips, clear_all, chip_offset, clear_ready};
 
     // Links
     wire [3:0] link_clock;
