@@ -892,8 +892,9 @@ outstanding request. The decoded request is registered, and each block
 has its own bus stage, which holds a registered copy of the select, write
 flag, word address and write data and registers the block's acknowledge
 and read data on the way back. The returns are merged by a registered OR in
-three groups (the shared blocks, lanes 0 and 1, lanes 2 and 3) into the
-response register. Every path from the bus to a block's read data, and
+four groups of four blocks (the shared blocks, the link and calibration
+blocks of lanes 0 and 1, those of lanes 2 and 3, and the binner blocks)
+into the response register. Every path from the bus to a block's read data, and
 from a block to the response, therefore passes a register of that block's
 stage, which the placer can put next to the block.
 
@@ -1247,16 +1248,19 @@ part                                                LUT cells
 ==================================================  =========
 four block stages, each 75 FFs and 3 LUT4 as        12
 ``tt_reg_stage`` synthesizes alone
-registered OR of the lane groups, 33 bits from 6    about 66
-blocks instead of 4, in each of two groups
+a fourth registered OR group of the four binner     about 33
+blocks, 33 bits
 decoding of base 0x6000 and the binner extent       about 5
 four more clamp inputs to CLAMP_COUNT               about 8
-total                                               about 90
+total                                               about 58
 ==================================================  =========
 
-That is within the 123 LUT cells of the 35a83f2 baseline, and it must also
-fit a tenth of the baseline measured again. The stages add about 300 FFs,
-which the bar does not count.
+With the stages of the bus in, the unit's baseline is 1,112 LUT cells out
+of context (fd89236), so its limit is 1,223. The stages add about 300 FFs,
+which the bar does not count. A first version merged the binner blocks into
+the two lane groups, six blocks each, and packed to 1,203 LUT cells alone
+and to 1,106 against 997 in the whole design, 10.9 %, over the limit there.
+The fourth group brings the unit to 1,173 LUT cells alone (+5.5 %).
 
 Requirements met by the rules above
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -119,24 +119,27 @@ module tt_regbus #(
         end
     endgenerate
 
-    // Merge the returns in three registered groups by placement: the shared
-    // blocks, lanes 0 and 1, lanes 2 and 3. A stage returns zero data unless
-    // it acknowledges a read, so the merge is a plain OR.
+    // Merge the returns in four registered groups of four blocks: the shared
+    // blocks, the links and calibration units of lanes 0 and 1, those of lanes
+    // 2 and 3, and the binners. Four inputs fit one LUT per bit. A stage
+    // returns zero data unless it acknowledges a read, so the merge is a
+    // plain OR.
     localparam [15:0] SHARED_BLOCKS = 16'b0000_1110_0000_0001;
-    localparam [15:0] LANE01_BLOCKS = 16'b0011_0000_0110_0110;
-    localparam [15:0] LANE23_BLOCKS = 16'b1100_0001_1001_1000;
-    localparam [47:0] GROUP_BLOCKS = {LANE23_BLOCKS, LANE01_BLOCKS, SHARED_BLOCKS};
+    localparam [15:0] LANE01_BLOCKS = 16'b0000_0000_0110_0110;
+    localparam [15:0] LANE23_BLOCKS = 16'b0000_0001_1001_1000;
+    localparam [15:0] BINNER_BLOCKS = 16'b1111_0000_0000_0000;
+    localparam [63:0] GROUP_BLOCKS = {BINNER_BLOCKS, LANE23_BLOCKS, LANE01_BLOCKS, SHARED_BLOCKS};
 
-    reg  [2:0]  merged_ack;
-    reg  [95:0] merged_rdata;
-    reg  [2:0]  group_ack;
-    reg  [95:0] group_rdata;
-    integer     group_index, block_index;
+    reg  [3:0]   merged_ack;
+    reg  [127:0] merged_rdata;
+    reg  [3:0]   group_ack;
+    reg  [127:0] group_rdata;
+    integer      group_index, block_index;
 
     always @(*) begin
-        merged_ack = 3'd0;
-        merged_rdata = 96'd0;
-        for (group_index = 0; group_index < 3; group_index = group_index + 1)
+        merged_ack = 4'd0;
+        merged_rdata = 128'd0;
+        for (group_index = 0; group_index < 4; group_index = group_index + 1)
             for (block_index = 0; block_index < 16; block_index = block_index + 1)
                 if (GROUP_BLOCKS[16*group_index + block_index]) begin
                     merged_ack[group_index] = merged_ack[group_index] | stage_ack[block_index];
@@ -149,11 +152,11 @@ module tt_regbus #(
         group_ack <= merged_ack;
         group_rdata <= merged_rdata;
         if (rst)
-            group_ack <= 3'd0;
+            group_ack <= 4'd0;
     end
 
-    wire        returned = group_ack != 3'd0;
-    wire [31:0] returned_data = group_rdata[31:0] | group_rdata[63:32] | group_rdata[95:64];
+    wire        returned = group_ack != 4'd0;
+    wire [31:0] returned_data = group_rdata[31:0] | group_rdata[63:32] | group_rdata[95:64] | group_rdata[127:96];
 
     assign req_ready = !busy && !rst;
 
