@@ -1,5 +1,6 @@
 # Release run, outside CI: CI, make pnr, make top-all, coverage, the netlist
-# smoke test, the four-state run, make model and every planted-fault row
+# smoke test, the four-state run, the growth check, make model and every
+# planted-fault row
 
 .PHONY: release
 

@@ -13,6 +13,7 @@ QUEUE = [
     ("coverage", ["make", "--no-print-directory", "coverage"]),
     ("netlist-smoke", ["make", "--no-print-directory", "netlist-smoke"]),
     ("fourstate", ["make", "--no-print-directory", "fourstate"]),
+    ("growth-check", ["make", "--no-print-directory", "growth-check"]),
     ("model", ["make", "--no-print-directory", "model"]),
     ("mutations", [sys.executable, "scripts/mutate.py", "check", "--jobs", "6", "--limit", "900", "--record", "tests/mutations/results.csv"]),
 ]
