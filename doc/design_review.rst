@@ -597,8 +597,8 @@ run records are in ``runs/``.
        peak happens once at most. ``reg_ack`` comes at most 8 cycles after
        ``reg_sel`` rises.
      - binner-deadtime: back-to-back accesses beside one photon every 4
-       cycles, with the input never closed and every acknowledge within 8
-       cycles (to be added)
+       cycles, with ``in_ready`` high in every cycle, the select at each
+       phase of the photons and every acknowledge within 8 cycles
    * - 54
      - A write of 0x0006_1A80 (400,000 units, meant as 100 us) to
        DEAD_TIME_c gives D = 0x1A80 and no clamp count under "bits not
@@ -668,7 +668,9 @@ run records are in ``runs/``.
        for SUPPRESSED_c and BINNER_FULL.
      - binner-deadtime: flush alone keeps the state, its restart item
        clears it, and the restart drops counted at the end of the run; a
-       full offset FIFO between a flush and its restart item (to be added)
+       full offset FIFO between a flush and its restart item (each tag that
+       finds it full gives one ``full_drop`` and sets L, the held tags are
+       counted as restart drops, and the restart item disarms the channels)
    * - 60
      - A binner access whose request is taken in the first cycle after a
        core reset has its select in cycle 2 and waits for the 8-cycle
@@ -677,9 +679,10 @@ run records are in ``runs/``.
      - low
      - The bound is now 8 cycles after ``reg_sel`` rises for every access,
        which covers this case, and the binner registers state it.
-     - binner-deadtime: access in the first cycle after reset ends, core
-       reset in mid-traffic, access in its first cycle; its acknowledge
-       check against 8 cycles (to be added)
+     - binner-deadtime: every acknowledge checked against 8 cycles after
+       ``reg_sel`` rises, with each select 2 cycles after its request as the
+       bus raises it; requests taken in cycles 0 to 8 after a core reset
+       ends, and in the first cycle after a reset in mid-traffic
    * - 61
      - L at slot 2^48 - 1 and the next tag at slot 0 after the wrap of S. A
        model that takes t - L as a plain integer gets about -2^52 and

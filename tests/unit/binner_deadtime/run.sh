@@ -28,8 +28,9 @@ done
 
 # Each planted error of the reference must be caught against the RTL alone,
 # with the outcomes that the cases expect left unchecked
-names=(boundary "narrow compare" "restart keeps the state" "late write" "reference sets L" "count stops early")
-for plant in 1 2 3 4 5 6; do
+names=(boundary "narrow compare" "restart keeps the state" "late write" "reference sets L" "count stops early"
+       "FIFO of 16 tags")
+for plant in 1 2 3 4 5 6 7; do
     name=${names[$((plant - 1))]}
     vvp -n "$out/sim" +plant=$plant +no_expect >"$out/plant-$plant.log" 2>&1
     caught=$(grep -m1 "^FAIL" "$out/plant-$plant.log")

@@ -13,6 +13,10 @@ module tb_binner_deadtime;
     localparam [1:0] KEPT       = 2'd0;
     localparam [1:0] SUPPRESSED = 2'd1;
     localparam [1:0] FREE       = 2'd2;
+    localparam [1:0] DROPPED    = 2'd3;
+
+    // Depth of each offset FIFO
+    localparam FIFO_DEPTH = 17;
 
     // Tag states
     localparam [2:0] WAITING   = 3'd0;
@@ -28,6 +32,7 @@ module tb_binner_deadtime;
     localparam PLANT_LATE     = 4;
     localparam PLANT_REF      = 5;
     localparam PLANT_COUNT    = 6;
+    localparam PLANT_DEPTH    = 7;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -167,6 +172,11 @@ module tb_binner_deadtime;
     integer clamps_seen = 0;
     integer restart_drop_count = 0;
     integer saturated_reads = 0;
+    integer full_due = 0;
+    integer full_seen = 0;
+    integer latency = 0;
+    integer latency_max = 0;
+    integer latency_case = 0;
 
     // Access monitor
     reg        access_open = 1'b0;
@@ -184,6 +194,18 @@ module tb_binner_deadtime;
     integer last_ref_cycle = -100;
     integer blocked_cycles = 0;
     integer stalled_cycles = 0;
+
+    // Photons 4 cycles apart, beside which the input must stay open
+    reg     watch_ready = 1'b0;
+    integer last_take_cycle = -100;
+    integer phase_seen [0:3];
+
+    // Offset FIFOs filled with the watermark held still
+    reg        fill_mode = 1'b0;
+    reg [47:0] fill_count;
+    reg [47:0] fill_offset;
+    integer    fifo_held [0:2];
+    reg        overflow;
 
     // Old time base flag allowed from a flush to the restart item behind it
     reg     discard_allowed = 1'b0;
@@ -237,7 +259,12 @@ module tb_binner_deadtime;
             in_reset = 1'b0;
 
             // Drops of each cycle
-            if (full_drop !== 1'b0) fail("offset FIFO full in traffic within its limits");
+            if (full_drop === 1'b1) begin
+                full_seen = full_seen + 1;
+                if (full_seen > full_due) fail("full drop without a tag that found its FIFO full");
+            end else if (full_drop !== 1'b0) begin
+                fail("full drop unknown");
+            end
             restart_drop_count = restart_drop_count + restart_drops;
 
             // Old time base flag
@@ -288,9 +315,10 @@ module tb_binner_deadtime;
                         $display("      select from cycle %0d, free cycle %0d", access_rise,
                                  access_made ? access_cycle : -1);
                 end
-                mk = access_rise + 8;
-                if (reset_end + 9 > mk) mk = reset_end + 9;
-                if (cycle > mk) fail("acknowledge later than 8 cycles after the select");
+                latency = cycle - access_rise;
+                if (latency > latency_max) latency_max = latency;
+                if (latency > latency_case) latency_case = latency;
+                if (latency > 8) fail("acknowledge later than 8 cycles after the select");
                 if (access_open && !access_write) begin
                     reads_checked = reads_checked + 1;
                     if (reg_rdata !== expected_data) begin
@@ -308,6 +336,11 @@ module tb_binner_deadtime;
             end
 
             if (reg_sel && !access_open && reg_ack !== 1'b1) begin
+                if (cycle < reset_end + 2) fail("select earlier than the bus can raise it after a reset");
+                if (watch_ready) begin
+                    mk = fire ? 0 : cycle - last_take_cycle;
+                    if (mk < 4) phase_seen[mk] = phase_seen[mk] + 1;
+                end
                 access_open = 1'b1;
                 access_made = 1'b0;
                 access_rise = cycle;
@@ -357,6 +390,7 @@ module tb_binner_deadtime;
                 fail("item taken from cycle 4 of an access until the access");
             if (access_open && in_valid && !in_ready)
                 blocked_cycles = blocked_cycles + 1;
+            if (watch_ready && in_ready !== 1'b1) fail("binner input closed beside photons 4 cycles apart");
 
             // Items, in the order the binner takes them
             if (fire) begin
@@ -386,12 +420,27 @@ module tb_binner_deadtime;
                             if (narrow_suppress && !suppress) aliased = aliased + 1;
                         end
 
-                        if (check_expect && in_expect != FREE && suppress != (in_expect == SUPPRESSED)) begin
+                        // An accepted tag that finds its offset FIFO full is dropped
+                        overflow = 1'b0;
+                        if (fill_mode && !suppress) begin
+                            fill_offset = in_coarse - t[64:17];
+                            if (fill_offset > 48'd2) abort("tag outside the three offset FIFOs");
+                            if (fifo_held[fill_offset] >= FIFO_DEPTH - (plant == PLANT_DEPTH)) begin
+                                overflow = 1'b1;
+                                full_due = full_due + 1;
+                            end else begin
+                                fifo_held[fill_offset] = fifo_held[fill_offset] + 1;
+                            end
+                        end
+
+                        if (check_expect && in_expect != FREE &&
+                            (suppress != (in_expect == SUPPRESSED) || overflow != (in_expect == DROPPED))) begin
                             fail("reference disagrees with the outcome the case expects");
                             if (errors < 20)
                                 $display("      channel %0d at %h, L %h, D %0d, armed %0d, expected %0s",
                                          in_channel, units, ref_last[in_channel], dead, ref_armed[in_channel],
-                                         in_expect == SUPPRESSED ? "suppressed" : "kept");
+                                         in_expect == SUPPRESSED ? "suppressed" :
+                                         in_expect == DROPPED ? "dropped at a full FIFO" : "kept");
                         end
 
                         if (suppress) begin
@@ -403,9 +452,10 @@ module tb_binner_deadtime;
                             kept = kept + 1;
                             ref_last[in_channel] = units;
                             ref_armed[in_channel] = 1'b1;
+                            // A dropped tag has set L but is never written
                             if (tags >= TAGS) begin
                                 fail("tag list full");
-                            end else begin
+                            end else if (!overflow) begin
                                 exp_slot[tags] = t[64:17];
                                 exp_channel[tags] = in_channel;
                                 exp_fine[tags] = t[16:0];
@@ -455,6 +505,8 @@ module tb_binner_deadtime;
                             end
                         if (plant != PLANT_RESTART)
                             for (mc = 0; mc < 8; mc = mc + 1) ref_armed[mc] = 1'b0;
+                        fill_mode = 1'b0;
+                        for (mc = 0; mc < 3; mc = mc + 1) fifo_held[mc] = 0;
                         rebase = 6;
                         if (discard_allowed) begin
                             discard_allowed = 1'b0;
@@ -464,6 +516,7 @@ module tb_binner_deadtime;
 
                     default: ;
                 endcase
+                if (fill_mode && in_coarse != fill_count) abort("watermark moved while the FIFOs fill");
                 ref_watermark = in_coarse;
             end
 
@@ -479,6 +532,7 @@ module tb_binner_deadtime;
             fired_3 = fired_2;
             fired_2 = fired_1;
             fired_1 = fire;
+            if (fire) last_take_cycle = cycle;
 
             // One clamp pulse per clamped write
             if (reg_clamp === 1'b1) begin
@@ -552,12 +606,20 @@ module tb_binner_deadtime;
     endtask
 
     // Register access with the select held through the acknowledge, then the
-    // four idle cycles that the bus leaves at least between two accesses
+    // four idle cycles that the bus leaves at least between two accesses. The
+    // bus takes no request during a core reset and raises the select 2 cycles
+    // after it takes one, so a select comes 2 cycles after the reset ends at
+    // the earliest.
     task access;
         input        write;
         input [7:0]  address;
         input [31:0] data;
         begin
+            #1;
+            while (in_reset || cycle < reset_end + 1) begin
+                @(posedge clk);
+                #1;
+            end
             reg_sel   <= 1'b1;
             reg_write <= write;
             reg_addr  <= address;
@@ -603,6 +665,11 @@ module tb_binner_deadtime;
             if (clamps_seen != clamps_due) fail("clamp pulses differ from the clamped writes");
             clamps_seen = clamps_due;
             clamps_allowed = clamps_due;
+            if (full_seen != full_due) begin
+                fail("full drops differ from the tags that found their FIFO full");
+                if (errors < 20) $display("      counted %0d, expected %0d", full_seen, full_due);
+            end
+            full_seen = full_due;
         end
     endtask
 
@@ -647,6 +714,7 @@ module tb_binner_deadtime;
         input [8*64-1:0] text;
         begin
             case_number = case_number + 1;
+            latency_case = 0;
             $display("[binner-deadtime] case %0d: %0s", case_number, text);
         end
     endtask
@@ -732,6 +800,7 @@ module tb_binner_deadtime;
 
     reg [51:0] base;
     integer    n, m, ch, offset, start_cycle, scan, due;
+    integer    accesses_before, drops_before, model_drops_before, full_before;
 
     initial begin
         if (!$value$plusargs("plant=%d", plant)) plant = 0;
@@ -743,6 +812,8 @@ module tb_binner_deadtime;
             late_dead[ch] = 16'd0;
         end
         ref_watermark = 48'd0;
+        for (n = 0; n < 4; n = n + 1) phase_seen[n] = 0;
+        for (n = 0; n < 3; n = n + 1) fifo_held[n] = 0;
         per_slot = 0;
         quiet_channel = 7;
         traffic_done = 0;
@@ -1358,6 +1429,129 @@ module tb_binner_deadtime;
         read_all;
 `endif
 
+        // Accesses at the bus's closest spacing, with 0 to 3 extra cycles so
+        // that the select meets every phase of the photons
+        next_case("back-to-back accesses beside one photon every 4 cycles");
+        restart(coarse + 100);
+        base = {coarse + 48'd10, 4'd0};
+        set_dead(3'd6, 10);
+        m = blocked_cycles;
+        accesses_before = accesses;
+        for (n = 0; n < 4; n = n + 1) phase_seen[n] = 0;
+        traffic_done = 0;
+        fork
+            begin
+                #1 watch_ready = 1'b1;
+                for (n = 0; n < 240; n = n + 1) begin
+                    photon_at(3'd6, base + n * 12, n * 29, FREE);
+                    repeat (3) @(posedge clk);
+                end
+                traffic_done = 1;
+                watch_ready = 1'b0;
+            end
+            begin
+                offset = 0;
+                while (!traffic_done) begin
+                    case (offset % 6)
+                        0: access(1'b0, 8'd14, 32'd0);
+                        1: set_dead(3'd6, 20);
+                        2: access(1'b0, 8'd6, 32'd0);
+                        3: access(1'b1, 8'd14, 32'd0);
+                        4: set_dead(3'd6, 10);
+                        default: access(offset % 4 == 1, 8'd40, 32'hFFFF_FFFF);
+                    endcase
+                    repeat (offset % 4) @(posedge clk);
+                    offset = offset + 1;
+                end
+            end
+        join
+        $display("[binner-deadtime] %0d accesses, selects at photon phases 0 to 3: %0d %0d %0d %0d, longest acknowledge %0d cycles",
+                 accesses - accesses_before, phase_seen[0], phase_seen[1], phase_seen[2], phase_seen[3], latency_case);
+        if (blocked_cycles != m) fail("an access stopped the lane beside photons 4 cycles apart");
+        if (phase_seen[0] < 5 || phase_seen[1] < 5 || phase_seen[2] < 5 || phase_seen[3] < 5)
+            fail("select phases against the photons hardly exercised");
+        settle;
+        read_all;
+
+        // Channels 1 to 3 at D = 0 fill FIFO 1 (slot one below the count) and
+        // FIFO 0 (the count itself). Channel 0 was accepted before the flush,
+        // and channel 5 is accepted and dropped at the full FIFO.
+        next_case("full offset FIFO between a flush and its restart item");
+        restart(coarse + 100);
+        set_dead(3'd0, 400);
+        for (ch = 1; ch < 4; ch = ch + 1) set_dead(ch, 0);
+        set_dead(3'd5, 8);
+        access(1'b1, 8'd8, 32'd0);
+        access(1'b1, 8'd13, 32'd0);
+        base = {coarse + 48'd10, 4'd0};
+        photon_at(3'd0, base + 2, 13'd0, KEPT);
+        photon_at(3'd5, base + 2, 13'd0, KEPT);
+        settle;
+        drops_before = restart_drop_count;
+        model_drops_before = model_restart_drops;
+        full_before = full_due;
+
+        // Hold the count still, so that no tag becomes due
+        flush_pulse;
+        coarse = coarse + 10;
+        #1;
+        for (scan = oldest; scan < tags; scan = scan + 1)
+            if (exp_state[scan] == WAITING) fail("tag still held before the FIFOs fill");
+        fill_count = coarse;
+        fill_mode = 1'b1;
+        base = {coarse - 48'd1, 4'd0};
+        photon_at(3'd0, base + 1, 13'd0, SUPPRESSED);
+        for (n = 0; n < FIFO_DEPTH; n = n + 1) photon_at(1 + n % 3, base + n % 16, n * 7 + 1, KEPT);
+        photon_at(3'd5, base + 2, 13'd0, DROPPED);
+        photon_at(3'd5, base + 5, 13'd0, SUPPRESSED);
+        photon_at(3'd5, base + 10, 13'd0, DROPPED);
+        for (n = 0; n < FIFO_DEPTH; n = n + 1) photon_at(1 + n % 3, {coarse, 4'd0}, 13'd0, KEPT);
+        photon_at(3'd2, {coarse, 4'd0}, 13'd0, DROPPED);
+
+        // The restart item drops both FIFOs and disarms channels 0 and 5
+        restart(coarse);
+        photon_at(3'd5, base + 13, 13'd0, KEPT);
+        photon_at(3'd0, base + 14, 13'd0, KEPT);
+        settle;
+        access(1'b0, 8'd8, 32'd0);
+        if (read_data !== 32'd1) fail("SUPPRESSED_0 does not count the tag after the flush");
+        access(1'b0, 8'd13, 32'd0);
+        if (read_data !== 32'd1) fail("SUPPRESSED_5 does not count the tag behind the dropped one");
+        $display("[binner-deadtime] full drops %0d, restart drops %0d", full_due - full_before,
+                 restart_drop_count - drops_before);
+        if (restart_drop_count - drops_before != model_restart_drops - model_drops_before ||
+            restart_drop_count - drops_before != 2 * FIFO_DEPTH)
+            fail("restart drops differ from the tags held in the full FIFOs");
+
+        // The bus raises the select 2 cycles after it takes the request, so
+        // the selects fall in cycles 2 to 10 after the reset ends
+        next_case("access taken in each of the first 9 cycles after a core reset");
+        for (offset = 0; offset <= 8; offset = offset + 1) begin
+            set_dead(offset % 8, 100 + offset);
+            in_valid <= 1'b0;
+            rst <= 1'b1;
+            repeat (3) @(posedge clk);
+            rst <= 1'b0;
+
+            // Wait until the request is taken in cycle offset after the reset
+            #1;
+            while (in_reset || cycle < reset_end + 1 + offset) begin
+                @(posedge clk);
+                #1;
+            end
+            case (offset % 3)
+                0: access(1'b0, offset % 8, 32'd0);
+                1: set_dead(offset % 8, 50 + offset);
+                default: access(1'b0, 8 + offset % 8, 32'd0);
+            endcase
+            $display("[binner-deadtime] request taken in cycle %0d after the reset, acknowledge %0d cycles after the select",
+                     offset, latency);
+            access(1'b0, offset % 8, 32'd0);
+        end
+        restart(48'd40000);
+        settle;
+        read_all;
+
         // Every kept tag was written or dropped at a restart item
         #1;
         due = 0;
@@ -1378,6 +1572,8 @@ module tb_binner_deadtime;
                  at_boundary, below_boundary, early_tags, aliased, refs_inside);
         $display("[binner-deadtime] accesses %0d, reads checked %0d, clamped writes %0d, input stopped %0d cycles",
                  accesses, reads_checked, clamps_due, blocked_cycles);
+        $display("[binner-deadtime] full drops %0d, longest acknowledge %0d cycles after the select", full_seen,
+                 latency_max);
 
         // The run must have met every part of the rule
         if (at_boundary < 20 || below_boundary < 20) fail("boundary hardly exercised");
