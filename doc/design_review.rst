@@ -7,10 +7,10 @@ against the requirements, rows 12 to 16 from a second reading of the plan,
 rows 17 and 18 from the model's analysis, rows 19 to 27 from changes made
 while the units were built, rows 28 to 39 from the unit tests written from
 the specification and the top-level runs, rows 40 to 45 from the slot
-check and its review, rows 46 to 51 from the sign-off checks, and rows 52
-to 61 from the review of the dead-time change. A
-covering test marked "not built yet" does not exist, and the planned test is named instead. A case
-marked "to be added" is not yet in the test named. Scenarios marked
+check and its review, rows 46 to 51 from the sign-off checks, rows 52
+to 61 from the review of the dead-time change, and rows 62 to 66 from the
+clk_core work and the dead-time RTL. A covering test marked "not built
+yet" does not exist, and the planned test is named instead. Scenarios marked
 "outside CI" have a make target but no recorded run. Scenario files are in
 ``tests/cases/``, CI test names are those registered in ``mk/*.mk``, and
 run records are in ``runs/``.
@@ -581,8 +581,9 @@ run records are in ``runs/``.
        clamp from the top bits of the sum) remove about 210, which leaves
        about 105. Further choices that keep the rule are listed, and a
        measured binner over its limit is listed as a missed target.
-     - ``growth-check`` (outside CI) on the dead-time RTL, not run yet;
-       ``growth-planted`` (CI) checks the check
+     - ``growth-check`` (make release): the binner packs to 1,779 LUT
+       cells alone against the limit of 1,842; ``growth-planted`` (CI)
+       checks the check; the whole design in ``make pnr``
    * - 53
      - Back-to-back reads of a lane's binner registers in a 20 us peak at
        18.75 M hits/s. Each access closed the binner's input for up to 6
@@ -698,3 +699,51 @@ run records are in ``runs/``.
        plain integer fails); binner-deadtime: long quiet time, watermark
        age and the 16-bit slot wrap (crosses the wrap of S against a 52-bit
        reference)
+   * - 62
+     - With the register read-back pipelined, a read of OCCUPANCY_k during
+       a rising occupancy returned a maximum one below the occupancy
+       (0x00aa00ab), because the registered maximum lags the count by one
+       cycle. ``top-smoke`` failed on it.
+     - low
+     - The read takes the current occupancy into the maximum that it
+       returns (``rtl/queue/tt_queue.v``).
+     - ``top-smoke``
+   * - 63
+     - The reset copies start released in Verilator: a copy whose set
+       input is already high at time 0 sees no edge, so the units behind it
+       left reset one edge early after configuration. ``top-smoke`` showed
+       TX_DROPS 1 and one wrong fine time.
+     - medium
+     - Each copy has an initial value of 1, which Yosys keeps as the flop's
+       initial value (``rtl/io/tt_reset_copy.v``).
+     - ``top-smoke``, ``fourstate``
+   * - 64
+     - The queue bank's write port followed the queue's reset input, which
+       now releases one edge ahead of the bank's own copy, so a write could
+       be taken in the cycle in which the bank was still in reset.
+     - medium
+     - ``bank_ready`` and the bank's write enable follow the bank's copy.
+       Every port between copies was read for the same fault
+       (``doc/pinout.rst``, ports between reset copies).
+     - ``make top-resets`` (core and board resets in mid-traffic with an
+       access in the first cycle)
+   * - 65
+     - The first dead-time RTL merged the four binner blocks into the two
+       lane return groups of the register bus, six blocks each, which needs
+       two LUTs per bit. The register unit grew from 997 to 1,106 LUT cells
+       in the whole design (+10.9 %), over its tenth, while it stayed at
+       +8.2 % alone.
+     - medium
+     - A fourth registered return group of the four binner blocks keeps
+       one LUT per bit in every group: 1,173 LUT cells alone (+5.5 %).
+     - ``growth-check`` and the size step of ``make pnr`` in the release
+       run
+   * - 66
+     - Sixty-four more registers made the register sweep of
+       ``top-control`` run until about 215 us, past the first hit at 150
+       us, so DEAD_TIME values changed under traffic and the checker could
+       not tell which value each photon met.
+     - low
+     - The traffic of ``top-control`` and every later host step start 120
+       us later.
+     - ``top-control``
