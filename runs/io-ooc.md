@@ -27,3 +27,10 @@ clock by `tests/unit/io/ooc/resets_clocks.py`.
 primitives that need pins, so they were timed in the I/O ring instead (see
 `runs/io-ring.md`). There every link clock reaches at least 194 MHz, above
 the 166 MHz target, but in context and not alone.
+
+## After the registered global clear (56e66cb)
+
+The time base now also decodes a clear of every chip into the register
+`clear_all`. `make io-ooc` in a clean clone of 56e66cb gives `tt_timebase`
+160.6 MHz at 100 MHz and `tt_resets` 241.0, 1,109.9 and 1,129.9 MHz on
+clk_core, clk_eth_tx and clk_eth_rx, every unit above its target.

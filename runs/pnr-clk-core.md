@@ -119,7 +119,7 @@ run with its legend of units.
 Each changed unit was placed and routed alone again. The register bus
 reaches 165.8 MHz at 100 MHz (`ooc-eth`, seed 1), the calibration lane
 123.9 to 127.4 MHz on seeds 1 to 4 ([ooc-calibration.md](ooc-calibration.md)),
-the queue 105.5 to 112.7 MHz at 0e1d03e, the binner 104.3 to 106.4 MHz with
+the queue 105.5 to 112.7 MHz at 0e1d03e and 108.8 to 111.3 MHz at 56e66cb with the occupancy change (`ooc-queue`, seeds 1 to 4), the time base 160.6 MHz ([io-ooc.md](io-ooc.md)), the binner 104.3 to 106.4 MHz with
 dead-time suppression ([ooc-binner.md](ooc-binner.md)). `tt_eth` lost its
 eth_tx and eth_rx margin on all three seeds after the reset copies, in
 logic that had not changed, and passes again after 5f7475a
