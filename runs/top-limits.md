@@ -233,6 +233,26 @@ that holds C can only end the hold of the other links' tags sooner, so the
 combination does not raise the latency above the run without a failure by
 more than the failover.
 
+### After the pipelined register bus (56e66cb)
+
+In the release run of 56e66cb the scenario failed as written:
+
+    [rates]     packet 4: 117.69 to 129.90 us, 368 words, 361 tags, slots 62.85 to 68.00 us
+    [rates]     other frame: 130.01 to 132.49 us
+    [rates] FAIL: link 3 crc_burst at 118.21 us: no frame other than a data packet was on the wire when the link went down
+
+The read now answers three core cycles later per register, so the reply
+was not ready before packet 4 started and went out after it. The burst
+was moved to 130.5 us, 0.5 us into the reply as before, and the scenario
+passes in a clean clone of that commit with the new time:
+
+    [failover]    3  crc_burst    130.531    130.531 130.850    < 0.05
+    [rates] link 3 crc_burst at 130.53 us, then (us after it): down 0.32, locked 8.32, live 8.35, cleared 8.55, first_tag 65.24, a reply frame on the wire as it went down
+    [rates] largest latency from frame arrival: 91.45 us, from the hit slot: 91.58 us (times below are after the first clear)
+
+The largest latency is that of `top-latency-limit` at this commit, and the
+failover is under 0.05 us.
+
 ## Checks shown failing
 
 * `slips.py` failed on the run at 0bc58fc (above), on a run folder with
