@@ -278,3 +278,12 @@ the shared address of every access, so accesses to other blocks passed
 through these default arms. Each block now sees only its own accesses, and
 no scenario reads queue offset 0x0C or writes a read-only system register.
 That cause was read from the RTL and not checked with a run.
+
+## Release 1.1 run at 56e66cb
+
+`make coverage` in the first release 1.1 run (clean clone of 56e66cb) gave
+2,893 of 2,942 lines, 98.33 %, over the 55 scenarios, with every scenario
+passing, the two reset scenarios included:
+
+    [coverage] total 2893 of 2942 lines, 98.33 %, threshold 90.0 %
+    [coverage] PASS

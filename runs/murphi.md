@@ -164,3 +164,8 @@ with the model before the cut, whose single `clock` ruleset carried the
 event kind as a parameter, and were not made again. The message model took
 128 s to 197 s under a load of 50 to 70, and was not cut. The mark
 take-over copies were not run again on the cut model.
+
+## Release 1.1 run at 56e66cb
+
+`make model` in the first release 1.1 run: the message model 9,608,024
+states in 28 s and the pipeline model 3,460,509 states in 26 s, no error.

@@ -143,3 +143,12 @@ passed. Only the 20 listed tags are checked for their lane, not all 1,812.
   passed, 0 failed in 5.3 minutes, with `netlist-models` at 88 s and
   `netlist-cells` at 5 s.
 * The planted run was judged at d944519 and c7f74de, not at b881ac8.
+
+## Release 1.1 run at 56e66cb
+
+`make netlist-smoke` in the first release 1.1 run passed in 13.2 minutes
+on the netlist with dead-time suppression, the bus stages and the reset
+copies:
+
+    [check] 6798 tags expected, 146 optional of which 124 missing, 6820 received, 0 mismatches
+    [check] PASS
