@@ -67,9 +67,20 @@ holds the bus stages:
 | `tt_sys_regs` | 293 | 108 | 0 | 187 | 0 | 0 | | |
 
 `runs/size-baseline.csv` holds these rows. The 35a83f2 table above stays
-as the record of the first measurement. The whole-design baseline below is
-still that of 31d98ea and is replaced by the counts of the `make pnr` run
-of the commit that the dead-time change starts from.
+as the record of the first measurement. The binner and the register unit
+are the same at 0e1d03e, the last commit before the dead-time RTL, whose
+`make pnr` run gives the whole-design baseline:
+
+    scripts/unit_size.py design build/flow/pnr/seed1/routed.json --commit 0e1d03e ...
+    scripts/unit_size.py baseline ... --out runs/size-baseline-design.csv
+
+| unit | LUT cells | carry | distributed RAM | FFs | EBR | LUT limit |
+| --- | --- | --- | --- | --- | --- | --- |
+| binner, lanes 0 to 3 | 1,674 / 1,672 / 1,672 / 1,671 | 658 | 306 | 894 | 0 | 1,841 / 1,839 / 1,839 / 1,838 |
+| register bus and control | 997 | 182 | 0 | 1,698 | 0 | 1,096 |
+
+The four seeds give the same table. The 31d98ea table below is the first
+whole-design measurement.
 
 ## Whole design at 31d98ea
 
