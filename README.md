@@ -42,16 +42,18 @@ device with the real pinout. It closes with a `N passed, N failed` line.
 | command | what it does | in CI |
 | --- | --- | --- |
 | `make test` | every registered test | yes |
-| `make release` | the release run: `.ci/run`, then `make pnr` beside `top-all`, `coverage`, `netlist-smoke`, `fourstate`, `model` and every planted-fault row, with a summary in `build/release-run/` (about 50 minutes) | no |
-| `make pnr` | synthesis and place and route of the whole design on four seeds side by side, hold check (`scripts/hold.py`), crossing check by instance (`scripts/crossings.py routed`), placement picture with a legend, bitstream of the main seed; fails unless every seed finishes within 120 minutes and meets every clock and hold | no |
+| `make release` | the release run: `.ci/run`, then `make pnr` beside `top-all`, `coverage`, `netlist-smoke`, `fourstate`, `growth-check`, `model` and every planted-fault row, with a summary in `build/release-run/` (about 60 minutes) | no |
+| `make pnr` | synthesis and place and route of the whole design on four seeds side by side, hold check and the worst 20 setup paths of every clock by unit (`scripts/hold.py`), crossing check by instance (`scripts/crossings.py routed`), unit sizes against `runs/size-baseline-design.csv`, placement picture with a legend, bitstream of the main seed; fails unless every seed finishes within 120 minutes, meets every clock and hold and keeps the binner and register unit within a tenth | no |
 | `make top-all` | every top-level scenario outside CI (run with `-k -j3`); the groups below are also targets | no |
 | `make top-faults` | sampler and forwarded-clock stops, skewed and late links, all links lost for 3 ms | no |
 | `make top-resets` | each reset alone in mid-traffic with an access in its first cycle, three clears inside peaks, eth_tx held in reset for 300 us | no |
 | `make top-rates` | 75 M hits/s peak, 20 M hits/s for 1 ms, the latency budget's worst case | no |
 | `make top-lanes` | calibration swaps at k = 8, a stalling lane, drift tracking on a 300 ps ramp | no |
 | `make top-checks` | the loss check's clear, reset, small-k and drift-ramp scenarios | no |
-| `make top-limits` | slips of 1 to 5 sampler periods, a live link 39 us behind S through the peak with a reply on the wire, failover of the link that holds C | no |
-| `make coverage` | line coverage of the RTL over 42 top-level scenarios, fails below 90 % | no |
+| `make top-limits` | slips of 1 to 5 sampler periods, a live link 39 us behind S through the peak with a reply on the wire, failover of the link that holds C, a trigger edge on a sampler edge, a failure of the lagging link while a reply is on the wire | no |
+| `make top-deadtime-all` | the 75 M hits/s peak and 20 M hits/s for 1 ms with dead times on every channel, each reset alone in mid-traffic with dead times on and a binner register access in its first cycle | no |
+| `make coverage` | line coverage of the RTL over 55 top-level scenarios, fails below 90 % | no |
+| `make unit-size growth-check` | the binner and the register unit synthesized and packed alone, checked against `runs/size-baseline.csv` (a tenth in LUT cells and EBR) | no |
 | `make netlist-smoke` | `top-smoke` on the synthesized netlist (about 15 minutes to build) | no |
 | `make crossings-routed` | the crossing check on the seeds of the last `make pnr` | no |
 | `make slot-review-bound` | first reference request after a slip against the slot check's bound | no |
@@ -65,65 +67,78 @@ device with the real pinout. It closes with a `N passed, N failed` line.
 Build outputs go to `build/`, which may be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit 31d98ea. Every run below comes from one clean clone
-of that commit with an empty build folder, through `make release`
-([runs/release-1.0.md](runs/release-1.0.md)): `.ci/run`, `make pnr` on
-seeds 1 to 4, `make top-all`, `make coverage`, `make netlist-smoke`,
-`make fourstate`, `make model` and every planted-fault row. Every step
-passed. The commits after 31d98ea change only run records, documents and
-the regenerated planted-fault table, not the RTL, constraints, flow
-scripts or tests. Every target of the requirements is met, with the
-weaknesses listed under known issues.
+Release 1.1 is commit 2499893. It adds per-channel dead-time suppression to
+the binners and the register map, and wins back the clk_core margin of
+release 1.0 with a pipelined register read-back, a registered copy of the
+core reset in every unit and the calibration decision formed a cycle
+ahead. Every run below comes from `make release` in one clean clone of
+2499893 with an empty build folder ([runs/release-1.1.md](runs/release-1.1.md)):
+`.ci/run`, `make pnr` on seeds 1 to 4, `make top-all`, `make coverage`,
+`make netlist-smoke`, `make fourstate`, `make growth-check`, `make model`
+and every planted-fault row. Every step passed. A first run at 56e66cb passed every step but `top-all`, where one scenario's fault no longer met its reply frame; the scenario was retimed in 2499893. The RTL, constraints and flow of
+2499893 are those of 56e66cb, whose place and route is recorded in
+[runs/pnr-56e66cb.md](runs/pnr-56e66cb.md). The commits after 2499893 change
+only run records and documents. Every target of the requirements is met,
+with the weaknesses listed under known issues.
 
 | target | state | figure | run |
 | --- | --- | --- | --- |
-| main path, four links, against the bit-exact model, with a CRC burst, a link reset, a drain stall and register traffic | met in CI | 6,828 tags received, 0 mismatches, 0 tags off their true time, 123 lost while a link hunted, STALLS 1,476 | `top-smoke` |
-| control path at the top level | met in CI | ARP, every writable register written, read back and restored, clamps, unmapped addresses, malformed, bad-FCS, RX_ER and over-long frames, a full command ring, every reply checked field by field | `top-control`, `top-control-errors` |
-| 75 M hits/s peak for 20 us inside 20 M hits/s | met | 4,493 tags, none dropped, largest latency 71.4 us (budget 81.7 us, limit 100 us) | `top-peak`, [runs/top-rates.md](runs/top-rates.md) |
-| 20 M hits/s for 1 ms with calibration swaps and drift tracking | met | 20,254 tags, 20.30 M records/s (drain capacity 29.9 M/s), 689 Mb/s on the wire, largest latency 51.2 us | `top-sustained`, [runs/top-rates.md](runs/top-rates.md) |
-| tags on the wire within 100 us | met | 71.4 us at the peak, 71.1 us when a 20 us skewed link fails in the peak, 91.4 us with a live link 39 us behind S through the peak and a 32-register reply on the wire | `top-peak`, `top-latency-worst`, `top-latency-limit`, [runs/top-limits.md](runs/top-limits.md) |
-| the drain advances within 2 us of a link failure | met | 0.16 us for the link that holds C, under 0.05 us (the logging step) in every other fault scenario | `top-failover-lag`, `failover.py` in every fault run, [runs/top-limits.md](runs/top-limits.md) |
-| a failed link drops only its own channels and realigns within 1 ms | met | sampler stops of 10 us and 100 ns, forwarded-clock stop, CRC burst, 20 us skewed link, late links, all links lost for 3 ms: every tag at its true time, relock 6.0 to 16.1 us after the fault (30.8 us for a link 39 us behind S) | `make top-faults`, [runs/top-link-faults.md](runs/top-link-faults.md) |
-| count slips of 1 to 5 slots | met with drift tracking on | 1- and 2-slot slips taken down by the slot check 3.2 and 23.4 us after the stop (bound 74 us), 3 to 5 slots by the clock check within 0.08 us, every later tag at its true time | `top-chip-slip`, `unit-ref-slip`, [runs/top-limits.md](runs/top-limits.md), [runs/slot-check.md](runs/slot-check.md) |
-| calibration rebuilt by code density and swapped without losing a tag | met | k = 8, G = 1,040: 141,468 tags exact, REBUILDS and SWAPS equal to the model, no loss; G = 8: STALL_CYCLES within the model's estimate | `top-cal-swap`, `top-cal-stall`, [runs/top-lanes.md](runs/top-lanes.md) |
-| drift tracking under 1 % of live time | met | 300 ps ramp: 39,153 tags exact, reference share 0.644 to 0.664 % per link at 64 us; model precision on that ramp 25.2 ps RMS tracked, 61.0 ps untracked | `top-drift`, `top-drift-short` (CI), [runs/top-lanes.md](runs/top-lanes.md), [runs/model-calibration.md](runs/model-calibration.md) |
+| main path, four links, against the bit-exact model, with a CRC burst, a link reset, a drain stall and register traffic | met in CI | 6,820 tags received, 0 mismatches, 124 optional tags lost while a link hunted | `top-smoke` |
+| control path at the top level | met in CI | ARP, every writable register written, read back and restored (the binner blocks included), clamps, unmapped addresses, malformed, bad-FCS, RX_ER and over-long frames, a full command ring, every reply checked field by field | `top-control`, `top-control-errors` |
+| 75 M hits/s peak for 20 us inside 20 M hits/s | met | 4,493 tags, none dropped, largest latency 71.35 us (limit 100 us); with dead times on every channel 4,296 tags, 65.57 us | `top-peak`, `top-peak-deadtime`, [runs/top-rates.md](runs/top-rates.md) |
+| 20 M hits/s for 1 ms with calibration swaps and drift tracking | met | largest latency 51.24 us; with dead times on every channel 19,988 tags, 20.06 M records/s, 51.44 us | `top-sustained`, `top-sustained-deadtime` |
+| tags on the wire within 100 us | met | 71.35 us at the peak, 91.45 us with a live link 39 us behind S through the peak and a 32-register reply on the wire, 91.45 us when that link fails with a reply on the wire | `top-peak`, `top-latency-limit`, `top-failover-lag-reply`, [runs/top-limits.md](runs/top-limits.md) |
+| the drain advances within 2 us of a link failure | met | 0.16 us for the link that holds C, under 0.05 us (the logging step) in every other fault scenario | `top-failover-lag`, `failover.py` in every fault run |
+| a failed link drops only its own channels and realigns within 1 ms | met | sampler and forwarded-clock stops, CRC burst, skewed and late links, all links lost for 3 ms: every tag at its true time | `make top-faults`, [runs/top-link-faults.md](runs/top-link-faults.md) |
+| count slips of 1 to 5 slots | met with drift tracking on | taken down by the slot check or the clock check; a trigger edge on a sampler edge gives the take-downs the specification states | `top-chip-slip`, `top-trigger-wander`, `unit-ref-slip`, [runs/slot-check.md](runs/slot-check.md) |
+| calibration rebuilt by code density and swapped without losing a tag | met | REBUILDS and SWAPS equal to the model, no loss | `top-cal-swap`, `top-cal-stall`, [runs/top-lanes.md](runs/top-lanes.md) |
+| drift tracking under 1 % of live time | met | reference share 0.644 to 0.664 % per link at 64 us | `top-drift`, `top-drift-short` (CI), [runs/top-lanes.md](runs/top-lanes.md) |
 | DNL, INL and tag precision after calibration (model) | reported | 22.2 ps RMS and 49 ps FWHM, DNL 0.085 LSB, INL 0.054 LSB at 250 ps bins | [runs/model-calibration.md](runs/model-calibration.md) |
-| each reset alone in mid-traffic, with an access in its first cycle | met | board, core, links 0 to 3, eth_tx and eth_rx: other tags exact, every loss counted or lost while hunting as specified; eth_tx held 300 us: 4,779 tags lost, all counted | `make top-resets`, [runs/top-resets.md](runs/top-resets.md) |
-| counter clears in mid-traffic | met | three clears inside peaks: 3,002 tags lost, all counted or bounded | `top-mid-clear`, `top-clears-close`, [runs/top-clears.md](runs/top-clears.md) |
-| drain protocol model-checked, each model within 5 minutes | met | 9.6 M states in 33 s and 3.5 M states in 31 s, no error; the cut pipeline model leaves out what [doc/drain_protocol.rst](doc/drain_protocol.rst) lists | `make model`, [runs/murphi.md](runs/murphi.md) |
-| every clock met on the committed seed and the others | met on all four seeds | clk_core 86.3 / 86.1 / 79.3 / 86.2 MHz (75), clk_eth_tx 176.1 to 191.2 (125), link clocks 171.3 to 196.7 (125), RGMII receive 158.5 to 178.8 (125), no allow-fail option | `make pnr`, [runs/pnr-31d98ea.md](runs/pnr-31d98ea.md) |
-| hold met on every clock | met on all four seeds | no violation on any clock with a hold endpoint, worst slack 0.228 ns (link 3 clock, seed 1, a DP16KD input) and 0.363 ns on clk_core; nextpnr's own check clean; planted pair caught | `make pnr` (`scripts/hold.py`), `hold-planted` (CI), [runs/hold.md](runs/hold.md) |
-| every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 87 crossings by instance (572 first-stage registers, 27 dual-clock EBR), Gray skew at most 0.89 ns against 8 ns, synchronizer, handshake and reset arrivals at most 2.28 ns against 8 ns | `crossings-netlist`, `crossings-planted` (CI), `make pnr`, [doc/crossings.rst](doc/crossings.rst), [runs/crossings.md](runs/crossings.md) |
-| each external interface has a timing budget with its assumed figures marked | met as hand budgets | link capture 0.33 ns each side, RGMII transmit 0.25 ns and receive 0.50 ns (with the receive data delay), trigger 15 ns; FPGA pin figures assumed | [doc/interface_timing.rst](doc/interface_timing.rst) |
+| per-channel dead-time suppression with counts of suppressed hits | met | rule, clamps, counts, clears, age and access timing against a full-width reference; at the top level 32 different dead times, writes and clears in mid-traffic, a counter clear and a link reset inside a dead time: 4,286 tags and every SUPPRESSED count against the model | `binner-deadtime`, `top-deadtime` (CI), `make top-deadtime-all`, [runs/dead-time-tests.md](runs/dead-time-tests.md) |
+| dead-time change grows the binner and the register map by no more than a tenth | met | binner 1,675 to 1,779 LUT cells alone (+6.2 %), 1,671 to 1,777 in the whole design (+6.3 %); register bus and control 1,112 to 1,173 alone (+5.5 %), 997 to 1,062 in the whole design (+6.5 %); no EBR | `growth-check`, `make pnr`, [runs/size-baseline.md](runs/size-baseline.md), [runs/release-1.1.md](runs/release-1.1.md) |
+| closed again on the same pins | met | `constraints/tt.lpf` unchanged since release 1.0 | `pinout-check`, [runs/release-1.1.md](runs/release-1.1.md) |
+| each reset alone in mid-traffic, with an access in its first cycle | met | board, core, links 0 to 3, eth_tx and eth_rx, with dead times off and on | `make top-resets`, `make top-deadtime-all`, [runs/top-resets.md](runs/top-resets.md) |
+| counter clears in mid-traffic | met | three clears inside peaks, every loss counted or bounded | `top-mid-clear`, `top-clears-close`, [runs/top-clears.md](runs/top-clears.md) |
+| drain protocol model-checked, each model within 5 minutes | met | 9.6 M states in 29 s and 3.5 M states in 26 s, no error | `make model`, [runs/murphi.md](runs/murphi.md) |
+| every clock met on the committed seed and the others | met on all four seeds | clk_core 89.2 / 94.5 / 84.5 / 97.0 MHz (75), at least 82.5 MHz on every seed; clk_eth_tx 148.0 to 173.1, link clocks 152.7 to 200.9, RGMII receive 144.9 to 193.0 (125); no allow-fail option | `make pnr`, [runs/pnr-56e66cb.md](runs/pnr-56e66cb.md), [runs/pnr-clk-core.md](runs/pnr-clk-core.md) |
+| hold met on every clock | met on all four seeds | no violation, worst slack 0.295 ns (clk_core, seed 1); nextpnr's own check clean | `make pnr` (`scripts/hold.py`), `hold-planted` (CI), [runs/hold.md](runs/hold.md) |
+| every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 87 crossings by instance, the PLL LOCK bit now through a two-flop synchronizer, Gray skew at most 0.86 ns against 8 ns | `crossings-netlist`, `crossings-planted` (CI), `make pnr`, [doc/crossings.rst](doc/crossings.rst) |
+| each external interface has a timing budget with its assumed figures marked | met as hand budgets | link capture, RGMII both ways, trigger; FPGA pin figures assumed | [doc/interface_timing.rst](doc/interface_timing.rst) |
 | every port on its pin and I/O standard | met | 61 I/O on the pinout, checked against the Trellis database | `pinout-check`, [doc/pinout.rst](doc/pinout.rst) |
-| 90 % of the RTL's lines covered by the testbench | met | 98.25 % (2,745 of 2,794 lines) over 42 scenarios, 49 lines left, each with its reason (96.4 % by the CI scenarios alone at c652da7) | `make coverage`, [runs/coverage.md](runs/coverage.md) |
-| smoke test on the synthesized netlist | met | `top-smoke` on the `synth_ecp5 -nowidelut` netlist: 6,828 tags, 0 mismatches, the same figures as the RTL; a planted LUT fault is caught | `make netlist-smoke`, `netlist-models` and `netlist-cells` (CI), [runs/netlist-smoke.md](runs/netlist-smoke.md) |
-| no unknown control output after reset (four-state, Icarus) | met in CI | no X or Z on any output after its domain's release, IDENTITY and every packer register read back without X; a planted missing reset fails | `fourstate`, `fourstate-planted`, `fourstate-counters`, [runs/fourstate.md](runs/fourstate.md) |
+| 90 % of the RTL's lines covered by the testbench | met | 98.33 % (2,893 of 2,942 lines) over 55 scenarios, every dead-time line covered | `make coverage`, [runs/coverage.md](runs/coverage.md) |
+| smoke test on the synthesized netlist | met | `top-smoke` on the `synth_ecp5 -nowidelut` netlist: 6,820 tags, 0 mismatches | `make netlist-smoke`, `netlist-models` and `netlist-cells` (CI), [runs/netlist-smoke.md](runs/netlist-smoke.md) |
+| no unknown control output after reset (four-state, Icarus) | met in CI | no X or Z on any output after its domain's release, every packer and binner register read back without X; planted missing resets fail | `fourstate`, `fourstate-planted`, `fourstate-counters`, [runs/fourstate.md](runs/fourstate.md) |
 | bitstream packs | met | ecppack on seed 1 | `make pnr` |
-| planted faults caught | met in CI | 10 counted rows caught at 31d98ea, 2 rows shown equivalent and replaced | `mutations`, `tests/mutations/results.csv` |
-| floorplan | free placement kept | three region floorplans never got through placement, so no seed could be compared; the free placement meets every clock | [doc/floorplan.rst](doc/floorplan.rst), [runs/pnr-floorplan-regions.md](runs/pnr-floorplan-regions.md) |
-| utilization | within the device | 50,531 LUT/carry cells (60 %), 36,651 FF, 123 of 208 EBR, no multiplier | [runs/pnr-31d98ea.md](runs/pnr-31d98ea.md) |
-| CI time | met | 5.5 minutes on 15 cores for 50 tests | `.ci/run` in the release run |
+| planted faults caught | met in CI | 20 counted rows caught, ten of them on the dead-time lines; M10, M11 and M15 shown equivalent and replaced | `mutations`, `tests/mutations/results.csv` |
+| floorplan | free placement kept | three region floorplans never got through placement; the free placement meets every clock | [doc/floorplan.rst](doc/floorplan.rst) |
+| utilization | within the device | 50,777 LUT/carry cells (60 %), 38,281 FF, 123 of 208 EBR, no multiplier | [runs/pnr-56e66cb.md](runs/pnr-56e66cb.md) |
+| CI time | met | 6.3 minutes on 15 cores for 55 tests | `.ci/run` in the release run |
 
 ## Known issues
 
 Each entry says what is missed, not built or weak, and why.
 
-1. **Thin clk_core margin.** At 31d98ea clk_core keeps 5.7 to 15.1 % over 75
-   MHz on the four seeds (79.3 to 86.3 MHz), where each unit alone keeps a
-   third. The worst core paths are the register read-back, the core reset into a
-   queue bank's read pointer enable and the calibration lane's issue
-   logic, and they spend most of their delay in routing (on seed 3, 10.9
-   of 12.6 ns). Four floorplans
-   were tried to shorten them: memories fixed on sites, which moved
-   clk_core by no more than the seeds differ, then tight regions and side
-   regions with the static placer and tight regions with the HeAP placer,
-   none of which got through placement. The release keeps the free
-   placement ([doc/floorplan.rst](doc/floorplan.rst)). Each unit alone
-   still keeps a third, so the margin is lost in the routes between units
-   across the die.
+1. **clk_core margin rests on routing inside the queue and the lanes.**
+   At 56e66cb clk_core keeps 89.2, 94.5, 84.5 and 97.0 MHz on the four seeds (12.7 to 29.3 %), at least the
+   10 % asked for. The register read-back, the core reset fan-out and the
+   calibration issue logic are no longer among the ten worst paths of any
+   seed ([runs/pnr-clk-core.md](runs/pnr-clk-core.md)). The worst paths
+   now lie inside the queue (the drain's pick into a bank, a bank's
+   memory into its head registers), a decoder's output queue, a binner and
+   a receiver, still with most of their delay in routing. One seed of the
+   run at 0e1d03e fell to 81.4 MHz on the bank occupancy before that path
+   was cut. On the two fastest seeds two paths across units remain among
+   the ten worst, with 2.7 to 3.0 ns of slack: the control unit's request
+   address through the bus's decode into a stage's start register (seed
+   2), and bus stage 15's address into binner 3's count RAM write enables,
+   because the placer put the stage nearer the bus than the binner (seed
+   4). Each cut needs another full run and was left for the next release.
+   The calibration lane's decision registers now take the
+   decoder's `in_valid` and `in_channel` through about five LUT levels,
+   which no run has shown near the top. The free placement is kept
+   ([doc/floorplan.rst](doc/floorplan.rst)).
 2. **Hold is timed inside each clock only.** `scripts/hold.py` times every
    register hold path of each clock with OpenSTA from nextpnr's SDF. The
    skew of the global clock network is taken as zero, because no delay
@@ -142,7 +157,9 @@ Each entry says what is missed, not built or weak, and why.
 4. **Crossing list limits.** The EBR write-to-read timing across clocks
    and the spacing of toggle events are not timed. The list matches Yosys
    net names, so an RTL change can fail `crossings-netlist` until the list
-   is updated.
+   is updated. The reset copies release on their asynchronous set input
+   one edge after `core_reset`, and no run shows that nextpnr times that
+   release (recovery) path.
 5. **Pinout differs from the plan.** Both links of a side share one bank
    (links 0 and 1 on bank 6, links 2 and 3 on bank 3) instead of one bank
    per chip on banks 7, 6, 2 and 3, because nextpnr-ecp5 0.11 gives the
@@ -154,7 +171,9 @@ Each entry says what is missed, not built or weak, and why.
    first reference after a core reset or global clear is learned into the
    gap, two equal slips inside one relock window are taken for a wrongly
    learned gap, and a board whose trigger edge wanders across a sampler
-   edge gets false take-downs, which SLIPS shows. At the top level only
+   edge gets false take-downs, which SLIPS shows (`top-trigger-wander`:
+   14 requests, 7 changes of the gap read, 5 take-downs, SLIPS 5, the
+   other links exact). At the top level only
    1- and 2-slot slips reach the slot check, because the clock check
    catches the 3- to 5-slot stops first, so the slot check for 3 to 5
    slots is seen in `unit-ref-slip` only. A reference frame that passes
@@ -174,8 +193,10 @@ Each entry says what is missed, not built or weak, and why.
    with a long quiet end and passes ([doc/drain_protocol.rst](doc/drain_protocol.rst)).
 10. **Latency limit run at a 39 us lag.** `top-latency-limit` holds the
     lagging link at 39.0 us, just inside the 40 us liveness limit, so that
-    it stays joined; 40 us would add about 1 us. A failure of the lagging
-    link together with a reply frame on the wire was not run. Failovers
+    it stays joined; 40 us would add about 1 us. The failure of the
+    lagging link with a reply on the wire (`top-failover-lag-reply`) meets
+    the reply after the worst tag has left, because a reply only goes out
+    between data packets (91.45 us, failover under 0.05 us). Failovers
     under 50 ns are given as a bound, not a figure.
 11. **Checker slack.** `link.DROPS` counts items of every kind (71 to 88
     per link in a run that loses nothing), so the losses ahead of the lane
@@ -191,6 +212,9 @@ Each entry says what is missed, not built or weak, and why.
     or a bad byte in its preamble. The first-cycle checks of the reset
     scenarios use measured times and Verilator's internal reset names, and
     the 300 us eth_tx hold is made by forcing the reset in the testbench.
+    The first-cycle times of `top-reset-core` and `top-reset-eth-rx` had
+    to be moved when the bus and the reset copies added cycles, and they
+    are measured from `core_reset`, one edge before the units leave reset.
     After a link clear the chip model picks its reference words by its own
     count, which matters only with path drift and link clears together.
 13. **Netlist and four-state runs are narrow.** The netlist run is
@@ -200,15 +224,21 @@ Each entry says what is missed, not built or weak, and why.
     minutes. In the four-state run an `if` or `case` on X takes a known
     branch in Icarus, 235 data-path registers are still X at the end
     because no hit flows, and the chip model answers no reference request.
+    It sends no photon to the binners, so the dead-time rule never judges
+    a tag there, and two more calibration registers per lane stay X until
+    the first hit.
 14. **Primitive details taken from tool behaviour.** The IDDRX2F bit order,
     the ECLKSYNCB and CLKDIVF start-up sequence and the DP16KD pin use for
     the 2-bit, 18-bit and 36-bit shapes (also in the netlist model of
     DP16KD) follow Yosys's and nextpnr's handling and public ECP5 code; the
     Lattice documents' own text could not be read here.
-15. **Sizes over the plan's estimates.** One binner packs to about 1,700
-    LUTs against about 600, one calibration lane to about 2,800 against
-    2,200 and one link receiver to 1,560 against 1,100. The whole design
-    fits (see utilization).
+15. **Sizes over the plan's estimates.** One binner packs to 1,779 LUT
+    cells with dead-time suppression against the plan's 600 LUTs, one
+    calibration lane to about 2,800 against 2,200 and one link receiver to
+    1,560 against 1,100. The register bus stages add about 1,300 FFs. The
+    whole design fits (see utilization). The unit sizes of the whole
+    design depend on Yosys's cell names, so a change can move a few cells
+    between units (the control unit's part moved by 12 with no change).
 16. **Smaller weaknesses.** A link realigns in at most 173 us (hunt bound
     77 us against the plan's 68 us), inside 1 ms. Unmapped offsets inside
     the link block are not counted. The pipeline Murphi model leaves out a
@@ -218,11 +248,22 @@ Each entry says what is missed, not built or weak, and why.
     count per lane and drops and counts beyond. A calibration CONTROL
     write also sets freeze from bit 0, so you write 0x3 to clear the
     counters of a frozen lane. Frames of up to 2,047 bytes are accepted.
-    HIST_DATA and TABLE_DATA have no reset. The link hold asserted again
-    from HOLD_RELEASE (review row 46) has no directed test. `ooc-queue`
+    HIST_DATA and TABLE_DATA have no reset. `ooc-queue`
     now waits up to 120 minutes for a seed. The PHY reset lasts 10 ms,
     which the PHY's data sheet must confirm.
-17. **Planted faults shown equivalent.** M10 (decoder admission limit) and
-    M11 (handshake reset value) change nothing that the specification
-    fixes; both stay listed in `tests/mutations/equivalent.csv` with their
-    replacements.
+17. **Planted faults shown equivalent.** M10 (decoder admission limit),
+    M11 (handshake reset value) and M15 (the reset value of the binner's
+    age mark) change nothing that the specification fixes; they stay
+    listed in `tests/mutations/equivalent.csv` with their replacements.
+18. **Dead-time limits.** The rule follows lane order, so a tag that
+    reaches the binner before an earlier hit of its channel can move the
+    end of the dead time by up to 47 units (11.75 ns). The range ends at
+    16.38 us, which some free-running InGaAs detectors exceed. The
+    top-level checker cannot judge a photon within 100 us of a DEAD_TIME
+    change on its channel, so a write under traffic is tested in
+    `binner-deadtime` only. SUPPRESSED has no read-and-clear alias, so you
+    take differences between reads. The drift and count clears rely on
+    distributed RAM entries set at configuration and never written, which
+    an upset would not repair. `top-peak-deadtime` suppresses few hits
+    (122), because the chip model spaces each channel's hits at least 20 ns
+    apart.
