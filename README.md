@@ -114,7 +114,7 @@ with the weaknesses listed under known issues.
 | planted faults caught | met in CI | 20 counted rows caught, ten of them on the dead-time lines; M10, M11 and M15 shown equivalent and replaced | `mutations`, `tests/mutations/results.csv` |
 | floorplan | free placement kept | three region floorplans never got through placement; the free placement meets every clock | [doc/floorplan.rst](doc/floorplan.rst) |
 | utilization | within the device | 50,777 LUT/carry cells (60 %), 38,281 FF, 123 of 208 EBR, no multiplier | [runs/pnr-56e66cb.md](runs/pnr-56e66cb.md) |
-| CI time | met | 6.3 minutes on 15 cores for 55 tests | `.ci/run` in the release run |
+| CI time | met | 6.5 minutes on 15 cores for 55 tests | `.ci/run` in the release run |
 
 ## Known issues
 
