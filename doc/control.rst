@@ -44,6 +44,7 @@ Reply packet
 
 The reply has the same layout and length. Words 0 and 1 are copied from
 the command. Each operation returns its status and, for a read, its data.
+The reply is IPv4/UDP without a UDP checksum (0), like a data packet.
 
 ==========  ==============================================================
 word        contents
@@ -81,7 +82,7 @@ Errors and overload
 ==========================================  ====================================================
 case                                        outcome
 ==========================================  ====================================================
-bad FCS, RX_ER after the SFD, a frame      dropped, counted in FCS_ERRORS
+bad FCS, RX_ER after the SFD, a frame       dropped, counted in FCS_ERRORS
 shorter than 64 bytes or longer than
 2,047 bytes (from the destination
 address to the FCS)
@@ -115,17 +116,17 @@ dropped packet and the dropped frame are counted once in COMMAND_DROPS.
 The frame is counted whatever it holds, because its kind is known only at
 its end. A frame that is on the line during the reset is dropped and
 counted, and so is one that reaches its payload, or is being stored in
-the ring, before both sides of the ring run again. A packet that the
-executor is running stops at the next operation boundary. Its earlier
-operations have taken effect, it gets no reply, and it is counted with the
-dropped packets. A frame whose preamble starts in the first cycle after
-the reset is received.
+the ring, before both sides of the ring run again. A packet whose last
+operation is the write that resets eth_rx is answered. A packet with
+operations after that write stops there, gets no reply and is counted in
+COMMAND_DROPS. Its operations up to that write have taken effect. A frame
+whose preamble starts in the first cycle after the reset is received.
 
 An eth_tx reset drops the replies waiting in the reply ring and resets both
 sides of that ring. They are counted in REPLY_DROPS, and so is the reply of
 a packet that is running when the reset comes. A write of CONTROL that
-resets eth_tx or eth_rx can therefore lose its own reply, so read the
-effect back with a later command.
+resets eth_tx can therefore lose its own reply, so read the effect back
+with a later command.
 
 A core reset clears every counter except the queue's FLUSHED_k, then drops
 everything in both rings and counts it once the reset has ended. It stops

@@ -115,7 +115,7 @@ bytes is padded with zeros.
 word    contents
 ======  ==========================================================
 0       [31:16] 0x5454, [15:8] version 1, [7:4] live-link mask,
-        [3:0] 0
+        the queue's live mask when the packet closes, [3:0] 0
 1       [31:16] stream sequence, [15:0] slot[47:32] of the first
         marker in the packet
 2       packet sequence, 0 for the first packet of a stream
@@ -246,8 +246,11 @@ marked free and must check every other one.
        packet starts the new stream at packet sequence 0. No tag of the old
        time base appears in the new stream.
    * - a clear request while a clear is pending or under way
-     - Two global clear requests before the first one starts give one
-       clear. A link clear waits for the clear under way, also for a
+     - The time base takes a global clear request as soon as no clear is
+       under way. Only a request that arrives while an earlier global
+       request still waits behind a clear under way merges into it, so two
+       writes of the counter clear bit, also in one packet, normally give
+       two clears. A link clear waits for the clear under way, also for a
        global one, and then runs. Pending link clears run in chip order,
        and a pending global clear goes before them.
    * - bank write and watermark step in one cycle
@@ -333,7 +336,9 @@ marked free and must check every other one.
        effects of any other pair is not defined, so write one bit at a time
        where the order matters.
    * - command packet in progress at a core or eth_rx reset
-     - Dropped and counted with the queued commands. No reply is sent.
+     - Dropped and counted with the queued commands. No reply is sent. A
+       packet whose last operation is the write that resets eth_rx is
+       answered.
    * - packet being filled at an eth_tx reset
      - Abandoned and counted. Its packet sequence number is skipped, so the
        host sees the gap.
@@ -344,7 +349,9 @@ marked free and must check every other one.
      - The open packet keeps its flush time. The new value applies from the
        next packet that opens.
    * - write of a value outside a field's range
-     - The field takes the nearest legal value, and the clamp is counted.
+     - The whole 32-bit written value is compared with the range, also when
+       the field's own bits would be legal. The field takes the nearest
+       legal value, and the clamp is counted.
    * - write of one half of LOCAL_MAC or DEST_MAC while frames are sent or
        received
      - The high half is held until the low half is written, and both

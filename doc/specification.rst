@@ -952,8 +952,9 @@ eth_rx       eth_rx reset request            drops the frame being received and 
 ===========  ==============================  ====================================================
 
 You request the soft resets through the system control register. A write
-that resets the core, eth_tx or eth_rx can lose its own reply, as the
-control path describes.
+that resets the core or eth_tx can lose its own reply, as the control path
+describes. A packet whose last operation is the write that resets eth_rx is
+answered.
 
 Tags that a reset can lose, and where they are counted:
 
@@ -1099,12 +1100,17 @@ against 918 plus the packet in flight.
 Latency
 ~~~~~~~
 
-A tag must be on the wire within 100 us of its frame's arrival. The worst
-tag is the last one of a peak. It is released 23 us after its slot, behind
-every tag of the peak, and when the peak's first tag is released the wire
-may have just started a packet of earlier tags. At the sustained
-20 M hits/s a packet closes every 16 us and is on the wire for 11 us, so no
-more than one packet is ahead of the peak.
+A tag must be on the wire within 100 us of its frame's arrival. This holds
+for the load of the requirements, a sustained 20 M hits/s with peaks of up
+to 20 us. Under a longer overload the stale rules bound the age of a tag
+when it is written into a packet, and a written packet can wait for up to
+about 200 us of wire time in the packet buffers.
+
+The worst tag is the last one of a peak. It is released 23 us after its
+slot, behind every tag of the peak, and when the peak's first tag is
+released the wire may have just started a packet of earlier tags. At the
+sustained 20 M hits/s a packet closes every 16 us and is on the wire for
+11 us, so no more than one packet is ahead of the peak.
 
 ====================================================  ========
 term                                                  us

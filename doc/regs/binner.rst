@@ -7,8 +7,8 @@ eight channels and counts the tags that the dead-time rule suppressed
 (see the specification, Dead-time suppression). Offsets below are byte
 offsets inside the block, and channel c of a per-channel register is at
 the offset plus 4 * c. Registers are 32 bits wide. Bits not listed read 0
-and ignore writes, and so do the offsets from 0x40 to 0xFC. DEAD_TIME_c is
-the exception: a write takes the whole 32-bit value and clamps it.
+and ignore writes, and so do the offsets from 0x40 to 0xFC. DEAD_TIME_c,
+like every ranged field, compares the whole written word with its range.
 
 Register map
 ------------

@@ -6,7 +6,7 @@ Each lane has its own calibration block, lane k at byte address
 lane's eight channels and lets you read a histogram bin or a table entry
 while the lane is counting. Offsets below are byte offsets inside the
 block. Registers are 32 bits wide. Bits not listed read 0 and ignore
-writes.
+writes, except a ranged field, which compares the whole written word.
 
 Register map
 ------------
@@ -31,7 +31,9 @@ offset  name            access  reset     fields                                
 
 The reset column gives the value after a core reset. The counters wrap at
 2^32. STATUS.calibrated and STATUS.active half come from configuration
-(all 0) and are kept through a core reset, like the tables. STATUS.shadow
+(all 0) and are kept through a core reset, like the tables. Shadow ready
+bit c is set when channel c's rebuild finishes and cleared at its next
+rebuild request (hit N), so it stays set through the swap. STATUS.shadow
 ready is 0 after a core reset. STATUS.clearing is 1 for the 512 cycles
 after a core reset in which the histograms are cleared and the lane
 refuses input. HIST_DATA and TABLE_DATA have no reset and keep the last

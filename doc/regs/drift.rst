@@ -5,8 +5,9 @@ The drift tracker block sits at byte address 0x3000. It holds the drift
 settings that every calibration lane uses and schedules the reference
 pulses of the four chips. Offsets below are byte offsets inside the block,
 and chip k of a per-chip register is at the offset plus 4 * k. Registers
-are 32 bits wide. Bits not listed read 0 and ignore writes, and an offset
-inside the block's 256 words that no register uses reads 0. A request is
+are 32 bits wide. Bits not listed read 0 and ignore writes, except a
+ranged field, which compares the whole written word. An offset inside the
+block's 256 words that no register uses reads 0. A request is
 acknowledged in the cycle after ``reg_sel`` rises.
 
 Register map

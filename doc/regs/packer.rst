@@ -5,7 +5,8 @@ The packer and MAC block sits at byte address 0x5000. It holds the
 addresses and ports of the data stream and of the control path, the flush
 time of the packer, and the counters of the packer, the transmitter, the
 receiver and the control path. Offsets below are byte offsets. Registers
-are 32 bits wide, and bits not listed read 0 and ignore writes. Every
+are 32 bits wide, and bits not listed read 0 and ignore writes, except a
+ranged field, which compares the whole written word. Every
 access is acknowledged in the cycle after it is selected, except a counter
 read in the 16 cycles after a core reset, which waits until the counters
 are cleared.
