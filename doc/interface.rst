@@ -244,15 +244,18 @@ marked free and must check every other one.
        The packer writes the tags it took before or in the cycle of the
        clear into the old stream and closes the open packet, and the next
        packet starts the new stream at packet sequence 0. No tag of the old
-       time base appears in the new stream.
+       time base appears in the new stream, also when the clear comes while
+       a link is down, hunting or relocking, or shortly before a core reset.
    * - a clear request while a clear is pending or under way
-     - The time base takes a global clear request as soon as no clear is
-       under way. Only a request that arrives while an earlier global
-       request still waits behind a clear under way merges into it, so two
-       writes of the counter clear bit, also in one packet, normally give
-       two clears. A link clear waits for the clear under way, also for a
-       global one, and then runs. Pending link clears run in chip order,
-       and a pending global clear goes before them.
+     - A global clear request goes out as soon as no clear is under way
+       and no relocked lane holds it. A relocked lane holds it, for up to
+       42 us, while it cannot yet tell which restart frame is the latest
+       (specification, Counter clears). A request that arrives while an
+       earlier global request still waits merges into it, so two writes of
+       the counter clear bit, also in one packet, normally give two clears.
+       A link clear waits for the clear under way, also for a global one,
+       and then runs. Pending link clears run in chip order, and a pending
+       global clear that no lane holds goes before them.
    * - bank write and watermark step in one cycle
      - The new watermark counts toward C only once the bank's head holds
        the entry, and the bank blocks the drain until then.
@@ -310,10 +313,13 @@ marked free and must check every other one.
        register also restarts the capture while the link is held.
    * - a clear of a chip while the restart frame of an earlier clear of it
        is still due
-     - The lane drops the restart frames of the earlier clears that found
-       it locked and ends its wait at the last one. A relock's link clear
-       waits until no restart frame of an earlier clear can arrive, and it
-       is dropped when the lane takes a restart frame after the lock.
+     - The lane counts every clear of its chip, also one that found the
+       link down, hunting or relocking and one before a core reset, drops
+       the restart frames of the earlier clears and ends its wait at the
+       latest clear's. Any number of clears inside the restart limit is
+       counted. A relock's link clear waits until no restart frame of an
+       earlier clear can arrive, and it is dropped when the lane takes a
+       restart frame after the lock.
    * - global clear while the reference items of a request are on their
        way
      - The slot check ignores the items of every request sent before the

@@ -56,7 +56,8 @@ and sent in the first phase-0 cycle after the clear pulse. A link that
 locks asks for a clear of its own chip, because it has missed the restart
 frame of any earlier clear. The request waits while the receiver's
 ``restart_due`` is high, and it is dropped at ``restart_taken``, the pulse
-with which the lane takes a restart frame.
+with which the lane takes a restart frame. A global clear request waits
+while the ``clear_hold`` output of any receiver is high.
 
 After a clear a chip drops every hit still queued in it and sends a restart
 frame (an idle frame with the reference flag set) as its first frame.
@@ -88,15 +89,22 @@ or 1. The binary value is registered after the synchronizer, and the
 slip, the link-down request and the flushed beat count each leave a flop
 before they reach the reset and the counters.
 
-The reader keeps a 2-bit count ``due`` of clears that found the lane
-locked and whose restart frames have not arrived. Such a clear adds one,
-and every restart frame read takes one. A restart frame ends the wait only if
-``due`` is 0 or 1 before it, and one read while the lane is not waiting
-takes the link down. ``age`` counts core cycles from the latest clear up to
-3,150 (42 us). At 3,150 ``due`` is cleared, and the link goes down if the
-lane still waits, the latest clear found it locked and no link reset came
-after that clear. ``restart_due`` is high from a clear until the lane takes
-a restart frame or ``age`` reaches 3,150.
+The reader keeps a 9-bit count ``due`` of the chip's clears whose restart
+frames can still arrive. Every clear of the chip adds one, whether the lane
+is locked or not, and ``due`` stays at 511 once there. Every restart frame
+read outside a flush takes one. A restart frame ends the wait only if the
+lane is locked and ``due`` is 0 or 1 before it. One read while the lane is
+locked and not waiting takes the link down. A core reset sets ``due`` to
+511. ``age`` counts core cycles from the latest clear, or from the core
+reset, up to 3,150 (42 us), and at 3,150 ``due`` is cleared.
+
+``exact`` is high while every clear in ``due`` found the lane locked and no
+link reset came after it. It falls at a link reset and while the lane is
+not locked, and it rises again when ``due`` is 0 on a locked lane. At 3,150
+the link goes down if the lane still waits and ``exact`` is high.
+``clear_hold`` is a register of ``locked && !exact && due != 0``.
+``restart_due`` is high from a clear or a core reset until the lane takes a
+restart frame or ``age`` reaches 3,150.
 
 Link frame on the wire
 ----------------------

@@ -120,8 +120,8 @@ restart frame of the chip's latest clear can still arrive, which is until
 that frame has reached the lane or the restart limit below has passed. It
 is dropped when the lane takes a restart frame after the lock, because
 the chip then has a count that the lane knows. A pending global clear goes
-before the link clears, and link clears of several chips run one after
-the other in chip order.
+before the link clears unless a relocked lane holds it (below), and link
+clears of several chips run one after the other in chip order.
 
 Clear requests reach the time base through a valid/ready handshake and are
 served one at a time. The clear edge comes 1.5 core cycles (20 ns) after
@@ -139,17 +139,35 @@ the close slot and twice the 20 us skew of the requirements. Its restart
 frame then reaches the pins up to 40 us after the clear edge. The frame
 leaves within one frame period of the edge, and the link and the crossing
 add less than 0.2 us, so the restart limit is 42 us (3,150 core cycles).
-While a lagging chip works through a clear, the restart frame of an
-earlier clear can still be on its way. The lane therefore counts the
-clears that found it locked and whose restart frames have not arrived,
-drops every restart frame but the last one due, and takes the last one as
-the end of the wait. A link reset keeps this count, because those frames
-still arrive, and the count is cleared at the restart limit of the latest
-clear. The link goes down when the lane is still waiting at the restart
-limit of a clear that found it locked, with no link reset since that
-clear, and when a restart frame arrives that no clear asked for. A lagging
-chip keeps sending idle frames of its old count until its restart frame,
-so its watermark stays fresh and the stale rule below does not fire.
+While a lagging chip works through a clear, the restart frames of earlier
+clears can still be on their way, and a restart frame does not say which
+clear it answers. The chip answers every clear, also one that finds its
+link down, hunting or relocking, and its frames arrive in order. The lane
+therefore counts every clear of its chip whose restart frame can still
+arrive, and every restart frame that reaches the lane takes one from the
+count. A restart frame that meets a count of 2 or more is dropped, and the
+one that meets 0 or 1 is the latest clear's and ends the wait. The count
+holds up to 511, more than the 263 clears (one per 12 core cycles) that
+fit in the restart limit. A restart frame lost while the link is down or
+hunting, or dropped by a link reset, leaves the count too high, so the
+lane waits longer but never ends its wait at an earlier clear's frame.
+The count is cleared at the restart limit of the latest clear. A core
+reset sets it to 511, because the restart frames of clears before the
+reset can still arrive. After a core reset no lane ends its wait before
+the restart limit of the global clear that the reset issues, and each link
+joins through its link clear.
+
+The count is exact while every clear in it found the lane locked with no
+link reset since. A locked lane that still waits with a count that is not
+exact holds back global clears until its count is exact again, which is
+at most the restart limit after its lock. Its link clear then goes out
+and ends the wait, so a host that clears often cannot keep a relocked link
+out of the stream. A global clear held this way goes out up to 42 us after
+its request. The link goes down when the lane still waits at the restart
+limit of the latest clear with an exact count, and when a restart frame
+arrives while the lane is not waiting. A lagging chip keeps sending idle
+frames of its old count until its restart frame, so its watermark stays
+fresh and the stale rule below does not fire.
 
 What a clear loses
 ~~~~~~~~~~~~~~~~~~

@@ -195,12 +195,14 @@ module tt_top (
 
     // Counter clears. A link that locks has missed the restart frame of any
     // earlier clear, so it gets a clear of its own chip, and S at that edge
-    // becomes its offset. A global clear from the system block goes first.
+    // becomes its offset. A global clear from the system block goes first,
+    // once no locked lane has a restart count that is not exact.
     // The link clear waits while the restart frame of the chip's latest clear
     // can still arrive, and it is dropped when the lane takes a restart frame
     // after the lock, because that already gives the chip a known count.
     wire [3:0] link_restart_due;
     wire [3:0] link_restart_taken;
+    wire [3:0] link_clear_hold;
     reg  [3:0] locked_before;
     reg  [3:0] relock_wanted;
     reg  [3:0] relock_pending;
@@ -233,7 +235,7 @@ module tt_top (
                 end
 
             if (clear_ready && !clear_request) begin
-                if (global_pending) begin
+                if (global_pending && link_clear_hold == 4'd0) begin
                     global_pending <= 1'b0;
                     clear_request <= 1'b1;
                     clear_global <= 1'b1;
@@ -361,6 +363,7 @@ module tt_top (
                 .watermark          (link_watermark),
                 .restart_due        (link_restart_due[lane]),
                 .restart_taken      (link_restart_taken[lane]),
+                .clear_hold         (link_clear_hold[lane]),
                 .capture_restart    (capture_restart),
                 .reg_sel            (reg_sel[1 + lane]),
                 .reg_write          (reg_write[1 + lane]),

@@ -22,6 +22,7 @@ module tt_link_reader (
     output reg         restart_lost,
     output             restart_due,
     output reg         restart_taken,
+    output reg         clear_hold,
     output reg         event_drop
 );
     localparam KIND_TOKEN   = 2'd0;
@@ -29,6 +30,10 @@ module tt_link_reader (
 
     // Restart frame limit of 42 us in core cycles
     localparam [11:0] RESTART_LIMIT = 12'd3150;
+
+    // Restart frames due, at the top while unknown. A clear takes at least
+    // 12 cycles, so at most 263 can be on their way.
+    localparam [8:0] DUE_UNKNOWN = 9'd511;
 
     reg out_full;
 
@@ -76,9 +81,9 @@ module tt_link_reader (
     wire [1:0]  item_kind    = is_head ? beat_kind : head_kind;
     wire [2:0]  item_channel = is_head ? beat[68:66] : head_channel;
     wire [19:0] item_coarse  = is_head ? beat[65:46] : head_coarse;
-    reg  [1:0]  due;
+    reg  [8:0]  due;
     wire        item_restart = (item_kind == KIND_RESTART);
-    wire        restart_last = (due[1] == 1'b0);
+    wire        restart_last = (due[8:1] == 8'd0);
     wire        item_keep    = locked && (item_restart ? waiting_restart && restart_last : !waiting_restart);
 
     always @(posedge clk or posedge rst)
@@ -154,21 +159,22 @@ module tt_link_reader (
                 out_word <= {word_high, beat[63:0]};
         end
 
-    // Restart frames. due counts the clears that found the lane locked and
-    // whose restart frames have not arrived. A lagging chip can still have
-    // the restart frame of an earlier clear on the wire, so only the last
-    // restart frame due ends the wait, and the ones before it are dropped.
-    // A link reset keeps the count, because those frames still arrive.
-    reg         counted;
-    reg         watched;
+    // Restart frames. The chip answers every clear, also one that finds the
+    // lane unlocked, and its frames arrive in order, so due never falls below
+    // the frames still to come and the frame read at 0 or 1 is the latest
+    // clear's. A frame lost in a hunt or a link reset only delays the end of
+    // the wait. Frames of clears before a core reset can still arrive.
+    reg         exact;
     reg  [11:0] age;
     reg         answered;
 
     wire        restart_read  = item_done && item_restart && !flush;
     wire        restart_take  = restart_read && item_keep;
     wire        restart_stray = restart_read && locked && !waiting_restart;
-    wire [1:0]  due_left      = (restart_read && due != 2'd0) ? due - 2'd1 : due;
+    wire [8:0]  due_left      = (restart_read && due != 9'd0) ? due - 9'd1 : due;
     wire        age_limit     = (age == RESTART_LIMIT - 12'd1) && !count_clear;
+    wire [8:0]  due_next      = count_clear ? ((due_left == DUE_UNKNOWN) ? DUE_UNKNOWN : due_left + 9'd1) :
+                                age_limit   ? 9'd0 : due_left;
 
     // Let a link clear wait while the restart frame of the chip's latest
     // clear can still arrive
@@ -177,11 +183,11 @@ module tt_link_reader (
     always @(posedge clk or posedge rst)
         if (rst) begin
             waiting_restart <= 1'b1;
-            due             <= 2'd0;
-            counted         <= 1'b0;
-            watched         <= 1'b0;
-            age             <= RESTART_LIMIT;
-            answered        <= 1'b1;
+            due             <= DUE_UNKNOWN;
+            exact           <= 1'b0;
+            age             <= 12'd0;
+            answered        <= 1'b0;
+            clear_hold      <= 1'b0;
             restart_lost    <= 1'b0;
             restart_taken   <= 1'b0;
             event_drop      <= 1'b0;
@@ -196,15 +202,9 @@ module tt_link_reader (
                 waiting_restart <= 1'b0;
 
             // Count the restart frames due, and age the latest clear
-            if (count_clear && locked)
-                due <= (due_left == 2'd3) ? 2'd3 : due_left + 2'd1;
-            else if (age_limit)
-                due <= 2'd0;
-            else
-                due <= due_left;
+            due <= due_next;
 
             if (count_clear) begin
-                counted  <= locked;
                 age      <= 12'd0;
                 answered <= 1'b0;
             end else begin
@@ -214,17 +214,20 @@ module tt_link_reader (
                     answered <= 1'b1;
             end
 
-            if (flush)
-                watched <= 1'b0;
-            else if (count_clear)
-                watched <= 1'b1;
+            // The count is exact while every clear in it found the lane
+            // locked and no link reset came since
+            exact <= locked && !flush && (exact || (count_clear ? due_left : due_next) == 9'd0);
 
-            // A clear that found the lane locked and was not answered by the
-            // limit, with no link reset since, takes the link down, and so
-            // does a restart frame that no clear asked for
+            // Hold global clears while a locked lane's count is not exact,
+            // so that the limit of its latest clear comes and the relock link
+            // clear goes out. Only progress rests on it, so it may lag a cycle.
+            clear_hold <= locked && !exact && due != 9'd0;
+
+            // An exact count that the limit finds still waiting takes the
+            // link down, and so does a restart frame that no clear asked for
             if (flush)
                 restart_lost <= 1'b0;
-            else if ((age_limit && waiting_restart && counted && watched) || restart_stray)
+            else if ((age_limit && waiting_restart && exact) || restart_stray)
                 restart_lost <= 1'b1;
         end
 endmodule

@@ -22,6 +22,7 @@ module tt_link_rx (
     output [47:0]  watermark,
     output         restart_due,
     output         restart_taken,
+    output         clear_hold,
     output         capture_restart,
 
     input          reg_sel,
@@ -228,6 +229,7 @@ module tt_link_rx (
         .restart_lost      (restart_lost),
         .restart_due       (restart_due),
         .restart_taken     (restart_taken),
+        .clear_hold        (clear_hold),
         .event_drop        (event_drop)
     );
 

@@ -323,13 +323,21 @@ module tt_top_standin #(
                 );
             end
 
-            reg ready_latch = 1'b0;
+            reg        ready_latch = 1'b0;
+            reg [11:0] reset_age = 12'd0;
 
+            // Wait out the 42 us restart limit after the core reset as well,
+            // because until then the receivers take no restart frame
             always @(posedge clk_core)
-                if (core_reset)
+                if (core_reset) begin
                     ready_latch <= 1'b0;
-                else if (&unit_locked)
-                    ready_latch <= 1'b1;
+                    reset_age <= 12'd0;
+                end else begin
+                    if (reset_age != 12'd3150)
+                        reset_age <= reset_age + 12'd1;
+                    if (&unit_locked && reset_age == 12'd3150)
+                        ready_latch <= 1'b1;
+                end
 
             assign links_ready = ready_latch;
 
