@@ -101,7 +101,10 @@ reset, up to 3,150 (42 us), and at 3,150 ``due`` is cleared.
 ``exact`` is high while every clear in ``due`` found the lane locked and no
 link reset came after it. It falls at a link reset and while the lane is
 not locked, and it rises again when ``due`` is 0 on a locked lane. At 3,150
-the link goes down if the lane still waits and ``exact`` is high.
+the link goes down if the lane still waits, ``exact`` is high and ``due``
+is not 0. A restart frame read while the lane was not locked leaves
+``due`` at 0 with the lane waiting, and the relock link clear ends that
+wait.
 ``clear_hold`` is a register of ``locked && !exact && due != 0``.
 ``restart_due`` is high from a clear or a core reset until the lane takes a
 restart frame or ``age`` reaches 3,150.

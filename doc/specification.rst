@@ -164,8 +164,9 @@ at most the restart limit after its lock. Its link clear then goes out
 and ends the wait, so a host that clears often cannot keep a relocked link
 out of the stream. A global clear held this way goes out up to 42 us after
 its request. The link goes down when the lane still waits at the restart
-limit of the latest clear with an exact count, and when a restart frame
-arrives while the lane is not waiting. A lagging chip keeps sending idle
+limit of the latest clear with an exact count that still expects a
+restart frame, and when a restart frame arrives while the lane is not
+waiting. A lagging chip keeps sending idle
 frames of its old count until its restart frame, so its watermark stays
 fresh and the stale rule below does not fire.
 

@@ -223,11 +223,14 @@ module tt_link_reader (
             // clear goes out. Only progress rests on it, so it may lag a cycle.
             clear_hold <= locked && !exact && due != 9'd0;
 
-            // An exact count that the limit finds still waiting takes the
-            // link down, and so does a restart frame that no clear asked for
+            // A frame still due on an exact count after the last cycle of
+            // the limit takes the link down, and so does a restart frame
+            // that no clear asked for. A frame read while unlocked leaves due
+            // at 0 and the lane waiting for the relock link clear, with
+            // nothing lost.
             if (flush)
                 restart_lost <= 1'b0;
-            else if ((age_limit && waiting_restart && exact) || restart_stray)
+            else if ((age_limit && waiting_restart && exact && due_left != 9'd0) || restart_stray)
                 restart_lost <= 1'b1;
         end
 endmodule

@@ -47,6 +47,7 @@ module tb_crc_hunt;
     wire [47:0]  watermark;
     wire         lane_restart_due;
     wire         lane_restart_taken;
+    wire         lane_clear_hold;
     wire         capture_restart;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
@@ -59,7 +60,8 @@ module tb_crc_hunt;
         .out_valid(out_valid), .out_ready(out_ready), .out_kind(out_kind),
         .out_coarse(out_coarse), .out_channel(out_channel), .out_word(out_word),
         .locked(locked), .watermark(watermark), .restart_due(lane_restart_due),
-        .restart_taken(lane_restart_taken), .capture_restart(capture_restart),
+        .restart_taken(lane_restart_taken), .clear_hold(lane_clear_hold),
+        .capture_restart(capture_restart),
         .reg_sel(reg_sel), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata)
     );
@@ -83,7 +85,8 @@ module tb_crc_hunt;
 
     // Time base. S steps by 10 in every third core cycle. A clear sets S to
     // 0 (global) or keeps it and stores it as the link's offset (link clear),
-    // and count_clear is high in the cycle that shows the new S.
+    // and count_clear is high in the cycle that shows the new S. A global
+    // clear waits while clear_hold is high, as in the core.
     integer    phase = 0;
     reg        clear_request = 1'b0;
     reg        clear_local = 1'b0;
@@ -112,7 +115,8 @@ module tb_crc_hunt;
         phase <= (phase == 2) ? 0 : phase + 1;
         delta_bits = (restart_at + 160 * 64'd1000000 - $time * 3 / 1000) % 160;
         if (phase == 2) begin
-            if (clear_request && delta_bits >= delta_low && delta_bits < delta_high) begin
+            if (clear_request && (clear_local || !lane_clear_hold) &&
+                delta_bits >= delta_low && delta_bits < delta_high) begin
                 count_clear <= 1'b1;
                 count_clear_local <= clear_local;
                 link_offset <= clear_local ? slot_count + 48'd10 : 48'd0;
@@ -472,6 +476,26 @@ module tb_crc_hunt;
         end
     endtask
 
+    // Hold the clear after a lock as the core does, while restart_due is
+    // high, which lasts at most the 42 us restart limit. The core drops that
+    // clear when the lane takes a restart frame after the lock, but no clear
+    // is left at the chip here, so such a frame fails.
+    integer due_wait;
+    integer longest_due_wait = 0;
+
+    task wait_restart_due;
+        begin
+            due_wait = 0;
+            while (lane_restart_due && !lane_restart_taken && due_wait < 3225) begin
+                @(negedge clk_core);
+                due_wait = due_wait + 1;
+            end
+            if (lane_restart_taken) fail("restart frame taken after the lock with no clear at the chip");
+            if (lane_restart_due) fail("restart_due still high 43 us after the lock");
+            if (due_wait > longest_due_wait) longest_due_wait = due_wait;
+        end
+    endtask
+
     // A link clear on a chip whose output lags: the lane waits for the late
     // restart frame, stays locked and then passes every frame
     reg [31:0] downs_before;
@@ -530,6 +554,7 @@ module tb_crc_hunt;
             $display("[tb_crc_hunt] restart frame 45 us late: link down %0d ns after the clear", ($time - start) / 1000);
             chip_lag = 64'd0;
             wait_lock(REALIGN_PS, took);
+            wait_restart_due;
             clear_link(1'b1, 0);
             run_traffic(60);
             if (!locked) fail("link down after the traffic");
@@ -644,7 +669,8 @@ module tb_crc_hunt;
             end
             if (lock_time > worst_lock) worst_lock = lock_time;
 
-            // Clear at once, as the core does after a lock
+            // Clear once restart_due falls, as the core does after a lock
+            wait_restart_due;
             clear_link(1'b0, delta);
             read_reg(REG_OFFSET, value);
             offset_seen[run_count] = (value[7:0] + 160 - start_offset) % 160;
@@ -697,6 +723,7 @@ module tb_crc_hunt;
                      burst_frames, downs, lock_time / 1000);
 
             // Link clear, as the core issues after a relock, then traffic
+            wait_restart_due;
             clear_link(1'b1, 0);
             run_traffic(60);
             if (!locked) fail("link down after the traffic");
@@ -749,6 +776,8 @@ module tb_crc_hunt;
         end
         $display("[tb_crc_hunt] longest hunt %0d ns against %0d ns", worst_lock / 1000,
                  (HUNT_BOUND_PS + HOLD_PS) / 1000);
+        $display("[tb_crc_hunt] the clear after a lock waited up to %0d ns for restart_due",
+                 longest_due_wait * 40 / 3);
 
         // Hunts through a corrupt burst with chance CRC passes
         for (n = 0; n < 4; n = n + 1)

@@ -36,6 +36,7 @@ module tb_hold_again;
     reg  [23:0]  rx_word = 24'd0;
     reg  [47:0]  slot_count = 48'd0;
     reg          count_clear = 1'b0;
+    reg          count_clear_local = 1'b0;
     reg          link_reset_request = 1'b0;
     reg          out_ready = 1'b1;
     reg          reg_sel = 1'b0;
@@ -51,6 +52,7 @@ module tb_hold_again;
     wire [47:0]  watermark;
     wire         restart_due;
     wire         restart_taken;
+    wire         clear_hold;
     wire         capture_restart;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
@@ -63,7 +65,7 @@ module tb_hold_again;
         .slot_count         (slot_count),
         .ref_pulse          (1'b0),
         .count_clear        (count_clear),
-        .count_clear_local  (1'b0),
+        .count_clear_local  (count_clear_local),
         .link_reset_request (link_reset_request),
         .out_valid          (out_valid),
         .out_ready          (out_ready),
@@ -75,6 +77,7 @@ module tb_hold_again;
         .watermark          (watermark),
         .restart_due        (restart_due),
         .restart_taken      (restart_taken),
+        .clear_hold         (clear_hold),
         .capture_restart    (capture_restart),
         .reg_sel            (reg_sel),
         .reg_write          (reg_write),
@@ -84,24 +87,54 @@ module tb_hold_again;
         .reg_rdata          (reg_rdata)
     );
 
-    // Time base: S steps by 10 every third core cycle, a global clear
-    // zeroes it and restarts the chip's count
+    // Time base: S steps by 10 every third core cycle. A global clear
+    // zeroes it, a link clear keeps it, and both restart the chip's count.
+    // As in the core, a global clear waits while clear_hold is high, and the
+    // link clear of a lock goes first.
     integer phase = 0;
     reg     clear_request = 1'b0;
+    reg     relock_request = 1'b0;
     reg     clear_at_chip = 1'b0;
+    integer clears_sent = 0;
 
     always @(posedge clk_core) begin
-        count_clear <= 1'b0;
+        count_clear       <= 1'b0;
+        count_clear_local <= 1'b0;
         phase <= (phase == 2) ? 0 : phase + 1;
         if (phase == 2) begin
-            if (clear_request) begin
+            if (clear_request && !clear_hold) begin
                 count_clear   <= 1'b1;
                 clear_request <= 1'b0;
                 clear_at_chip <= 1'b1;
                 slot_count    <= 48'd0;
+                clears_sent = clears_sent + 1;
+            end else if (relock_request) begin
+                count_clear       <= 1'b1;
+                count_clear_local <= 1'b1;
+                relock_request    <= 1'b0;
+                clear_at_chip     <= 1'b1;
+                slot_count        <= slot_count + 48'd10;
+                clears_sent = clears_sent + 1;
             end else begin
                 slot_count <= slot_count + 48'd10;
             end
+        end
+    end
+
+    // Ask for a link clear at every lock. It waits while restart_due is high
+    // and is dropped when the lane takes a restart frame after the lock.
+    reg locked_last = 1'b0;
+    reg relock_wanted = 1'b0;
+
+    always @(posedge clk_core) begin
+        locked_last <= locked;
+        if (!locked || restart_taken) begin
+            relock_wanted <= 1'b0;
+        end else if (!locked_last) begin
+            relock_wanted <= 1'b1;
+        end else if (relock_wanted && !restart_due) begin
+            relock_wanted  <= 1'b0;
+            relock_request <= 1'b1;
         end
     end
 
@@ -158,6 +191,12 @@ module tb_hold_again;
         end
         rx_word <= word;
     end
+
+    integer taken_count = 0;
+
+    always @(posedge clk_core)
+        if (restart_taken)
+            taken_count = taken_count + 1;
 
     // Every rise of the hold must come with exactly one capture restart
     // pulse, which adds the beats that the FIFO held a cycle earlier to
@@ -274,24 +313,43 @@ module tb_hold_again;
         integer         reasserts_before;
         integer         beats_before;
         integer         first_beats;
+        integer         sent_before;
+        integer         taken_before;
         reg [31:0]      value;
         begin
             $display("[hold-again] case: %0s", name);
 
-            // Lock and take the restart frame of a global clear
+            // Lock and take the restart frame of the link clear, which can
+            // wait up to the 42 us restart limit
             cycles = 0;
             while (!locked && cycles < 15000) begin
                 step;
                 cycles = cycles + 1;
             end
             check("no lock within 200 us", locked);
-            clear_request = 1'b1;
             cycles = 0;
-            while (dut.waiting_restart && cycles < 1000) begin
+            while ((relock_wanted || relock_request || dut.waiting_restart) && cycles < 3250) begin
                 step;
                 cycles = cycles + 1;
             end
-            check("no restart frame taken after the clear", !dut.waiting_restart);
+            check("no restart frame taken within 43 us of the lock", !dut.waiting_restart);
+            $display("[hold-again]   locked at %0d ns, link clear answered %0d ns after the lock",
+                     $time / 1000 - cycles * 40 / 3, cycles * 40 / 3);
+
+            // Take the restart frame of a global clear
+            sent_before = clears_sent;
+            clear_request = 1'b1;
+            cycles = 0;
+            while (clears_sent == sent_before && cycles < 1000) begin
+                step;
+                cycles = cycles + 1;
+            end
+            taken_before = taken_count;
+            while ((taken_count == taken_before || dut.waiting_restart) && cycles < 1000) begin
+                step;
+                cycles = cycles + 1;
+            end
+            check("no restart frame taken after the clear", !dut.waiting_restart && taken_count != taken_before);
 
             // Back up the FIFO for 10 us with FLUSHED cleared
             reg_access(1'b1, REG_FLUSHED, 32'd0, value);

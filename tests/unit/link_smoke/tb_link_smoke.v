@@ -84,6 +84,7 @@ module tb_link_smoke;
     wire [47:0]  watermark;
     wire         lane_restart_due;
     wire         lane_restart_taken;
+    wire         lane_clear_hold;
     wire         capture_restart;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
@@ -108,6 +109,7 @@ module tb_link_smoke;
         .watermark          (watermark),
         .restart_due        (lane_restart_due),
         .restart_taken      (lane_restart_taken),
+        .clear_hold         (lane_clear_hold),
         .capture_restart    (capture_restart),
         .reg_sel            (reg_sel),
         .reg_write          (reg_write),
@@ -118,7 +120,8 @@ module tb_link_smoke;
     );
 
     // Time base: S steps by 10 every third core cycle. A global clear zeroes
-    // it, a link clear keeps it and stores it as the link's offset.
+    // it, a link clear keeps it and stores it as the link's offset. A global
+    // clear waits while the lane's clear_hold is high, as in the core.
     integer    phase = 0;
     reg        clear_request = 1'b0;
     reg        clear_local = 1'b0;
@@ -134,7 +137,7 @@ module tb_link_smoke;
         count_clear_local <= 1'b0;
         phase <= (phase == 2) ? 0 : phase + 1;
         if (phase == 2) begin
-            if (clear_request) begin
+            if (clear_request && (clear_local || !lane_clear_hold)) begin
                 restarts_at_clear = restarts;
                 count_clear       <= 1'b1;
                 count_clear_local <= clear_local;
@@ -193,6 +196,7 @@ module tb_link_smoke;
     reg          restart_due = 1'b0;
     reg          miss_clear = 1'b0;
     reg          stray_restart = 1'b0;
+    reg  [47:0]  count_ceiling = 48'd0;
     integer      missed_at_clear = 0;
     reg          chip_slipped = 1'b0;
     reg  [47:0]  slip_from = 48'd0;
@@ -210,6 +214,8 @@ module tb_link_smoke;
                 clear_at_chip = 1'b0;
                 miss_clear    = 1'b0;
             end else if (clear_at_chip || stray_restart) begin
+                if (clear_at_chip)
+                    count_ceiling = 48'd0;
                 stray_restart   = 1'b0;
                 count_base      = stream_position;
                 clear_at_chip   = 1'b0;
@@ -229,6 +235,12 @@ module tb_link_smoke;
                 chip_count = frozen_count;
             else
                 frozen_count = chip_count;
+
+            // Keep the highest count sent since the latest clear. A stray
+            // restart frame restarts the count, but tokens sent before it
+            // can still be on their way.
+            if (link_offset + chip_count[47:0] > count_ceiling)
+                count_ceiling = link_offset + chip_count[47:0];
             word    = 128'd0;
             channel = 3'd0;
             flag    = 1'b0;
@@ -338,7 +350,7 @@ module tb_link_smoke;
                     errors = errors + 1;
                     slipped_items = slipped_items + 1;
                 end
-                if (out_coarse > link_offset + chip_count ||
+                if (out_coarse > count_ceiling ||
                     (gap_watch && out_coarse + 48'd400 < link_offset + chip_count)) begin
                     $display("ERROR %0t: token coarse %0d against chip count %0d", $time, out_coarse,
                              link_offset + chip_count);
@@ -380,9 +392,11 @@ module tb_link_smoke;
             errors = errors + 1;
         end
 
-    // Act as the core: a link clear at every lock. The receiver resets the
-    // link itself when it goes down.
+    // Act as the core: a link clear at every lock. It waits while
+    // restart_due is high and is dropped when the lane takes a restart frame
+    // after the lock. The receiver resets the link itself when it goes down.
     reg locked_last = 1'b0;
+    reg relock_wanted = 1'b0;
     reg manual_reset = 1'b0;
     integer downs_seen = 0;
 
@@ -391,7 +405,12 @@ module tb_link_smoke;
         link_reset_request <= manual_reset;
         if (locked_last && !locked)
             downs_seen = downs_seen + 1;
-        if (!locked_last && locked) begin
+        if (!locked || lane_restart_taken) begin
+            relock_wanted <= 1'b0;
+        end else if (!locked_last) begin
+            relock_wanted <= 1'b1;
+        end else if (relock_wanted && !lane_restart_due) begin
+            relock_wanted <= 1'b0;
             clear_local   <= 1'b1;
             clear_request <= 1'b1;
         end
@@ -487,14 +506,20 @@ module tb_link_smoke;
     endtask
 
     // Wait for the restart item of the latest clear, the link clear after a
-    // lock included
+    // lock included. That clear and a global one can wait up to the 42 us
+    // restart limit.
     task wait_restart;
         input [511:0] what;
         time    start;
         begin
             start = $time;
             @(posedge clk_core);
-            while (clear_request && $time - start < 1_000_000) @(posedge clk_core);
+            while ((relock_wanted || clear_request) && $time - start < 43_000_000) @(posedge clk_core);
+            if (relock_wanted || clear_request) begin
+                $display("ERROR %0t: clear still held after 43 us (%0s)", $time, what);
+                errors = errors + 1;
+            end
+            start = $time;
             while (restarts == restarts_at_clear && $time - start < 10_000_000) @(posedge clk_core);
             if (restarts == restarts_at_clear) begin
                 $display("ERROR %0t: no restart item (%0s)", $time, what);

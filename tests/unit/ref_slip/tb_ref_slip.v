@@ -59,6 +59,7 @@ module tb_ref_slip;
     wire [47:0]  watermark;
     wire         restart_due;
     wire         restart_taken;
+    wire         clear_hold;
     wire         capture_restart;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
@@ -83,6 +84,7 @@ module tb_ref_slip;
         .watermark          (watermark),
         .restart_due        (restart_due),
         .restart_taken      (restart_taken),
+        .clear_hold         (clear_hold),
         .capture_restart    (capture_restart),
         .reg_sel            (reg_sel),
         .reg_write          (reg_write),
@@ -124,7 +126,8 @@ module tb_ref_slip;
     endfunction
 
     // Time base: S steps by 10 into every phase-0 cycle. Clears and
-    // reference requests are placed by the tasks below.
+    // reference requests are placed by the tasks below. A global clear waits
+    // while clear_hold is high, as in the core.
     integer    phase = 0;
     reg        clear_request = 1'b0;
     reg        clear_local = 1'b0;
@@ -132,6 +135,9 @@ module tb_ref_slip;
     integer    trigger_phase = 0;
     reg [47:0] link_offset = 48'd0;
     integer    triggers = 0;
+    integer    ref_items = 0;
+    integer    restarts = 0;
+    integer    restarts_at_clear = 0;
     integer    n;
 
     always @(posedge clk_core) begin
@@ -141,7 +147,8 @@ module tb_ref_slip;
         phase <= (phase == 2) ? 0 : phase + 1;
 
         if (phase == 2) begin
-            if (clear_request) begin
+            if (clear_request && (clear_local || !clear_hold)) begin
+                restarts_at_clear  = restarts;
                 count_clear       <= 1'b1;
                 count_clear_local <= clear_local;
                 clear_request     <= 1'b0;
@@ -243,9 +250,6 @@ module tb_ref_slip;
     end
 
     // Watch the lane: reference items delivered and their offset from S
-    integer ref_items = 0;
-    integer restarts = 0;
-
     always @(posedge clk_core)
         if (out_valid) begin
             if (out_kind == KIND_REF)
@@ -254,8 +258,11 @@ module tb_ref_slip;
                 restarts = restarts + 1;
         end
 
-    // Act as the core: a link clear at every lock, count the downs
+    // Act as the core: a link clear at every lock, which waits while
+    // restart_due is high and is dropped when the lane takes a restart frame
+    // after the lock, and count the downs
     reg     locked_last = 1'b0;
+    reg     relock_wanted = 1'b0;
     integer downs = 0;
     time    down_time = 0;
 
@@ -265,7 +272,12 @@ module tb_ref_slip;
             downs = downs + 1;
             down_time = $time;
         end
-        if (!locked_last && locked) begin
+        if (!locked || restart_taken) begin
+            relock_wanted <= 1'b0;
+        end else if (!locked_last) begin
+            relock_wanted <= 1'b1;
+        end else if (relock_wanted && !restart_due) begin
+            relock_wanted <= 1'b0;
             clear_local   <= 1'b1;
             clear_request <= 1'b1;
         end
@@ -335,15 +347,18 @@ module tb_ref_slip;
         end
     endtask
 
-    // Wait for the restart item of the clear in flight
+    // Wait for the restart item of the latest clear, the link clear after a
+    // lock included. That clear and a global one can wait up to the 42 us
+    // restart limit.
     task wait_restart;
-        integer before;
-        time    start;
+        time start;
         begin
-            before = restarts;
-            start  = $time;
-            while (restarts == before && $time - start < 10_000_000) @(posedge clk_core);
-            if (restarts == before) begin
+            start = $time;
+            @(posedge clk_core);
+            while ((relock_wanted || clear_request) && $time - start < 43_000_000) @(posedge clk_core);
+            start = $time;
+            while (restarts == restarts_at_clear && $time - start < 10_000_000) @(posedge clk_core);
+            if (relock_wanted || clear_request || restarts == restarts_at_clear) begin
                 $display("ERROR %0t: no restart item", $time);
                 errors = errors + 1;
             end
@@ -505,6 +520,7 @@ module tb_ref_slip;
     endtask
 
     integer periods;
+    time    lock_time;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed))
@@ -515,8 +531,10 @@ module tb_ref_slip;
         @(posedge clk_core);
         rst_core <= 1'b0;
         wait_lock;
+        lock_time = $time;
         wait_restart;
-        $display("[ref-slip] locked at %0d ns", $time / 1000);
+        $display("[ref-slip] locked at %0d ns, restart item of the link clear at %0d ns", lock_time / 1000,
+                 $time / 1000);
 
         if (mode < 3) begin
             healthy_sweep(mode);

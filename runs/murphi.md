@@ -1,4 +1,4 @@
-# Drain protocol model checks
+# Murphi model checks
 
 `make murphi` (also a prerequisite of `make model`) generates each verifier
 with rumur 2025.02.02, compiles it with `gcc -O2 -mcx16` and runs it with a
@@ -169,3 +169,101 @@ take-over copies were not run again on the cut model.
 
 `make model` in the first release 1.1 run: the message model 9,608,024
 states in 28 s and the pipeline model 3,460,509 states in 26 s, no error.
+
+## Restart count model
+
+`model/murphi/restart_count.m` checks the restart-frame count of one lane
+against a chip whose frames lag on its link: the reader's 9-bit `due`,
+`exact` and `clear_hold`, the relock link clear of the core and the core
+reset. It checks that every frame the lane passes belongs to the chip's
+latest clear, that a restart frame that ends the wait is the latest
+clear's, and that a take-down only follows a restart frame lost while the
+count was exact. Progress is checked with two rumur liveness properties
+(from every state the lane can reach locked and not waiting once the host
+is quiet or busy, and a held global clear request can be served). A
+liveness failure prints no trace that `check.sh` reads, so progress is
+also checked as an invariant, which allows at most one clear that restarts
+the age of a locked count that is not exact before the count is exact
+again. At most three frames are on the link, so at most three clears are
+outstanding, and `due` stops at 4, one above them, as 511 lies above the
+263 clears that the limit allows.
+
+**Take-down after an unlocked read.** The first model, written against
+the reader of 7c18092, failed with every switch on (488 states): a restart
+frame read while the link is not locked takes `due` to 0 without ending
+the wait, the lock then raises `exact` with the lane still waiting, and
+the limit took the link down although no frame was lost. The shortest
+trace (single-threaded, 414 states):
+
+```
+Startstate "power-up", busy: false fired.
+Rule "frame lost while unlocked" fired.
+Rule "restart limit" fired.
+Rule "host requests a global clear" fired.
+Rule "core clears the chip" fired.
+Rule "reader reads a frame" fired.
+Rule "link locks" fired.
+Rule "restart limit" fired.
+```
+
+In the RTL such a read can come in the cycle after an alignment loss,
+because `locked_core` falls one cycle before `hold` rises. The reader now
+takes the link down at the limit only while `due` is not 0
+(`EXPECTS_FRAME_RULE`), and the relock link clear ends the wait.
+`link-restart-count` has the case.
+
+| run | states | rules fired | result |
+| --- | --- | --- | --- |
+| reader of 7c18092 | 488 | 1,603 | link taken down with no restart frame lost |
+| every switch on | 1,860 | 9,060 | no error, both liveness properties hold |
+
+```
+[murphi] restart_count: 1860 states, 9060 rules fired in 0s., 0s wall, exit 0
+[murphi] restart_count: PASS
+```
+
+### Rules turned off
+
+`make murphi-mutants`, restricted to the restart count copies, under a
+load average of about 10. The error that a copy reports can differ between
+runs, because the threads stop at the first error that any of them finds.
+
+```
+[murphi] restart_count_COUNT_UNLOCKED_RULE: error found as expected: restart frame of an earlier clear ends the wait
+[murphi] restart_count_COUNT_UNLOCKED_RULE_WIDE_COUNT_RULE: error found as expected: restart frame of an earlier clear ends the wait
+[murphi] restart_count_RESET_UNKNOWN_RULE: error found as expected: restart frame of an earlier clear ends the wait
+[murphi] restart_count_HOLD_RULE: error found as expected: limit of a count that is not exact postponed twice
+[murphi] restart_count_WIDE_COUNT_RULE: error found as expected: restart frame of an earlier clear ends the wait
+[murphi] restart_count_EXPECTS_FRAME_RULE: error found as expected: link taken down with no restart frame lost
+```
+
+| rule off | result |
+| --- | --- |
+| clears found unlocked are counted | restart frame of an earlier clear ends the wait |
+| the same, and `due` stops at 2 (the rule of 9028cec) | restart frame of an earlier clear ends the wait |
+| a core reset sets `due` to the top | restart frame of an earlier clear ends the wait |
+| global clears held | limit of a count that is not exact postponed twice |
+| `due` wide enough for every clear on the link (stops at 2) | restart frame of an earlier clear ends the wait |
+| the limit takes the link down only while a frame is due | link taken down with no restart frame lost |
+
+The copy without the hold also fails the first liveness property once the
+postponement check is removed (1,399 states). A name that is not in the
+model fails at once, and a copy that stays clean fails with "expected an
+error and the run was clean".
+
+### Not checked
+
+The model has one chip and one link, so the holds of the other lanes, which
+only delay global clears further, are left out. Frames carry no count, S or
+offset, only whether they are restart frames and whether they were sent
+since the latest clear, and at most one ordinary frame lies between two
+restart frames. The restart limit is an event that can come once no restart
+frame is on the link and no clear that can go is waiting, and the age is a
+flag. `exact`, `clear_hold` and the relock flags change in the same step
+as their inputs, without the register delay. A link fault and its flush
+are one event, and unlocked reads may come at any time while the link is
+unlocked, which is wider than the RTL's single cycle. A core reset and its
+global clear are one event, and, like every clear, need room on the link.
+Four and five frames on the link were run only on the first model without
+unlocked reads (2,735 and 5,010 states, no error) and are not part of
+`make murphi`.
