@@ -747,3 +747,50 @@ run records are in ``runs/``.
      - The traffic of ``top-control`` and every later host step start 120
        us later.
      - ``top-control``
+   * - 67
+     - Four counter clears about 3 us apart with a chip whose frames lag
+       18 us: the 2-bit count of restart frames due stopped at 3, so the
+       lane ended its wait at the third restart frame, let 11 to 14 tags
+       of the third clear's time base into the fourth clear's stream and
+       took the link down at the fourth frame. Four clears in one command
+       packet at a 2 us lag did the same.
+     - high
+     - The count has 9 bits and stays at 511, above the 263 clears that
+       fit in the restart limit (``doc/specification.rst``, Counter
+       clears).
+     - ``top-clear-lag-four``, ``top-clear-lag-packet`` (CI),
+       ``link-restart-count`` (CI), ``make murphi``
+   * - 68
+     - A clear that finds the link unlocked (a link reset and a clear in
+       one packet, 20 us lag) was not counted. Its restart frame arrived
+       after the relock and ended the wait, so 8 to 66 tags of its time
+       base left in the stream of a second clear, and the second clear's
+       frame took the link down. A clear 2 us before a core reset let 12
+       to 21 tags of the old time base into the new stream in the same
+       way.
+     - high
+     - Every clear of the chip is counted, locked or not, and a core
+       reset sets the count to 511. A lost restart frame leaves the count
+       too high, so the link goes down at the limit only with an exact
+       count, and a locked lane with a count that is not exact holds
+       global clears back until the limit, so that its relock link clear
+       goes out.
+     - ``top-clear-lag-relock``, ``top-clear-lag-core``,
+       ``top-clear-lag-hunt`` (CI), ``link-restart-count`` (CI),
+       ``make murphi``
+   * - 69
+     - A restart frame read in the cycle after the link lost its alignment
+       takes the count to 0 without ending the wait. After the relock the
+       count is exact and the lane still waits for its relock link clear,
+       so the restart limit took the link down with nothing lost (found by
+       the restart count model).
+     - low
+     - The limit takes the link down only while the exact count still
+       expects a frame.
+     - ``make murphi`` (``EXPECTS_FRAME_RULE``), ``link-restart-count``
+   * - 70
+     - A restart frame read in the last cycle of the restart limit ended
+       the wait and also raised the take-down at the same edge.
+     - low
+     - The limit looks at the count after that cycle's read.
+     - ``link-restart-count-limit``

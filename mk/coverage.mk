@@ -18,7 +18,9 @@ COVERAGE_SCENARIOS := top-smoke top-control top-control-errors top-drift-short \
                       top-deadtime top-peak-deadtime top-sustained-deadtime \
                       top-deadtime-reset-board top-deadtime-reset-core top-deadtime-reset-link0 \
                       top-deadtime-reset-link1 top-deadtime-reset-link2 top-deadtime-reset-link3 \
-                      top-deadtime-reset-eth-tx top-deadtime-reset-eth-rx
+                      top-deadtime-reset-eth-tx top-deadtime-reset-eth-rx \
+                      top-clear-lag-four top-clear-lag-packet top-clear-lag-relock top-clear-lag-core \
+                      top-clear-lag-hunt
 COVERAGE_RUNS := $(addprefix coverage-run-,$(COVERAGE_SCENARIOS))
 
 .PHONY: coverage coverage-report coverage-selftest $(COVERAGE_RUNS)

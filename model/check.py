@@ -42,6 +42,11 @@ CLEAR_LATENCY_PS = 300_000
 NOMINAL_PS = 250_000
 COMMAND_LATENCY_PS = 3_000_000
 
+# The lane's count of restart frames due is cleared this long after the latest clear of its chip, and a restart
+# frame reaches the link reader this long after its clear edge plus the chip's send delay
+RESTART_LIMIT_PS = 42_000_000
+RESTART_READ_PS = 300_000
+
 # System CONTROL and the control port at reset
 CONTROL_ADDRESS = 0x0008
 LINK_CONTROL = [0x1000 + 0x100 * link for link in range(4)]
@@ -151,6 +156,12 @@ class Timeline:
         self.eth_holds = {}
         self.core_resets = []
         self.restarts = [[(n, frame[0]) for n, frame in enumerate(frames) if frame[5] == "R"] for frames in run.frames]
+        self.delays = [link["send_delay_us"] * 1e6 for link in run.scenario["links"]]
+        self.locks = None
+        if run.leds is not None:
+            # the testbench reports no LED under a board reset, which drops every lock
+            leds = sorted(run.leds + [(start, 0) for start, _end in run.summary.get("board_resets", [])])
+            self.locks = [lock_levels(leds, link) for link in range(4)]
         self._global_clears(run)
         self._link_epochs()
         self._spans(run)
@@ -175,9 +186,22 @@ class Timeline:
             start = group[0][0]
             request = next((m for m, (t, _kind) in enumerate(requests)
                             if m not in used and t <= start <= t + COMMAND_PS), None)
+
+            # a relock clear can go out just before a held clear, which reaches every chip
+            if request is not None and len(links) == 1 and \
+                    any(len(other) >= 2 and start < other[0][0] <= requests[request][0] + COMMAND_PS
+                        for other in groups):
+                request = None
             if len(links) >= 2 or first or request is not None:
                 if request is not None:
                     used.add(request)
+
+                    # a locked link that still waits can hold a counter clear back for up to the restart limit
+                    request_ps, kind = requests[request]
+                    if kind == "counter_clear" and start - request_ps > COMMAND_LATENCY_PS + RESTART_LIMIT_PS:
+                        self.problems.append(f"the global clear at {start / 1e6:.3f} us comes "
+                                             f"{(start - request_ps) / 1e6:.3f} us after its request at "
+                                             f"{request_ps / 1e6:.3f} us, later than the restart limit allows")
                 self.clears.append({"time": start, "links": links,
                                     "request": requests[request] if request is not None else None})
         if not self.clears:
@@ -229,6 +253,41 @@ class Timeline:
                 return n, time_ps
         return None
 
+    def restart_taken(self, link, after_ps, limit_ps):
+        """(n, time_ps) of the restart frame that ends the lane's wait once the link has locked again after after_ps.
+
+        The lane counts every clear of its chip and takes one off for every
+        restart frame that it reads while locked. A frame read with a count of
+        0 or 1 ends the wait. The count is cleared at the restart limit after
+        the latest clear, and a core reset sets it to its largest value.
+        """
+        if self.locks is None:
+            return self.next_link_clear(link, after_ps, limit_ps)
+        levels = self.locks[link]
+        lock = next((time_ps for time_ps, level in levels if level and time_ps > after_ps), None)
+        if lock is None:
+            return None
+        events = [(time_ps, 0, None) for time_ps, kind, _link in self.events if kind == "core_reset"]
+        events += [(time_ps, 1, n) for n, time_ps in self.restarts[link]]
+        events += [(time_ps + self.delays[link] + RESTART_READ_PS, 2, n) for n, time_ps in self.restarts[link]]
+        edges = dict(self.restarts[link])
+        count, latest = 0, None
+        for time_ps, kind, n in sorted(events):
+            if time_ps > limit_ps:
+                break
+            if latest is not None and time_ps >= latest + RESTART_LIMIT_PS:
+                count, latest = 0, None
+            if kind == 0:
+                count = math.inf
+            elif kind == 1:
+                count += 1
+                latest = time_ps
+            elif level_at(levels, time_ps):
+                if time_ps >= lock and count <= 1:
+                    return n, edges[n]
+                count = max(count - 1, 0)
+        return None
+
     def _spans(self, run):
         number = 0
 
@@ -253,23 +312,23 @@ class Timeline:
                     add(link, "missed clear", edge - PIPE_PS, relock[0] if relock else None, float("inf"),
                         edge, event_ps=edge, nominal_ps=edge - CLEAR_LATENCY_PS)
 
-        # Core resets: everything in flight, then nothing until each link's relock clear
+        # Core resets: everything in flight, then nothing until the restart frame that ends each lane's wait
         for request_ps, clear in self.core_resets:
             for link in range(4):
-                relock = self.next_link_clear(link, clear["time"], clear["time"] + RELOCK_PS)
+                relock = self.restart_taken(link, request_ps, clear["time"] + RELOCK_PS)
                 if relock is None:
-                    self.problems.append(f"link {link}: no relock clear within 1 ms of the core reset at "
-                                         f"{request_ps / 1e6:.3f} us")
+                    self.problems.append(f"link {link}: no restart frame ends the lane's wait within 1 ms of the "
+                                         f"core reset at {request_ps / 1e6:.3f} us")
                 add(link, "core reset", request_ps - PIPE_PS, relock[0] if relock else None, float("inf"),
                     clear["time"], reset=True, event_ps=request_ps, nominal_ps=request_ps + COMMAND_LATENCY_PS)
 
         # Link resets requested by the host
         for time_ps, kind, link in self.events:
             if kind == "link_reset":
-                relock = self.next_link_clear(link, time_ps, time_ps + RELOCK_PS)
+                relock = self.restart_taken(link, time_ps, time_ps + RELOCK_PS)
                 if relock is None:
-                    self.problems.append(f"link {link}: no relock clear within 1 ms of its reset at "
-                                         f"{time_ps / 1e6:.3f} us")
+                    self.problems.append(f"link {link}: no restart frame ends the lane's wait within 1 ms of its "
+                                         f"reset at {time_ps / 1e6:.3f} us")
                 add(link, "link reset", time_ps - LINK_DOWN_PS, relock[0] if relock else None, float("inf"),
                     float("inf"), event_ps=time_ps, nominal_ps=time_ps + COMMAND_LATENCY_PS)
             elif kind == "eth_tx_reset":
@@ -343,6 +402,25 @@ class Timeline:
                 if not any(span.end_index == n for span in self.spans[link]):
                     self.problems.append(f"link {link}: relock clear at {time_ps / 1e6:.3f} us without a reset, "
                                          f"a missed clear or a fault that can take the link down before it")
+
+
+def lock_levels(leds, link):
+    """(time_ps, level) of every change of LED bit link, which shows the link locked."""
+    levels = []
+    for time_ps, value in leds:
+        level = value >> link & 1
+        if not levels or levels[-1][1] != level:
+            levels.append((time_ps, level))
+    return levels
+
+
+def level_at(levels, time_ps):
+    level = 0
+    for change_ps, value in levels:
+        if change_ps > time_ps:
+            break
+        level = value
+    return level
 
 
 def slip_cut(run, fault, start_ps, end_ps):

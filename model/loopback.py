@@ -10,6 +10,7 @@ from collections import Counter
 
 from . import files, lane as lane_model, losses, packets, registers as register_map, scenario as scenario_module
 from .frames import FRAME_PS
+from .check import RESTART_LIMIT_PS
 from .frontend import SLOT_PS
 
 # Simulation time of the traffic clear edge
@@ -22,6 +23,9 @@ COMMAND_LEAD_PS = 2e6
 # A core reset issues its global clear after this time, and every link relocks within the next range
 RESET_CLEAR_PS = 10e6
 RELOCK_PS = (15e6, 30e6)
+
+# Spacing of the link clears that wait for the same restart limit
+LINK_CLEAR_PS = 0.2e6
 
 # Where the receiver stops taking frames around a clear, from the clear edge
 CUT_PS = (-0.45e6, -0.15e6)
@@ -185,6 +189,16 @@ class Plan:
                 relock = on_reference(end + rng.uniform(0.2, 0.6) * fault["recovery_us"] * 1e6)
                 self.link_clears[fault["link"]].append(relock)
                 self.down[fault["link"]].append((start, relock, True))
+
+        # A relock clear waits out the restart limit of every clear whose restart frame the link lost while down,
+        # which after a core reset includes the global clear that it issues. Link clears run in chip order.
+        for link in range(4):
+            for number, (start, relock, reset) in enumerate(self.down[link]):
+                lost = [edge for edge in self.global_clears if start <= edge < relock]
+                if lost:
+                    clear = max(relock, on_reference(max(lost) + RESTART_LIMIT_PS + link * LINK_CLEAR_PS))
+                    self.link_clears[link][self.link_clears[link].index(relock)] = clear
+                    self.down[link][number] = (start, clear, reset)
 
     def epoch_of(self, time_ps):
         return max(n for n, edge in enumerate(self.global_clears) if edge <= time_ps)
@@ -366,7 +380,9 @@ def run_receiver(scenario, plan, link, sent, flags, accepted, streams, flushed, 
         streams[tag_epoch].append(tag)
 
     counts[name("link", "CRC_ERRORS", link)] = flags.count("X")
-    counts[name("link", "DOWNS", link)] = len(plan.link_clears[link])
+    # a core reset clears DOWNS, and its own take-down is not counted
+    last_reset = max((reset for reset, _clear in plan.core_resets), default=-math.inf)
+    counts[name("link", "DOWNS", link)] = sum(1 for start, _end, _reset in plan.down[link] if start > last_reset)
     counts[name("calibration", "DECODE_ERRORS", link)] = lane.decode_errors + lane.ref_errors
     counts[name("queue", "RESTART_DROPS", link)] = lane.restart_drops
     counts[name("calibration", "REBUILDS", link)] = sum(c.rebuilds for c in lane.calibration)

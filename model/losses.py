@@ -120,6 +120,24 @@ def chip_drops(run, timeline, results):
     return problems
 
 
+def asked_downs(run, timeline, link):
+    """Take-downs that DOWNS may count for a link without a fault, None when a fault or trigger window has one.
+
+    A core reset clears DOWNS. After it, a link falls only at the locks lost
+    before the traffic clear and at each link reset that the host asks for.
+    """
+    windows = [window for window in run.summary.get("fault_windows", []) if window["link"] == link]
+    if run.leds is None or not timeline.clears or windows or \
+            any(fault["link"] == link for fault in run.scenario["faults"]):
+        return None
+    since = max([time_ps for time_ps, kind, _link in timeline.events if kind == "core_reset"], default=0.0)
+    origin = timeline.clears[0]["time"]
+    early = sum(1 for start, _end in lock_gaps(run.leds, link) if since < start < origin)
+    asked = sum(1 for time_ps, kind, reset in timeline.events if kind == "link_reset" and reset == link
+                and time_ps > since)
+    return early + asked
+
+
 def stall_estimate(result):
     """Stall cycles of one lane from its rebuild requests and swaps; return (cycles, smallest slack)."""
     free = float("-inf")
@@ -238,6 +256,10 @@ def account(run, timeline, results, comparison, by_epoch, log):
                       if n not in timeline.global_index[link] and (last_reset is None or time_ps > last_reset))
         if items["DOWNS"] < relocks - (1 if last_reset is not None else 0):
             problems.append(f"link {link}: {relocks} relock clears in the log, but DOWNS_{link} = {items['DOWNS']}")
+        asked = asked_downs(run, timeline, link)
+        if asked is not None and items["DOWNS"] > asked:
+            problems.append(f"link {link}: DOWNS_{link} = {items['DOWNS']}, but only {asked} take-downs were asked "
+                            f"for or came before the traffic clear")
 
         # calibration counters against the model's own counts
         calibration(counter, result, link, last_reset, problems, log)

@@ -101,13 +101,15 @@ Each event below opens a span on a link. The receiver takes a prefix of the span
 | --- | --- | --- |
 | global clear | 1 us before the clear edge to the link's restart frame | the clear edge |
 | clear that a chip missed | 1 us before the clear edge to the link's next link clear | the clear edge |
-| core reset (`host.sent`, or a board reset in `rx.summary.json`) | 1 us before the command to each link's relock clear | the global clear that the reset issues |
-| link reset, or a link disabled through its CONTROL | 2 us before the command to the relock clear | the relock clear |
+| core reset (`host.sent`, or a board reset in `rx.summary.json`) | 1 us before the command to the restart frame that ends each lane's wait | the global clear that the reset issues |
+| link reset, or a link disabled through its CONTROL | 2 us before the command to the restart frame that ends the lane's wait | the clear of that restart frame |
 | lossy fault window | 2 us before the window to the relock clear, or the window and its recovery time when no relock follows | the relock clear |
 | link not locked at the traffic clear (`sim.log`) | the traffic clear to the first relock clear | the traffic clear |
 | reference request read across a wandering sampler edge (a `trigger_wander` window in `rx.summary.json`) that a relock clear follows before the next such request | the request to that relock clear | the relock clear |
 
 The scenario's `holds` (eth_tx held in reset by the testbench, see `tests/top/README.rst`) widen the eth_tx zone below by the length of the hold.
+
+The restart frame that ends a lane's wait follows the lane's count of the specification (Counter clears). The checker counts every clear of the chip and takes one off for each restart frame that is due at the pins (its clear edge, plus the send delay, plus 0.3 us) while the lock LED is high. It clears the count 42 us after the latest clear and sets it to its largest value at a core reset, and a frame met with a count of 0 or 1 ends the wait. A counter clear request whose global clear comes more than 45 us after it fails the check, because a relocked lane holds a global clear for at most the 42 us restart limit.
 
 A relock clear without one of these events fails the check. Whether a fault window takes the link down follows the take-down causes of the specification (Hunting and lock, Clock check). A stop of the link clock misses at least 3 link cycles when it lasts 24 ns, and the clock check always catches that. A link goes down on 4 bad frames, which a CRC burst makes of the frames that start in it and a noise window of those that overlap it (frame period 53.3 ns).
 
@@ -144,7 +146,7 @@ The queue block counts tags of link k, each in exactly one counter, and the pack
 | tags written into packets that never arrived | `packer.RECORDS` less the tags received, only with an eth_tx reset or hold |
 | packet numbers skipped in the streams | `packer.TX_DROPS`, exactly, when no core reset came |
 | no cause, no count | `FULL_k`, `BINNER_FULL_k` and `FIFO_DROPS_k` are 0, `STALE_k` and `packer.STALE` need an eth_tx reset or hold, `LATE_k` a span on link k, `FLUSHED_k` a clear or reset, `RANGE_k` is at most the link's corrupted frames (flagged `X` or in a `garbage` window), `RESTART_DROPS_k` at most 52 per restart frame of the link after the traffic clear and the last core reset, `CRC_ERRORS_k` and `COARSE_ERRORS_k` a fault |
-| relocks | `link.DOWNS_k` at least the link's relock clears |
+| relocks | `link.DOWNS_k` at least the link's relock clears, and on a link without a fault or trigger window at most its lock losses before the traffic clear plus the link resets that the host asked for, counted from the last core reset |
 | calibration | `calibration.REBUILDS_k`, `SWAPS_k` and `DECODE_ERRORS_k` within the model's range over the remaining histories; `STALL_CYCLES_k` 0 when every swap comes 100 cycles or more after its rebuild ends, else within 16 cycles per swap of the estimate |
 
 At most 16 tags of a lane wait for W in its binner (two slots of 8), and one more arrives before the first release, so no FIFO of 17 fills while the bank takes a write every cycle. A restart item can also meet due tags that are still draining, so it drops at most what the three FIFOs and the write register hold, 52 tags. A slot more than 10,000 ahead of S can only come from a corrupted frame that passed the CRC, since the writes between a global clear and the lane's restart item are counted as flushed.
@@ -157,7 +159,7 @@ A frame that the testbench corrupts must fail the CRC for the comparison to hold
 
 ### Loopback
 
-`model.loopback` writes every file that the checker reads, so the checker's rules can be tried without the testbench. Its `run` function takes a list of events (`counter_clear`, `core_reset`, `link_reset` with `link`, `eth_tx_reset`, each with `at_us` after the traffic clear). The chips drop what they hold at each clear, the receiver stops taking frames 150 to 450 ns before a clear edge, a link stays down from a reset or lossy fault to a relock 15 to 30 us later, the binner drops its held tags at each restart and counts them in `RESTART_DROPS_k`, a tag whose slot is above S - 5,750 at a clear is flushed, and an eth_tx reset drops the packet it meets. It writes the counters that these losses move into `registers.json`, the commands into `host.sent` and the lock LEDs into `sim.log`. `test_losses.py` runs it with several clears at random points, a core reset, a link reset with an eth_tx reset and a 20 us send delay, and shows that each of these fails: a gap, an old tag in a new stream, a wrong flush count, a missing counter, `BINNER_FULL`, `RANGE`, `RESTART_DROPS` or `packer.STALE` raised without a cause, and lost packet records that `packer.RECORDS` does not count. `test_check.py` runs sampler stops and CRC bursts on either side of the take-down limits, and `test_scenario.py` loads every scenario in `tests/cases` and refuses planted typos. The loopback also applies the scenario's dead times and writes `binner.SUPPRESSED_n`. `test_dead_time.py` tests the rule at the boundary, one unit inside it, for a reordered tag, with D = 0 and across restarts and core resets, runs the loopback with three dead times and shows that a suppressed count one off, raised without a dead time or missing fails, and so do a dead time changed during traffic and a count cleared by a write after it. It also compares the binner's reduced state (16 slot bits of L, an age from bits 16:13 of the counts that stops at 2) with the full-width rule on random streams with steps of up to 16,000 slots and on streams across the wrap of S, and shows that one tick per change of bit 13, a 2-bit age that wraps and t - L as a plain integer each go wrong. It checks the whole-word clamp of a DEAD_TIME write and the reordered example of the specification, in which lane order keeps a different tag than time order.
+`model.loopback` writes every file that the checker reads, so the checker's rules can be tried without the testbench. Its `run` function takes a list of events (`counter_clear`, `core_reset`, `link_reset` with `link`, `eth_tx_reset`, each with `at_us` after the traffic clear). The chips drop what they hold at each clear, the receiver stops taking frames 150 to 450 ns before a clear edge, a link stays down from a reset or lossy fault to a relock 15 to 30 us later, or to the restart limit after the last global clear that it missed while down, the binner drops its held tags at each restart and counts them in `RESTART_DROPS_k`, a tag whose slot is above S - 5,750 at a clear is flushed, and an eth_tx reset drops the packet it meets. It writes the counters that these losses move into `registers.json`, the commands into `host.sent` and the lock LEDs into `sim.log`. `test_losses.py` runs it with several clears at random points, a core reset, a link reset with an eth_tx reset and a 20 us send delay, and shows that each of these fails: a gap, an old tag in a new stream, a wrong flush count, a missing counter, `BINNER_FULL`, `RANGE`, `RESTART_DROPS` or `packer.STALE` raised without a cause, and lost packet records that `packer.RECORDS` does not count. `test_restart_count.py` tries the checker's count of restart frames and the upper bound on DOWNS, and shows a planted DOWNS one too high, an early relock clear after a core reset and a held clear 50 us late each failing. `test_check.py` runs sampler stops and CRC bursts on either side of the take-down limits, and `test_scenario.py` loads every scenario in `tests/cases` and refuses planted typos. The loopback also applies the scenario's dead times and writes `binner.SUPPRESSED_n`. `test_dead_time.py` tests the rule at the boundary, one unit inside it, for a reordered tag, with D = 0 and across restarts and core resets, runs the loopback with three dead times and shows that a suppressed count one off, raised without a dead time or missing fails, and so do a dead time changed during traffic and a count cleared by a write after it. It also compares the binner's reduced state (16 slot bits of L, an age from bits 16:13 of the counts that stops at 2) with the full-width rule on random streams with steps of up to 16,000 slots and on streams across the wrap of S, and shows that one tick per change of bit 13, a 2-bit age that wraps and t - L as a plain integer each go wrong. It checks the whole-word clamp of a DEAD_TIME write and the reordered example of the specification, in which lane order keeps a different tag than time order.
 
 ## Readings of the microarchitecture
 
