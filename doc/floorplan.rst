@@ -4,14 +4,14 @@ Floorplan
 The release image is placed without a floorplan. ``make pnr`` leaves every
 cell free, and the static placer of nextpnr-ecp5 spreads the design over
 the whole die. With that placement every seed of the release run at
-31d98ea met every clock and hold, with clk_core at 79.3 to 86.3 MHz against
-75 MHz (``runs/pnr-31d98ea.md``), as the run at 5f935bf did with 82.4 to
-87.6 MHz. None of the three region attempts described below got through
+4ff9e00 met every clock and hold, with clk_core at 87.8 to 96.3 MHz against
+75 MHz (``runs/pnr-4ff9e00.md``). The runs at 31d98ea and 5f935bf gave
+79.3 to 86.3 and 82.4 to 87.6 MHz. None of the three region attempts described below got through
 placement on any seed, so none gives a clock figure to set against the
 free placement, and the release keeps it
 (``runs/pnr-floorplan-regions.md``).
 
-.. image:: ../runs/pnr-31d98ea-placement.png
+.. image:: ../runs/pnr-4ff9e00-placement.png
 
 The device
 ----------

@@ -33,7 +33,8 @@ through `.ci/run` on a clean clone, is
 It lints the RTL, runs the unit tests, the tests written from the
 specification, the top-level testbench against the bit-exact model (with
 a CRC burst, a link reset, a drain stall and register traffic in
-`top-smoke`, and every register in `top-control`), the planted-fault
+`top-smoke`, every register in `top-control`, and counter clears of a
+chip whose frames lag in `top-clear-lag-*`), the planted-fault
 check, the hold and crossing checks on planted cases, the crossing list
 against the synthesized netlist, the four-state run from power-up, the
 netlist models, and synthesizes the whole design and packs it for the
@@ -52,13 +53,13 @@ device with the real pinout. It closes with a `N passed, N failed` line.
 | `make top-checks` | the loss check's clear, reset, small-k and drift-ramp scenarios | no |
 | `make top-limits` | slips of 1 to 5 sampler periods, a live link 39 us behind S through the peak with a reply on the wire, failover of the link that holds C, a trigger edge on a sampler edge, a failure of the lagging link while a reply is on the wire | no |
 | `make top-deadtime-all` | the 75 M hits/s peak and 20 M hits/s for 1 ms with dead times on every channel, each reset alone in mid-traffic with dead times on and a binner register access in its first cycle | no |
-| `make coverage` | line coverage of the RTL over 55 top-level scenarios, fails below 90 % | no |
+| `make coverage` | line coverage of the RTL over 60 top-level scenarios, fails below 90 % | no |
 | `make unit-size growth-check` | the binner and the register unit synthesized and packed alone, checked against `runs/size-baseline.csv` (a tenth in LUT cells and EBR) | no |
 | `make netlist-smoke` | `top-smoke` on the synthesized netlist (about 15 minutes to build) | no |
 | `make crossings-routed` | the crossing check on the seeds of the last `make pnr` | no |
 | `make slot-review-bound` | first reference request after a slip against the slot check's bound | no |
 | `make top-crc-burst top-clock-stop top-dark top-false-lock` | the first fault scenarios | no |
-| `make model` | the two Murphi models of the drain protocol (needs the `rumur` package) and the model's own tests | no |
+| `make model` | the two Murphi models of the drain protocol and the model of the restart count (needs the `rumur` package), and the model's own tests | no |
 | `make model-report` | DNL, INL and tag precision after calibration, with and without drift tracking | no |
 | `make queue-overload` | four lanes far above the link rate through a long stall (fails, see known issues) | no |
 | `make link-ooc ooc-decoder ooc-binner calibration-ooc ooc-queue ooc-eth io-ooc` | units placed and routed alone, a third above their clocks, each seed stopped after 120 minutes | no |
@@ -67,21 +68,27 @@ device with the real pinout. It closes with a `N passed, N failed` line.
 Build outputs go to `build/`, which may be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 is commit 2499893. It adds per-channel dead-time suppression to
-the binners and the register map, and wins back the clk_core margin of
-release 1.0 with a pipelined register read-back, a registered copy of the
-core reset in every unit and the calibration decision formed a cycle
-ahead. Every run below comes from `make release` in one clean clone of
-2499893 with an empty build folder ([runs/release-1.1.md](runs/release-1.1.md)):
-`.ci/run`, `make pnr` on seeds 1 to 4, `make top-all`, `make coverage`,
+Release 1.2 is commit 4ff9e00. It mends the lane's count of restart
+frames, which let tags of an earlier time base into the new stream when a
+chip's frames lagged: four or more clears outstanding, a clear that found
+a link down, hunting or relocking, and a clear shortly before a core reset
+([runs/restart-count.md](runs/restart-count.md)). Every step of
+`make release` passed in one clean clone of 4ff9e00 with an empty build
+folder ([runs/release-1.2.md](runs/release-1.2.md)): `.ci/run`,
+`make pnr` on seeds 1 to 4, `make top-all`, `make coverage`,
 `make netlist-smoke`, `make fourstate`, `make growth-check`, `make model`
-and every planted-fault row. Every step passed. A first run at 56e66cb passed every step but `top-all`, where one scenario's fault no longer met its reply frame; the scenario was retimed in 2499893. The RTL, constraints and flow of
-2499893 are those of 56e66cb, whose place and route is recorded in
-[runs/pnr-56e66cb.md](runs/pnr-56e66cb.md). The commits after 2499893 change
-only run records and documents. Every target of the requirements is met,
-with the weaknesses listed under known issues.
+and every planted-fault row. The place and route is recorded in
+[runs/pnr-4ff9e00.md](runs/pnr-4ff9e00.md). The commits after 4ff9e00
+change only run records and documents. Every target of the requirements
+is met, with the weaknesses listed under known issues.
+
+The figures below were read from the 4ff9e00 run, except the drift
+reference share, the calibration counts and the model's DNL, INL and
+precision, which come from the release 1.1 runs of the same scenarios;
+those scenarios passed again in the 4ff9e00 run. The latency and rate
+figures are the same as in release 1.1.
 
 | target | state | figure | run |
 | --- | --- | --- | --- |
@@ -90,54 +97,53 @@ with the weaknesses listed under known issues.
 | 75 M hits/s peak for 20 us inside 20 M hits/s | met | 4,493 tags, none dropped, largest latency 71.35 us (limit 100 us); with dead times on every channel 4,296 tags, 65.57 us | `top-peak`, `top-peak-deadtime`, [runs/top-rates.md](runs/top-rates.md) |
 | 20 M hits/s for 1 ms with calibration swaps and drift tracking | met | largest latency 51.24 us; with dead times on every channel 19,988 tags, 20.06 M records/s, 51.44 us | `top-sustained`, `top-sustained-deadtime` |
 | tags on the wire within 100 us | met | 71.35 us at the peak, 91.45 us with a live link 39 us behind S through the peak and a 32-register reply on the wire, 91.45 us when that link fails with a reply on the wire | `top-peak`, `top-latency-limit`, `top-failover-lag-reply`, [runs/top-limits.md](runs/top-limits.md) |
-| the drain advances within 2 us of a link failure | met | 0.16 us for the link that holds C, under 0.05 us (the logging step) in every other fault scenario | `top-failover-lag`, `failover.py` in every fault run |
+| the drain advances within 2 us of a link failure | met | 0.17 us for the link that holds C, under 0.05 us (the logging step) in every other fault scenario | `top-failover-lag`, `failover.py` in every fault run |
 | a failed link drops only its own channels and realigns within 1 ms | met | sampler and forwarded-clock stops, CRC burst, skewed and late links, all links lost for 3 ms: every tag at its true time | `make top-faults`, [runs/top-link-faults.md](runs/top-link-faults.md) |
 | count slips of 1 to 5 slots | met with drift tracking on | taken down by the slot check or the clock check; a trigger edge on a sampler edge gives the take-downs the specification states | `top-chip-slip`, `top-trigger-wander`, `unit-ref-slip`, [runs/slot-check.md](runs/slot-check.md) |
 | calibration rebuilt by code density and swapped without losing a tag | met | REBUILDS and SWAPS equal to the model, no loss | `top-cal-swap`, `top-cal-stall`, [runs/top-lanes.md](runs/top-lanes.md) |
 | drift tracking under 1 % of live time | met | reference share 0.644 to 0.664 % per link at 64 us | `top-drift`, `top-drift-short` (CI), [runs/top-lanes.md](runs/top-lanes.md) |
 | DNL, INL and tag precision after calibration (model) | reported | 22.2 ps RMS and 49 ps FWHM, DNL 0.085 LSB, INL 0.054 LSB at 250 ps bins | [runs/model-calibration.md](runs/model-calibration.md) |
 | per-channel dead-time suppression with counts of suppressed hits | met | rule, clamps, counts, clears, age and access timing against a full-width reference; at the top level 32 different dead times, writes and clears in mid-traffic, a counter clear and a link reset inside a dead time: 4,286 tags and every SUPPRESSED count against the model | `binner-deadtime`, `top-deadtime` (CI), `make top-deadtime-all`, [runs/dead-time-tests.md](runs/dead-time-tests.md) |
-| dead-time change grows the binner and the register map by no more than a tenth | met | binner 1,675 to 1,779 LUT cells alone (+6.2 %), 1,671 to 1,777 in the whole design (+6.3 %); register bus and control 1,112 to 1,173 alone (+5.5 %), 997 to 1,062 in the whole design (+6.5 %); no EBR | `growth-check`, `make pnr`, [runs/size-baseline.md](runs/size-baseline.md), [runs/release-1.1.md](runs/release-1.1.md) |
-| closed again on the same pins | met | `constraints/tt.lpf` unchanged since release 1.0 | `pinout-check`, [runs/release-1.1.md](runs/release-1.1.md) |
+| dead-time change grows the binner and the register map by no more than a tenth | met | binner 1,675 to 1,779 LUT cells alone (+6.2 %), 1,671 to 1,779 in the whole design (+6.1 to +6.5 %); register bus and control 1,112 to 1,173 alone (+5.5 %), 997 to 1,066 in the whole design (+6.9 %); no EBR | `growth-check`, `make pnr`, [runs/size-baseline.md](runs/size-baseline.md), [runs/pnr-4ff9e00.md](runs/pnr-4ff9e00.md) |
+| closed again on the same pins | met | `constraints/tt.lpf` unchanged since release 1.0 | `pinout-check`, [runs/release-1.2.md](runs/release-1.2.md) |
 | each reset alone in mid-traffic, with an access in its first cycle | met | board, core, links 0 to 3, eth_tx and eth_rx, with dead times off and on | `make top-resets`, `make top-deadtime-all`, [runs/top-resets.md](runs/top-resets.md) |
-| counter clears in mid-traffic | met | three clears inside peaks, every loss counted or bounded | `top-mid-clear`, `top-clears-close`, [runs/top-clears.md](runs/top-clears.md) |
-| drain protocol model-checked, each model within 5 minutes | met | 9.6 M states in 29 s and 3.5 M states in 26 s, no error | `make model`, [runs/murphi.md](runs/murphi.md) |
-| every clock met on the committed seed and the others | met on all four seeds | clk_core 89.2 / 94.5 / 84.5 / 97.0 MHz (75), at least 82.5 MHz on every seed; clk_eth_tx 148.0 to 173.1, link clocks 152.7 to 200.9, RGMII receive 144.9 to 193.0 (125); no allow-fail option | `make pnr`, [runs/pnr-56e66cb.md](runs/pnr-56e66cb.md), [runs/pnr-clk-core.md](runs/pnr-clk-core.md) |
-| hold met on every clock | met on all four seeds | no violation, worst slack 0.295 ns (clk_core, seed 1); nextpnr's own check clean | `make pnr` (`scripts/hold.py`), `hold-planted` (CI), [runs/hold.md](runs/hold.md) |
-| every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 87 crossings by instance, the PLL LOCK bit now through a two-flop synchronizer, Gray skew at most 0.86 ns against 8 ns | `crossings-netlist`, `crossings-planted` (CI), `make pnr`, [doc/crossings.rst](doc/crossings.rst) |
+| counter clears in mid-traffic | met | three clears inside peaks, every loss counted or bounded; with a chip lagging up to 20 us, four clears outstanding, four in one packet, a clear that finds the link unlocked and one before a core reset leave no old tag in the new stream and take no link down | `top-mid-clear`, `top-clears-close`, `top-clear-lag-four`, `-packet`, `-relock`, `-core`, `-hunt` (CI), `link-restart-count` (CI), [runs/top-clears.md](runs/top-clears.md), [runs/restart-count.md](runs/restart-count.md) |
+| drain protocol and restart count model-checked, each model within 5 minutes | met | 9.6 M states in 18 s and 3.5 M states in 21 s for the drain, 1,860 states for the restart count, no error; every rule turned off fails | `make model`, `make murphi-mutants`, [runs/murphi.md](runs/murphi.md) |
+| every clock met on the committed seed and the others | met on all four seeds | clk_core 87.8 / 89.0 / 89.5 / 96.3 MHz (75; release 1.1 89.2 / 94.5 / 84.5 / 97.0); clk_eth_tx 146.2 to 200.6, link clocks 165.3 to 197.5, RGMII receive 158.0 to 185.6 (125); no allow-fail option | `make pnr`, [runs/pnr-4ff9e00.md](runs/pnr-4ff9e00.md), [runs/pnr-clk-core.md](runs/pnr-clk-core.md) |
+| hold met on every clock | met on all four seeds | no violation, worst slack 0.228 ns (link 0 clock, seed 3), 0.394 ns on clk_core; nextpnr's own check clean | `make pnr` (`scripts/hold.py`), `hold-planted` (CI), [runs/hold.md](runs/hold.md) |
+| every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 87 crossings by instance, the PLL LOCK bit now through a two-flop synchronizer, Gray skew at most 1.01 ns against 8 ns | `crossings-netlist`, `crossings-planted` (CI), `make pnr`, [doc/crossings.rst](doc/crossings.rst) |
 | each external interface has a timing budget with its assumed figures marked | met as hand budgets | link capture, RGMII both ways, trigger; FPGA pin figures assumed | [doc/interface_timing.rst](doc/interface_timing.rst) |
 | every port on its pin and I/O standard | met | 61 I/O on the pinout, checked against the Trellis database | `pinout-check`, [doc/pinout.rst](doc/pinout.rst) |
-| 90 % of the RTL's lines covered by the testbench | met | 98.33 % (2,893 of 2,942 lines) over 55 scenarios, every dead-time line covered | `make coverage`, [runs/coverage.md](runs/coverage.md) |
+| 90 % of the RTL's lines covered by the testbench | met | 98.33 % (2,888 of 2,937 lines) over 60 scenarios, every dead-time line covered | `make coverage`, [runs/coverage.md](runs/coverage.md) |
 | smoke test on the synthesized netlist | met | `top-smoke` on the `synth_ecp5 -nowidelut` netlist: 6,820 tags, 0 mismatches | `make netlist-smoke`, `netlist-models` and `netlist-cells` (CI), [runs/netlist-smoke.md](runs/netlist-smoke.md) |
 | no unknown control output after reset (four-state, Icarus) | met in CI | no X or Z on any output after its domain's release, every packer and binner register read back without X; planted missing resets fail | `fourstate`, `fourstate-planted`, `fourstate-counters`, [runs/fourstate.md](runs/fourstate.md) |
 | bitstream packs | met | ecppack on seed 1 | `make pnr` |
-| planted faults caught | met in CI | 20 counted rows caught, ten of them on the dead-time lines; M10, M11 and M15 shown equivalent and replaced | `mutations`, `tests/mutations/results.csv` |
+| planted faults caught | met in CI | 23 counted rows caught, ten of them on the dead-time lines and three on the restart count; M10, M11 and M15 shown equivalent and replaced | `mutations`, `tests/mutations/results.csv` |
 | floorplan | free placement kept | three region floorplans never got through placement; the free placement meets every clock | [doc/floorplan.rst](doc/floorplan.rst) |
-| utilization | within the device | 50,777 LUT/carry cells (60 %), 38,281 FF, 123 of 208 EBR, no multiplier | [runs/pnr-56e66cb.md](runs/pnr-56e66cb.md) |
-| CI time | met | 6.5 minutes on 15 cores for 55 tests | `.ci/run` in the release run |
+| utilization | within the device | 51,025 LUT/carry cells (61 %), 38,309 FF, 123 of 208 EBR, no multiplier | [runs/pnr-4ff9e00.md](runs/pnr-4ff9e00.md) |
+| CI time | met | 2.1 minutes on 15 cores for 62 tests (6.5 minutes for 55 under more load in release 1.1) | `.ci/run` in the release run |
 
 ## Known issues
 
 Each entry says what is missed, not built or weak, and why.
 
 1. **clk_core margin rests on routing inside the queue and the lanes.**
-   At 56e66cb clk_core keeps 89.2, 94.5, 84.5 and 97.0 MHz on the four seeds (12.7 to 29.3 %), at least the
-   10 % asked for. The register read-back, the core reset fan-out and the
-   calibration issue logic are no longer among the ten worst paths of any
-   seed ([runs/pnr-clk-core.md](runs/pnr-clk-core.md)). The worst paths
-   now lie inside the queue (the drain's pick into a bank, a bank's
-   memory into its head registers), a decoder's output queue, a binner and
-   a receiver, still with most of their delay in routing. One seed of the
-   run at 0e1d03e fell to 81.4 MHz on the bank occupancy before that path
-   was cut. On the two fastest seeds two paths across units remain among
-   the ten worst, with 2.7 to 3.0 ns of slack: the control unit's request
-   address through the bus's decode into a stage's start register (seed
-   2), and bus stage 15's address into binner 3's count RAM write enables,
-   because the placer put the stage nearer the bus than the binner (seed
-   4). Each cut needs another full run and was left for the next release.
-   The calibration lane's decision registers now take the
-   decoder's `in_valid` and `in_channel` through about five LUT levels,
-   which no run has shown near the top. The free placement is kept
+   At 4ff9e00 clk_core keeps 87.8, 89.0, 89.5 and 96.3 MHz on the four
+   seeds (17.1 to 28.4 %), at least the 10 % asked for. The register
+   read-back, the core reset fan-out and the calibration issue logic are
+   not among the ten worst paths of any seed
+   ([runs/pnr-clk-core.md](runs/pnr-clk-core.md)). The worst paths lie
+   inside the queue (the drain's pick into a bank, a bank's memory into its
+   head registers) and a decoder's output queue, with most of their delay
+   in routing. One seed of the run at 0e1d03e fell to 81.4 MHz on the bank
+   occupancy before that path was cut. On seed 4 seven of the ten worst
+   run from bus stage 12's address into lane 0 binner's count RAM write
+   enables (2.95 ns of slack), because the placer put the stage nearer the
+   bus than the binner; seed 4 of release 1.1 had the same kind of path
+   into binner 3. Cutting it needs another full run and was left. The
+   calibration lane's decision registers take the decoder's `in_valid`
+   and `in_channel` through about five LUT levels, which no run has shown
+   near the top. The free placement is kept
    ([doc/floorplan.rst](doc/floorplan.rst)).
 2. **Hold is timed inside each clock only.** `scripts/hold.py` times every
    register hold path of each clock with OpenSTA from nextpnr's SDF. The
@@ -181,8 +187,6 @@ Each entry says what is missed, not built or weak, and why.
 7. **A lane more than 23 us late after a clear never joins C.** Its mark
    stays more than 5,750 slots below S, so its tags are dropped as late.
    The specification's skew allowance is 20 us, and no scenario lags more.
-   A chip that lags by more than its own relock time can also leave two
-   restart frames in flight that the lane cannot tell apart.
 8. **Start-up takes about 73 us.** The power-up clear finds no link
    locked, so every first link clear waits the 42 us restart limit before
    it goes out, and the host's traffic clear follows at about 73 us.
@@ -267,3 +271,16 @@ Each entry says what is missed, not built or weak, and why.
     an upset would not repair. `top-peak-deadtime` suppresses few hits
     (122), because the chip model spaces each channel's hits at least 20 ns
     apart.
+19. **Restart frames lost in a hunt cost time.** The lane counts every
+    clear of its chip, so a restart frame lost while the link is down or
+    hunting keeps the count one too high. The relocked lane then joins only
+    through its link clear after the restart limit of the latest clear,
+    and it holds global clears until that limit: up to 42 us late, 27.8 us
+    in `top-clear-lag-hunt`. Two counter clear requests inside one hold
+    give one clear. After a core reset no lane ends its wait before the
+    limit of the reset's global clear, which start-up already waited for
+    (issue 8). The top-level checker counts the restart frames due at the
+    pins from the frame log and the lock LED, not the reader's own reads,
+    and the restart count model has one link, so the holds of other lanes
+    and the register delays of `exact` and `clear_hold` are left out
+    ([runs/restart-count.md](runs/restart-count.md)).
