@@ -224,8 +224,8 @@ takes the link down at the limit only while `due` is not 0
 
 ### Rules turned off
 
-`make murphi-mutants`, restricted to the restart count copies, under a
-load average of about 10. The error that a copy reports can differ between
+`make murphi-mutants`, restricted to the restart count copies (the load
+was not recorded). The error that a copy reports can differ between
 runs, because the threads stop at the first error that any of them finds.
 
 ```
