@@ -187,6 +187,9 @@ Each entry says what is missed, not built or weak, and why.
 7. **A lane more than 23 us late after a clear never joins C.** Its mark
    stays more than 5,750 slots below S, so its tags are dropped as late.
    The specification's skew allowance is 20 us, and no scenario lags more.
+   Restart frames still in flight are told apart by the lane's count of
+   every clear of its chip, for any number of clears inside the 42 us
+   restart limit (specification, Counter clears; item 19).
 8. **Start-up takes about 73 us.** The power-up clear finds no link
    locked, so every first link clear waits the 42 us restart limit before
    it goes out, and the host's traffic clear follows at about 73 us.
