@@ -4,7 +4,8 @@
 
 TESTS += top-drift-short top-control-errors
 
-# Drift tracking with a peak over a due pulse on two links, then the reference counts
+# Drift tracking with a peak over a due pulse on two links, then the reference counts,
+# and WITHHELD_k read as 0 after a write that clears it
 top-drift-short:
 	@scripts/run_test.sh $@ 1200 sh -c 'status=0; \
 	    $(PYTHON) tests/top/run_top.py tests/cases/top/$@.json --out $(BUILD)/top/runs/$@ || status=1; \
