@@ -81,7 +81,9 @@ folder ([runs/release-1.2.md](runs/release-1.2.md)): `.ci/run`,
 `make netlist-smoke`, `make fourstate`, `make growth-check`, `make model`
 and every planted-fault row. The place and route is recorded in
 [runs/pnr-4ff9e00.md](runs/pnr-4ff9e00.md). The commits after 4ff9e00
-change only run records and documents. Every target of the requirements
+change only run records, documents and the `top-drift-short` scenario,
+which now also reads WITHHELD_k back after a write clears it and runs in
+CI; no RTL changed. Every target of the requirements
 is met, with the weaknesses listed under known issues.
 
 The figures below were read from the 4ff9e00 run, except the drift
@@ -287,3 +289,9 @@ Each entry says what is missed, not built or weak, and why.
     and the restart count model has one link, so the holds of other lanes
     and the register delays of `exact` and `clear_hold` are left out
     ([runs/restart-count.md](runs/restart-count.md)).
+20. **No test shows a write clearing PULSES_k.** With the statement that
+    clears PULSES_k on a write deleted from the drift tracker,
+    `drift-smoke`, `top-drift-short`, `top-control` and `top-smoke` all
+    pass (a probe on ad76bef). The counts are read only before any write,
+    or by the read in the write's own packet, which accepts 0 to 64.
+    WITHHELD_k is read as 0 after its clear in `top-drift-short`.
